@@ -1,0 +1,77 @@
+{
+  "top": "dpdcap_channel",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp_512x32.sv",
+    "rtl/channel_input.sv",
+    "rtl/channel_delay.sv",
+    "rtl/channel_fracfilter.sv",
+    "rtl/channel_txdelay.sv",
+    "rtl/channel_magnitude.sv",
+    "rtl/channel_correlator.sv",
+    "rtl/channel_capture.sv",
+    "rtl/channel_readout.sv",
+    "rtl/channel_control.sv",
+    "rtl/dpdcap_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "smp_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "smp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dpdcap_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/clock_gate_mux.sv",
+      "rtl/clock_or.sv",
+      "rtl/clock_mux.sv",
+      "rtl/sram_tp_256x32.sv",
+      "rtl/top_clocking.sv",
+      "rtl/top_apb.sv",
+      "rtl/top_trigger.sv",
+      "rtl/top_framer.sv",
+      "rtl/top_linkout.sv",
+      "rtl/dpdcap_top.sv",
+      "tb/dpdcap_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel_0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dpdcap_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dpdcap_channel/config.mk",
+    "sdc": [
+      "constraints/dpdcap_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
