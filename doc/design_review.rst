@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in writing it. Each finding below was shown
+with a concrete failing case, and the plan was changed as stated. Rows R1 to
+R14 are the first review. Rows S1 to S5 are a second review and give what
+the design now does.
+
+Covering runs are the testbench runs, named by their plusargs, the sign-off
+timing of each level in each mode and corner, the project's flat timing,
+skew and TopMetal2 scripts, and the unconnected-supply check in CI. Each
+testbench run also checks the strobe to first write latency of all
+captures.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A transmit delay matched at integer delay 0 cannot remove a loop delay. With the observation 5 samples behind at the ports, every setting from 0 to 16 leaves it 6 or more samples behind in the SRAMs.
+     - high
+     - The fixed transmit delay equals the observation path at integer delay 16, centre sample included, so a delay of 16 minus the loop delay aligns loop delays from 0 to 16.
+     - ``test=align`` with loop delays 0, 5 and 16
+   * - R2
+     - A running peak compares raw correlations from different captures. A window with 1.1 dB more power scores an off-peak lag above the true peak.
+     - high
+     - No raw running peak is kept. Each window also reports the sums of both magnitude streams, and software compares lags of different windows only after normalizing by the sums of their window.
+     - ``test=search``, a full 32-lag search with unequal window powers
+   * - R3
+     - A reset of the sample or link domain alone leaves the FIFO pointers out of step, so words repeat or are overwritten and ``m_axis_tlast`` falls inside frames from then on.
+     - high
+     - Either reset clears the whole FIFO and the frame state through a handshake between the two sides. After a sample reset the link side first completes an open frame to its full length.
+     - ``test=reset_smp``, ``test=reset_lnk``, ``test=reset_all``, each in mid-frame with the next frame checked whole
+   * - R4
+     - A rate select reset by the APB reset switches the sample clock in the middle of a capture, and a sample reset alone switches it back without a command.
+     - high
+     - The mux is driven by a sample-domain copy, loaded by an accepted apply while idle and reset to wide with the mux enables. The APB rate field reads back the applied rate.
+     - ``test=reset_apb`` during narrow-mode traffic, ``test=reset_smp``
+   * - R5
+     - Delay and phase loaded at arming reach the SRAMs about 5 words late, so the first words of a capture use the old settings, and a change of integer delay repeats or skips samples.
+     - medium
+     - Settings are loaded when an apply is accepted while the channel is idle, and the channel holds ``res_ready`` low until 64 valid samples have refilled the pipeline.
+     - ``test=align``, which changes delay and phase between captures and compares each word with the model
+   * - R6
+     - Case analysis on the mux enables removes the clock gating check, so a late enable can cut a short pulse at the mux output.
+     - medium
+     - Each side has a latch clock gate, and case analysis is set on the output of the deselected gate, so the selected side's enable-to-gate path stays timed. The mux cells are placed as one group.
+     - gating checks in sign-off timing in ``wide`` and ``narrow``, ``test=switch`` on RTL and netlists
+   * - R7
+     - A writer that stores only valid samples moves the first write when ``cnv_valid`` is low at the start, so the strobe latency exceeds 7 and differs between channels.
+     - medium
+     - The writer writes on every clock from edge 6 and advances the address only after a valid sample.
+     - ``test=align`` with ``cnv_valid`` low around the strobe in one channel, and the latency check in all runs
+   * - R8
+     - Readout words in flight overrun the framer when the FIFO fills, because the channel and top registers hold 2 to 3 words after ``rd_ready`` falls.
+     - medium
+     - The readout bus is flow controlled by credit. The framer lowers ``rd_ready`` while 16 or fewer words are free, which covers the round trip, and accepts every word that arrives.
+     - ``test=backpressure``, with long ``m_axis_tready`` low periods in wide mode
+   * - R9
+     - ``cnv_*`` input hold binds at the slow corner, not the fast one. With 3.3 ns of insertion each path needs about 3.3 ns of slow-corner delay, and a channel budget taken from the fast trunk is about 1 ns optimistic.
+     - high
+     - The channel's ``cnv_*`` budgets are derived for each corner from the top trunk latency, early for the maximum and late for the minimum. About five delay cells are placed on each path.
+     - channel and top sign-off timing at the slow and fast corners, flat timing script
+   * - R10
+     - In ``shift``, ``scan_clk`` reaches the channel flops through the deep sample tree and the ``lnk_clk`` and ``pclk`` flops through short top trees, with 1.0 to 1.6 ns of skew, and a chain crosses between them.
+     - medium
+     - The ``scan_clk`` branch into the ``lnk_clk`` and ``pclk`` scan muxes is delayed to land within 0.6 ns. Lockup latches are placed where each chain enters and leaves a partition.
+     - skew script in ``shift``, scan shift simulation through every chain, ``shift`` hold in sign-off timing
+   * - R11
+     - The top's grid as first planned cannot reach its rows or the rotated two-port SRAMs, since TopMetal2 and Metal1 are both horizontal and the rotated SRAM supply pins run horizontally.
+     - medium
+     - Vertical TopMetal1 straps in the top region and the vertical channel join the Metal1 rails to TopMetal2 and cross the SRAM supply pins.
+     - sign-off grid and IR checks of the top, the TopMetal2 spacing script, the unconnected-supply check in CI
+   * - R12
+     - SRAM input hold is 0.85 to 0.91 ns at the slow corner, so the writer's registers at the pins fail hold by about 0.5 ns on each input, and no cells or rows were planned for the fix.
+     - low
+     - The byte mask is tied high. About one delay cell per SRAM input is in the estimate, and the rows below the SRAM pins are kept free for them.
+     - channel sign-off hold at the slow corner
+   * - R13
+     - Changing the integer delay from 0 to 16 at arming writes observation samples twice in one capture.
+     - medium
+     - As R5.
+     - as R5
+   * - R14
+     - ``cnv_valid`` low for a single cycle around the strobe shifts word 0 of one channel by a sample against the others.
+     - medium
+     - As R7.
+     - as R7
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - what the design does
+     - covered by
+   * - S1
+     - One channel still holds two unread captures, so a start is taken by the other three and ignored by it, and a set mixes captures of two triggers.
+     - high
+     - Each channel drives a registered ``res_ready``. The trigger broadcasts a start only when all four are ready, and drops and counts all other counted strobes (``DROP_COUNT``, ``IRQ_STATUS.drop``).
+     - ``test=contention``, ``test=backpressure``
+   * - S2
+     - A link reset during a frame leaves the channel's bank reader in the middle of a bank, so the next frame on the stream mixes two triggers.
+     - high
+     - After a link reset the framer reads and discards the rest of the interrupted set up to ``rd_last`` of channel 3, and the stream resumes with channel 0 of a later set.
+     - ``test=reset_lnk``
+   * - S3
+     - Settings written while an apply waits can change under the sample domain's copy, which then takes a torn value.
+     - medium
+     - An apply copies the settings into holding registers in the APB domain, which neither writes nor ``rst_apb_n`` change until the handshake ends. A second apply while busy is ignored and sets ``IRQ_STATUS.apply_overrun``.
+     - ``test=contention``, ``test=reset_apb``
+   * - S4
+     - Repeated triggers keep captures running, so an apply can wait for ever.
+     - medium
+     - No new set is started from the moment the synchronized request is seen. The request is accepted once all started sets, including those in the broadcast pipeline, has drained.
+     - ``test=contention`` with continuous triggers during an apply
+   * - S5
+     - The refill count left out the correlators' lag line, so the first window after an apply mixed settings, and after a rate switch the count could start on the old clock.
+     - medium
+     - The refill is 64 valid samples (delay line 16, filter 3, magnitude stage, lag line 32). ``ctl_apply`` is sent only once the mux runs on the new clock.
+     - ``test=switch``, with each capture after a switch matched to the model, ``test=align``

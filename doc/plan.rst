@@ -1,0 +1,732 @@
+Design plan
+===========
+
+Savusavu-DPDCAP captures the transmit and observation streams of the four
+transmit chains of a small-cell transceiver for digital predistortion. It
+aligns the observation stream to the transmit stream, measures the residual
+loop delay of each chain with lag correlators, and streams each capture to
+the baseband over AXI4-Stream. It is built on IHP SG13G2 with
+OpenROAD-flow-scripts and is signed off at 115.2 MHz at the slow corner
+(1.08 V, 125 C) in the wide, narrow and scan shift modes.
+
+The ports and registers are specified in the Interface specification.
+
+Levels
+------
+
+The design is hardened at two levels. The channel partition is hardened once
+and placed four times, in the same orientation (R0), so its clock, pin and
+timing views are identical in all four instances. The top holds the common
+control, the framer, the clocking, its standard cells and the two
+two-port SRAMs. No other level is hardened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off name
+   * - top
+     - ``dpdcap_top``
+     - one
+     - ``dpdcap_top``
+   * - channel partition
+     - ``dpdcap_channel``
+     - ``u_channel_0`` to ``u_channel_3``
+     - ``dpdcap_channel``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - source port
+     - frequency
+     - SDC period (ns)
+     - domain
+   * - ``smp_w``
+     - ``smp_w``
+     - 115.2 MHz
+     - 8.680
+     - sample clock in wide mode
+   * - ``smp_n``
+     - ``smp_n``
+     - 57.6 MHz
+     - 17.360
+     - sample clock in narrow mode
+   * - ``lnk_clk``
+     - ``lnk_clk``
+     - 100 MHz
+     - 10.000
+     - AXI4-Stream side of the FIFO
+   * - ``pclk``
+     - ``pclk``
+     - 50 MHz
+     - 20.000
+     - APB registers
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 25 MHz
+     - 40.000
+     - scan shift at each root
+
+The periods are rounded down to the picosecond (115.2 MHz is 8.6806 ns and
+57.6 MHz is 17.3611 ns), so no SDC period is longer than the true one. All
+five clocks are asynchronous to each other, and ``smp_w`` and ``smp_n`` are
+treated as unrelated even though both come from the same clock generator.
+
+The modes are named ``wide``, ``narrow`` and ``shift`` in all SDC files,
+sign-off configurations and scripts. In ``wide`` and ``narrow``, ``scan_mode``
+and ``scan_en`` are held low by case analysis. In ``shift`` both are held
+high and all registers run on ``scan_clk``.
+
+Glitch-free mux
+^^^^^^^^^^^^^^^
+
+``smp_w`` and ``smp_n`` enter a glitch-free clock mux in ``top_clocking``.
+Each side is gated by a latch clock gate (``sg13g2_lgcp_1``, behind the
+``clock_gate_mux`` wrapper) whose enable is synchronized into that side's
+clock, changes only while that clock is low, and rises only after the other
+side's enable has been seen low. The two gated clocks are ORed into the
+sample clock root (``smp_clk``). The selection is a sample-domain register
+that is loaded only by an accepted apply, so captures and readouts are idle
+when the mux switches. It is reset to wide together with the mux enables.
+The mux cells are placed as one group to keep the gate-to-OR paths short and
+equal.
+
+No generated clock is defined on the mux output. In ``wide`` the SDC sets
+case analysis on the output of the ``smp_n`` gate, and in ``narrow`` on the
+output of the ``smp_w`` gate, so only the clock of the mode propagates while
+the enable-to-gate path of the selected side stays timed. Both port clocks
+remain defined in both modes because the mux enable registers run on
+them.
+
+Scan muxes
+^^^^^^^^^^
+
+A scan mux (``clock_mux`` wrapper, ``sg13g2_mux2_2``) sits at each of the
+three roots: the sample clock after the glitch-free mux, ``lnk_clk`` and
+``pclk``. It selects ``scan_clk`` while ``scan_mode`` is high. The
+``scan_clk`` branch into the ``lnk_clk`` and ``pclk`` muxes is delayed so
+that those two short trees land within the skew limit of the deep sample
+tree in ``shift`` (see Skew).
+
+At the channel level the clock port ``smp_clk`` carries the clock of the
+mode: ``smp_w`` in ``wide``, ``smp_n`` in ``narrow`` and ``scan_clk`` in
+``shift``.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset port
+(``rst_smp_n``, ``rst_lnk_n``, ``rst_apb_n``). ``top_clocking`` synchronizes
+each one in its domain with a ``reset_sync`` wrapper. Assertion is
+asynchronous, release follows two clock edges, and the output is forced
+inactive while ``scan_mode`` is high so that the chains shift through the
+reset flops.
+
+The channel's ``smp_rst_n`` input is the top's synchronized sample reset, so
+the four channels and the sample logic of the top leave reset on the same
+edge. The synchronized sample reset needs the mux output to be running, so
+the glitch-free mux's enable registers are instead reset by ``rst_smp_n``
+through their own synchronizers in ``smp_w`` and ``smp_n``. After reset the
+mux selects ``smp_w``.
+
+What each reset clears, what the ports do during it and its minimum length
+are given in the Interface specification, section Resets.
+
+Channel partition
+-----------------
+
+The channel is a single sample-clock domain. Data moves from west to east
+through the units below. The cell counts are the plan's estimates and will
+be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - pipeline stages
+     - cells (estimate)
+   * - ``channel_input``
+     - port registers for ``cnv_tx``, ``cnv_obs`` and ``cnv_valid``, with their hold padding
+     - 1
+     - 100
+   * - ``channel_delay``
+     - integer delay of the observation stream, 0 to 16 samples
+     - 1
+     - 1,500
+   * - ``channel_fracfilter``
+     - four-tap fractional-delay filter with 16 phases, I and Q
+     - 5
+     - 7,500
+   * - ``channel_txdelay``
+     - fixed transmit delay, equal to the observation path at an integer delay of 16
+     - matched
+     - 1,200
+   * - ``channel_magnitude``
+     - magnitude estimates of both streams
+     - 1
+     - 300
+   * - ``channel_correlator``
+     - ``NUM_CORRELATORS`` lag correlators, lag delay line and magnitude sums
+     - 3
+     - 6,300 at 4
+   * - ``channel_capture``
+     - ping-pong capture writer into the four SRAMs
+     - 1
+     - 400
+   * - ``channel_readout``
+     - bank reader and readout stream with a skid buffer
+     - 2
+     - 400
+   * - ``channel_control``
+     - boundary registers for control inputs and results
+     - 1
+     - 200
+
+The hold padding on the ``cnv_*`` and SRAM inputs adds about 500 cells to
+these (see Timing budgets).
+
+Datapath
+^^^^^^^^
+
+A sample pair with ``cnv_valid`` low carries nothing. The delay line, the
+filter, the correlators and the capture address advance only on valid
+pairs, and clock gates behind the ``clock_gate`` wrapper hold their
+registers otherwise.
+
+The transmit delay is fixed and equals the observation path at an integer
+delay of 16, including the filter's centre sample. An integer delay of 16
+minus the loop delay therefore aligns any loop delay from 0 to 16 samples in
+which the observation lags the transmit stream. The filter phase selects a
+row of the 16-phase coefficient table. Each multiply has a full pipeline
+stage with registered inputs and outputs, and the products are added in the
+following stage, because a multiply alone takes most of a period on this
+process.
+
+The integer delay and the phase are loaded into the datapath by
+``ctl_apply``, which the top sends only while the channel is idle. The
+channel then holds ``res_ready`` low for a refill of 64 valid samples. The
+count covers the integer delay line (16), the filter taps (3), the magnitude
+stage and the correlators' lag line (32), so no capture or correlator window
+mixes samples processed with old and new settings.
+
+Correlators
+^^^^^^^^^^^
+
+The correlators compare magnitudes at lags -16 to +15 around the current
+alignment. Correlator ``j`` in window ``w`` measures lag
+``-16 + w * NUM_CORRELATORS + j``, so a full search takes
+``32 / NUM_CORRELATORS`` capture windows. Each accumulator is kept in
+carry-save form, so its one-cycle loop is a single row of full adders, and
+it is resolved by a pipelined adder after the window. Each window also sums
+both magnitude streams. The results and the two sums are held on the
+``res_*`` outputs until the next window ends. Lags from different windows
+are compared by software after normalization by their own window's sums.
+
+``NUM_CORRELATORS`` is the sizing parameter of the design. It must be a
+power of two from 2 to 8 and is 4 until the first synthesis. It is then set,
+in the RTL default of ``dpdcap_channel``, to the value that brings the
+placed cell count of all levels nearest 79,000. The value is read back in
+``ID[7:0]``.
+
+Capture banks
+^^^^^^^^^^^^^
+
+Each channel has two banks. A bank is one 512x32 single-port SRAM for the
+transmit stream and one for the observation stream, behind the
+``sram_sp_512x32`` wrapper, with I in ``[31:16]`` and Q in ``[15:0]``. One
+bank fills while the other is read out. The writer writes on each sample
+clock from the first write on and advances the address only after a valid
+sample. The first write therefore lands on the same edge in all channels
+whatever ``cnv_valid`` does, and each bank ends with 512 valid samples. The
+byte mask is tied high.
+
+The SRAM clock-to-output is 6.4 to 6.6 ns at the slow corner. Each SRAM
+output goes straight into a register placed at the SRAM's pins, with no
+logic in between, and the SRAM clock pins are on the same tree level as
+those registers. The SRAM input hold times are 0.85 to 0.91 ns at the slow
+corner, so each SRAM input needs about one delay cell, and the rows below
+the SRAM pins are kept free for them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - clock
+   * - ``top_clocking``
+     - glitch-free mux, scan muxes at the roots, reset synchronizers
+     - all
+   * - ``top_apb``
+     - APB slave, register file and interrupt, crossings to and from the sample domain
+     - ``pclk``
+   * - ``top_trigger``
+     - frame strobe port register, strobe counter, start decision and broadcast
+     - sample
+   * - ``top_framer``
+     - readout order, frame header, write side of the FIFO
+     - sample
+   * - ``top_linkout``
+     - read side of the FIFO and AXI4-Stream master
+     - ``lnk_clk``
+
+The top is estimated at 11,000 cells.
+
+Settings and results
+^^^^^^^^^^^^^^^^^^^^
+
+Settings reach the sample domain through a request and acknowledge
+handshake. An apply copies the settings into holding registers in the APB
+domain, and neither a register write nor ``rst_apb_n`` changes them until
+the handshake ends. From the moment the synchronized request is seen, the
+trigger starts no new set. The request is accepted once all sets already
+started, including those still in the broadcast pipeline, have been written
+to the FIFO or discarded. The sample domain then copies the settings,
+switches the mux if the rate changed, waits until the sample clock runs from
+the new source, and only then sends ``ctl_apply`` to the channels. Status
+and results return the same way, as held data qualified by a synchronized
+flag.
+
+Trigger and start
+^^^^^^^^^^^^^^^^^
+
+The strobe counter counts rising edges of ``cnv_frame`` and marks every
+``(div + 1)``-th one. A counted strobe is broadcast as a start to all four
+channels only when all four channels show ``res_ready``, no apply request is
+pending and no start was issued in the previous 8 sample clocks. Otherwise
+it is dropped and counted. The 8-clock guard covers the way of a start to
+the channels (edges 1 to 4 below) and the way back of their registered
+``res_ready`` through the top's input register, so a second start cannot be
+issued on a stale ``res_ready``.
+
+The strobe to first SRAM write latency is fixed at 6 sample clocks in all
+channels and both modes, against the 7 allowed. The edge that samples
+``cnv_frame`` at its port register is edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - placed
+   * - 0
+     - ``cnv_frame`` port register
+     - at the ``cnv_frame`` pin
+   * - 1
+     - counter compare and start decision
+     - top region
+   * - 2
+     - start register, which gives the wire to the channels a full period
+     - top region, at the vertical channel
+   * - 3
+     - broadcast register, one per channel
+     - vertical channel, beside that channel's pins
+   * - 4
+     - ``ctl_start`` boundary register
+     - channel, east edge
+   * - 5
+     - writer's SRAM input registers
+     - channel, below the SRAM pins
+   * - 6
+     - SRAM latches word 0
+     - channel
+
+Edge 2 is the stage that the route to channel 0 around the keep-out needs.
+The spare seventh clock is kept in reserve.
+
+Framer, FIFO and stream
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The framer reads the sets in start order and, within a set, the channels in
+order 0 to 3. For each channel it writes a frame of 4 header words and the
+channel's 1,024 words (512 transmit, then 512 observation) into the FIFO.
+The FIFO is one 512-word asynchronous FIFO across two 256x32 two-port SRAMs
+(``sram_tp_256x32`` wrapper), written on port A in the sample domain and
+read on port B in ``lnk_clk``. Its pointers cross as Gray codes through
+two-flop synchronizers.
+
+A reset of the sample or the link domain clears the whole FIFO through a
+four-phase handshake between the two sides. After a sample reset the link
+side first completes an open frame with zero words. After a link reset the
+framer discards the rest of the interrupted set up to ``rd_last`` of
+channel 3, so the stream resumes with a whole set. The Interface
+specification, section Resets, gives the exact behaviour.
+
+Readout credit
+^^^^^^^^^^^^^^
+
+The readout bus is flow controlled by credit. The framer lowers ``rd_ready``
+while the FIFO has 16 free words or fewer, and it writes each word that
+arrives with ``rd_valid``. The threshold must exceed the number of words
+that can still arrive once the framer has decided to lower ``rd_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - words
+   * - free-count compare and ``rd_ready`` register in the framer
+     - 2
+   * - ``rd_ready`` boundary register in the channel
+     - 1
+   * - words after the channel samples ``rd_ready`` low (Interface specification, section Readout)
+     - 6
+   * - top input register and FIFO write stage
+     - 2
+   * - total
+     - 11
+
+The threshold of 16 leaves 5 words for a repeater stage on the long route to
+channel 0. The free count uses the read pointer as synchronized into the
+sample domain, which lags and can only understate the free space.
+
+Set throughput
+^^^^^^^^^^^^^^
+
+A set is four frames of 1,028 words, 4,112 words in all. At one word per
+link clock it needs 4,112 link clocks, so the 4,200 allowed in wide mode
+leave 88 link clocks for bubbles. In wide mode the sample side writes up to
+1.152 words per link clock. Over one frame it gains about 135 words on the
+link side, which covers the turnaround between channels. The 88 spare
+clocks must therefore cover only the start of the set, before the FIFO has
+built up that margin. The testbench measures the figure as
+``set_link_cycles`` in its wide-mode workload run. In narrow mode the sample
+side supplies only 0.576 words per link clock, and no throughput target
+applies.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 0.26 ns in ``wide`` and ``shift`` and 0.52 ns in
+``narrow``. Hold uncertainty is 0.05 ns in all modes. Cells and nets carry
+5% early and late derates. Setup and hold are checked at the slow and fast
+corners in all three modes.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The limit from the sample clock port to any sink, mux included, is 5.1 ns.
+The plan keeps about 3.3 ns at the slow corner, the estimate below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - slow corner (ns)
+   * - scan mux, latch clock gate and OR of the glitch-free mux
+     - 0.7
+   * - top trunk from the mux down the vertical channel to a channel's ``smp_clk`` pin
+     - 1.0
+   * - channel tree from ``smp_clk`` to its registers
+     - 1.6
+   * - total
+     - 3.3
+
+The margin of 1.8 ns is not spent on a deeper tree, because each
+picosecond of insertion must be matched by hold padding on the ``cnv_*``
+inputs. The top's sample registers are balanced to the same 3.3 ns.
+
+Input hold padding
+^^^^^^^^^^^^^^^^^^
+
+The ``cnv_*`` budget of 0.4 ns minimum and 4.3 ns maximum counts from the
+clock at the top's clock port (pin timing), so the insertion delay to the
+261 port registers (4 x 65 in the channels and ``cnv_frame`` in the top) is
+subtracted from the input hold margin. The front end's clock-to-output does
+not scale with the corner, so hold binds at the slow corner, where the clock
+is slowest. At the slow corner in ``wide``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - clock at the port register, 3.3 with the late derate
+     - 3.47
+   * - hold uncertainty
+     - 0.05
+   * - register hold time, up to
+     - 0.10
+   * - minimum input delay
+     - -0.40
+   * - path delay needed from pin to register, early derated
+     - 3.22
+
+The path therefore needs about 3.4 ns before derating, which is about five
+``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at the slow corner). The
+chain is placed inside the channel between the pins and the port registers.
+At the fast corner the clock and the chain both shrink to roughly half while
+the 0.4 ns does not, which leaves about 0.2 ns of hold margin there.
+
+Setup with that chain, at the slow corner in ``wide``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - period
+     - 8.68
+   * - capture clock at the port register, 3.3 with the early derate
+     - 3.14
+   * - setup uncertainty
+     - -0.26
+   * - register setup time, up to
+     - -0.30
+   * - maximum input delay
+     - -4.30
+   * - delay chain, 3.4 with the late derate
+     - -3.57
+   * - margin before the wire from the pin
+     - 3.39
+
+The channel's ``cnv_*`` budget is derived for each corner from the top's
+budget and the top trunk latency at that corner, using the early trunk for
+the maximum and the late trunk for the minimum, so the partition is closed
+against the real arrival. With the 1.7 ns trunk of the table above this is
+a maximum of 2.68 ns and a minimum of -1.39 ns at the slow corner, counted
+from the channel's ``smp_clk`` pin. The numbers are recomputed from the
+placed top.
+
+Other critical paths
+^^^^^^^^^^^^^^^^^^^^
+
+The SRAM read leaves about 1.3 ns after the 6.6 ns clock-to-output for the
+uncertainty, the setup time of the register at the pins and its wire. The
+filter multiplies, the correlator multiplies and carry-save rows, the
+channel-to-top readout buses, the strobe broadcast and the ``cnv_*`` inputs
+are the other long paths. Each is checked on the placed design of the
+first trial netlist and is fixed in the RTL if it misses by more than about
+5% of the period (0.43 ns).
+
+Skew
+^^^^
+
+Skew within each clock domain across the four channels and the top must
+stay within 0.6 ns. A boundary path from a channel register to a top
+register, or back, starts at a clock-to-output of about 0.34 ns at the slow
+corner, so skew beyond about 0.3 ns in the capturing direction will need
+hold cells on the boundary paths. In ``shift`` all registers run on
+``scan_clk``. The sample tree is then about 3.3 ns deep while the
+``lnk_clk`` and ``pclk`` trees in the top are short, so the ``scan_clk``
+branch into their scan muxes is delayed until both land within 0.6 ns of
+the sample tree.
+
+IR drop
+^^^^^^^
+
+The 3% static IR-drop limit applies to each rail from the top's supply pins
+to every cell. The drops of the two levels add, so the limit is split as
+2.0% inside a channel (24 mV of the 1.2 V supply), from its TopMetal1 pins
+to its cells, and 1.0% in the top (12 mV), from the top's pins to its cells
+and to the channels' pins. The larger share goes to the channel because its
+current reaches TopMetal1 through Metal5 straps and the SRAMs' Metal4 pins,
+while the top carries its current on the thick TopMetal2.
+
+Floorplan
+---------
+
+The floorplan is derived from the channel's first synthesis. The channel
+height and the gaps are fixed, and the channel width is set so that its
+standard cells fill 52% of the rows left beside the SRAMs and their halos.
+The figures below are the plan's estimates.
+
+Die and partitions
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um, estimate)
+     - derivation
+   * - channel partition
+     - 2,200 x 440
+     - 0.97 mm² less 0.32 mm² of SRAMs leaves 0.65 mm², which holds 0.34 mm² of cells at 52%, about 19 um² for each of the 17,000 estimated cells and 500 delay cells
+   * - die
+     - 2,830 x 1,930
+     - four channels and three 40 um gaps make 1,880 um in height, and the channel column, the vertical channel and the margins take four fifths of the width
+   * - keep-out
+     - 566 x 483
+     - one fifth of the width by one quarter of the height
+   * - top region
+     - 566 x 1,420
+     - east fifth of the die, from the south margin up to the keep-out
+
+The die is about 1.5:1. The channel partitions form a column along the west
+edge, channel 0 at the north, so each channel has a stretch of the west
+edge for its 65 inputs. A vertical channel of 40 um separates the column
+from the top region. Horizontal channels of 40 um separate the partitions.
+The 20 um of rows north of each SRAM row keep the SRAMs away from them.
+
+The PLL of the clock generator keeps out the north-east corner on all
+layers, including power. Channel 0 lies beside the keep-out, so its readout
+bus and its start route down the vertical channel to the top region.
+
+Routing beside the keep-out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Channel 0 has 291 east-edge signals with the correlators at 4 (17 control
+inputs, 254 outputs, 18 scan pins and the clock and reset). Beside the
+keep-out they can only run south, through the 40 um vertical channel, which
+holds about 84 Metal2, 84 Metal4 and 17 TopMetal1 tracks. The part of
+channel 0's bus that does not fit runs on TopMetal1 over the eastern strip
+of channel 0, between the partition's TopMetal1 straps. The channel routes no
+signal above Metal5, so its abstract must leave TopMetal1 open between the
+straps.
+
+Clock placement
+^^^^^^^^^^^^^^^
+
+The sample clock pins are on the north edge just west of the keep-out. The
+glitch-free mux and the sample scan mux stand at the north end of the
+vertical channel, and the trunk runs down the vertical channel to each
+channel's ``smp_clk`` pin at mid-height of its east edge and into the top
+region.
+
+Macros
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro
+     - count
+     - size (um)
+     - orientation
+     - placement
+   * - channel
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - 416.64 x 191.34
+     - R0, pins facing south
+     - one row along the north side of the eastern part, 10 um apart, with at least 20 um of rows north and east of the row
+   * - top
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 702.83 x 136.97
+     - rotated by 90 degrees, pins facing the FIFO logic
+     - near the east edge, with the link side between their pins and the AXI pins
+
+The four channel SRAMs take 1,697 um of width with their gaps. Below them
+the datapath runs from west to east: port registers and delay chains at the
+west edge, then the delay line, filter, magnitudes and correlators, and the
+capture writer and readout below the SRAM pins next to the east edge. Each
+macro has a halo of 5 um.
+
+The two-port SRAMs do not fit the 566 um width of the top region unrotated.
+After rotation their Metal4 supply pins run horizontally. The APB registers
+sit at the south of the top region.
+
+Pin sides
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top pins
+     - channel pins
+   * - west
+     - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K`` opposite channel K, ``cnv_frame``
+     - ``cnv_tx``, ``cnv_obs``, ``cnv_valid``
+   * - north
+     - ``smp_w``, ``smp_n``, ``scan_clk``, ``rst_smp_n``, west of the keep-out
+     - none
+   * - east
+     - ``m_axis_*``, ``lnk_clk``, ``rst_lnk_n``, below the keep-out
+     - ``smp_clk`` at mid-height, ``smp_rst_n``, ``ctl_*``, ``rd_*``, ``res_*``, scan pins
+   * - south
+     - ``apb_*``, ``pclk``, ``rst_apb_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - none
+
+Pins on the west and east edges are on Metal3, those on the north and south
+edges on Metal2.
+
+Power grid
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - purpose
+   * - channel
+     - Metal1
+     - horizontal
+     - rails along the rows
+   * - channel
+     - Metal5
+     - horizontal
+     - straps, which also cross the SRAMs' vertical Metal4 supply pins
+   * - channel
+     - TopMetal1
+     - vertical
+     - straps and the partition's supply pins
+   * - top
+     - Metal1
+     - horizontal
+     - rails in the top region and the channels
+   * - top
+     - TopMetal1
+     - vertical
+     - straps in the top region and the vertical channel, joining the rails to TopMetal2 and crossing the two-port SRAMs' supply pins
+   * - top
+     - TopMetal2
+     - horizontal
+     - straps across the die, connected to the partitions' TopMetal1 pins and stopped at the keep-out
+
+No core ring is drawn, since a ring would cross the keep-out in the
+north-east corner. The TopMetal2 straps are the top's supply pins.
+
+On TopMetal2, lines wider than 5 um must keep 5 um apart wherever they run
+side by side for more than 50 um (the kit's rule TM2.bR). The rule applies
+to power straps as much as to signals, and the VDD and VSS straps run side
+by side across the whole die. The project's TopMetal2 script measures it on
+the final layout.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+The channel routes signals on Metal2 to Metal5. The top routes signals up
+to TopMetal1 and keeps TopMetal2 for power. Over a partition the top routes
+signals only on TopMetal1, between the partition's straps.
+
+Scan
+----
+
+All functional flops are scanned except the synchronizer first stages and
+the glitch-free mux. Synchronizer first stages sample asynchronous data, so
+no chain may start or end on one. Each channel has 8 chains. The top's 8
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``) run through the top's
+flops and then through channels 0 to 3 in turn, so chain ``k`` of the top
+joins chain ``k`` of each channel. A lockup latch is placed where each
+chain enters and where it leaves a partition, to absorb the skew between
+the levels in ``shift``.
+
+Each clock gate has its test enable tied to ``scan_en``, so gated
+registers shift. The scan ports are declared in the RTL of both levels, and
+the outputs are tied low until the chains are stitched.
+
+Verification hooks
+------------------
+
+The channel is tested where it stands, by the top's testbench, with
+``dut.u_channel_0`` as its instance. The testbench prints
+``FIGURE set_link_cycles N`` for the four-channel set of its wide-mode
+workload run and ``FIGURE strobe_latency_cycles N`` for the largest strobe
+to write latency that it saw. Utilization, skew, insertion delay, clock-path
+slew, the TopMetal2 spacing, the scan chains, the four-state reset check and
+flat timing across the hierarchy are measured by the project's own scripts.
