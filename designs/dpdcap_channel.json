@@ -1,7 +1,7 @@
 {
   "top": "dpdcap_channel",
   "files": [
-    "rtl/sync_2ff.sv",
+    "rtl/dpdcap_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_sp_512x32.sv",
     "rtl/channel_input.sv",
@@ -31,6 +31,7 @@
   "bench": {
     "top": "dpdcap_tb",
     "files": [
+      "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/clock_gate_mux.sv",
       "rtl/clock_or.sv",
@@ -63,7 +64,7 @@
   "flow": {
     "config": "flow/dpdcap_channel/config.mk",
     "sdc": [
-      "constraints/dpdcap_channel.sdc"
+      "constraints/dpdcap_channel_flow.sdc"
     ]
   },
   "goal": {

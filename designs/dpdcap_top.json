@@ -1,6 +1,7 @@
 {
   "top": "dpdcap_top",
   "files": [
+    "rtl/dpdcap_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
@@ -28,30 +29,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_w", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "smp_n", "period_ns": 17.36, "target_ns": 17.36},
-    {"port": "lnk_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "smp_w",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "smp_n",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "lnk_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_lnk_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_lnk_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dpdcap_tb",
-    "files": ["tb/dpdcap_tb.sv"],
+    "files": [
+      "tb/dpdcap_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpdcap_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dpdcap_channel"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dpdcap_top/config.mk", "sdc": ["constraints/dpdcap_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dpdcap_top/config.mk",
+    "sdc": [
+      "constraints/dpdcap_top_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -560,7 +560,7 @@ each frame.
      - applied integer delay of the channel
    * - 2
      - ``[31:0]``
-     - strobes counted since the sample reset, at the set's start
+     - strobes since the sample reset, the one that started the set included
    * - 3
      - ``[7:0]``
      - ``DROP_COUNT`` at the set's start
@@ -787,9 +787,10 @@ A reset of one domain alone does the following to the others.
   If a frame is open on the stream, the link side completes it to its full
   1,028 words with zero words, ``m_axis_tlast`` on the last, and then sends
   nothing until the FIFO has been cleared. The next frame is channel 0 of
-  the first set started after the reset. An apply whose handshake has not
-  ended is carried out again after the reset, with the same settings.
-  ``STATUS`` then shows the applied rate as wide.
+  the first set started after the reset. An apply that the sample domain
+  has not acknowledged before the reset is carried out after it, with the
+  same settings. An apply that it has acknowledged is lost with the other
+  applied settings, and ``STATUS`` then shows the applied rate as wide.
 * ``rst_lnk_n`` alone: the FIFO is cleared. The framer stops writing and
   reads and discards the rest of the set that it was writing, up to
   ``rd_last`` of channel 3, so the next frame on the stream is channel 0 of
