@@ -251,18 +251,14 @@ All ports except the clock and ``smp_rst_n`` are synchronous to ``smp_clk``.
      - out
      - 1
      - one-cycle pulse: new window results on ``res_*``
-   * - ``res_window``
+   * - ``ctl_res_word``
+     - in
+     - 5
+     - result word select
+   * - ``res_data``
      - out
-     - 4
-     - window index of the results
-   * - ``res_sum_tx``, ``res_sum_obs``
-     - out
-     - 25
-     - magnitude sums of the window
-   * - ``res_corr``
-     - out
-     - 41 N
-     - correlations, correlator j in bits ``[41j+40:41j]``
+     - 32
+     - result word selected two cycles earlier
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -496,9 +492,31 @@ Results
 ^^^^^^^
 
 When a window ends (its 512th sample has been accumulated), the channel
-places ``C_j``, ``S_tx``, ``S_obs`` and the window index on ``res_*``,
-pulses ``res_valid`` for one cycle, and holds the values until the next
-window ends.
+holds ``C_j``, ``S_tx``, ``S_obs`` and the window index until the next
+window ends, and pulses ``res_valid`` for one cycle. The held results are
+read a 32-bit word at a time: the word that ``ctl_res_word`` selects at
+edge ``e`` is on ``res_data`` after edge ``e + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``res_data``
+   * - 0
+     - ``[3:0]`` window index
+   * - 1
+     - ``[24:0]`` ``S_tx``
+   * - 2
+     - ``[24:0]`` ``S_obs``
+   * - 4 + 2j
+     - ``[31:0]`` of ``C_j``
+   * - 5 + 2j
+     - ``[8:0]``, bits 40 to 32 of ``C_j``
+
+Other words read as 0. The words follow the layout of the ``RES_K``
+registers. A narrow bus is used because the partition's east edge beside
+the clock generator keep-out can carry only about a hundred signals down
+the 40 um channel.
 
 Readout
 -------
@@ -725,7 +743,8 @@ Results
 
 The top holds one set of results for all four channels. When all four
 channels have shown ``res_valid`` since the last load and the holding
-registers are free, the top loads all four channels' results and sets
+registers are free, the top reads all four channels' results over their
+result buses, one word of each per cycle, and then sets
 ``STATUS.results_ready`` and ``IRQ_STATUS.results``. The ``RES_*`` registers
 are stable while ``STATUS.results_ready`` is high. Writing 1 to
 ``IRQ_STATUS.results`` releases them: the bit and ``STATUS.results_ready``
@@ -770,9 +789,16 @@ minimum length.
      - 4 periods of ``pclk`` (80 ns)
      - the APB registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the interrupt
 
-The domain's logic leaves reset on the second edge of its clock after the
-reset port rises, and a port accepts a transfer from the third. While a
-reset is low, and until then:
+The link and APB domains leave reset on the second edge of their clock
+after the reset port rises, and their ports accept a transfer from the
+third edge. The sample clock is stopped while ``rst_smp_n`` is low, because
+the reset clears both mux enables. Counting edges of ``smp_w`` after
+``rst_smp_n`` rises, the mux enable synchronizer releases at edge 2, the
+wide enable rises at edge 3, the sample clock restarts at edge 4, the
+synchronized sample reset releases at edge 5, and the ports are sampled
+from edge 6 on. Where a reset rises within a setup or hold window of an
+edge, every later edge can come one cycle later. While a reset is low, and
+until its domain has left reset:
 
 * ``rst_smp_n``: samples and strobes are ignored, and the channels hold
   ``res_ready`` low. The sample clock runs from ``smp_w`` once the reset

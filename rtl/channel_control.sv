@@ -10,6 +10,7 @@ module channel_control #(
   input  logic                          ctl_start,
   input  logic [3:0]                    ctl_window,
   input  logic                          ctl_read,
+  input  logic [4:0]                    ctl_res_word,
   input  logic                          rd_ready,
   input  logic                          sample_valid,
   input  logic                          capture_ready_next,
@@ -27,10 +28,7 @@ module channel_control #(
   output logic                          read_credit,
   output logic                          res_ready,
   output logic                          res_valid,
-  output logic [3:0]                    res_window,
-  output logic [24:0]                   res_sum_tx,
-  output logic [24:0]                   res_sum_obs,
-  output logic [41*NUM_CORRELATORS-1:0] res_corr
+  output logic [31:0]                   res_data
 );
 
   logic       start_request;
@@ -38,6 +36,13 @@ module channel_control #(
   logic [6:0] refill;
   logic [6:0] refill_next;
   logic       result_clk;
+  logic [4:0] res_word;
+
+  logic [3:0]                    held_window;
+  logic [24:0]                   held_sum_tx;
+  logic [24:0]                   held_sum_obs;
+  logic [41*NUM_CORRELATORS-1:0] held_corr;
+  logic [31:0]                   word_value;
 
   // boundary registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,6 +54,7 @@ module channel_control #(
       start_window  <= '0;
       read_request  <= 1'b0;
       read_credit   <= 1'b0;
+      res_word      <= '0;
     end else begin
       apply         <= ctl_apply;
       apply_delay   <= ctl_delay;
@@ -57,6 +63,7 @@ module channel_control #(
       start_window  <= ctl_window;
       read_request  <= ctl_read;
       read_credit   <= rd_ready;
+      res_word      <= ctl_res_word;
     end
   end
 
@@ -100,15 +107,43 @@ module channel_control #(
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_window  <= '0;
-      res_sum_tx  <= '0;
-      res_sum_obs <= '0;
-      res_corr    <= '0;
+      held_window  <= '0;
+      held_sum_tx  <= '0;
+      held_sum_obs <= '0;
+      held_corr    <= '0;
     end else begin
-      res_window  <= result_window;
-      res_sum_tx  <= result_sum_tx;
-      res_sum_obs <= result_sum_obs;
-      res_corr    <= result_corr;
+      held_window  <= result_window;
+      held_sum_tx  <= result_sum_tx;
+      held_sum_obs <= result_sum_obs;
+      held_corr    <= result_corr;
+    end
+  end
+
+  // result words, laid out as the APB result registers (word 3 unused)
+  always_comb begin
+    word_value = 32'd0;
+    if (res_word == 5'd0) begin
+      word_value = {28'd0, held_window};
+    end else if (res_word == 5'd1) begin
+      word_value = {7'd0, held_sum_tx};
+    end else if (res_word == 5'd2) begin
+      word_value = {7'd0, held_sum_obs};
+    end
+    for (int j = 0; j < NUM_CORRELATORS; j++) begin
+      if (res_word == 5'(4 + 2 * j)) begin
+        word_value = held_corr[41*j +: 32];
+      end
+      if (res_word == 5'(5 + 2 * j)) begin
+        word_value = {23'd0, held_corr[41*j+32 +: 9]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= word_value;
     end
   end
 

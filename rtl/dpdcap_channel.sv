@@ -12,16 +12,14 @@ module dpdcap_channel #(
   input  logic                          ctl_start,
   input  logic [3:0]                    ctl_window,
   input  logic                          ctl_read,
+  input  logic [4:0]                    ctl_res_word,
   input  logic                          rd_ready,
   output logic [31:0]                   rd_data,
   output logic                          rd_valid,
   output logic                          rd_last,
   output logic                          res_ready,
   output logic                          res_valid,
-  output logic [3:0]                    res_window,
-  output logic [24:0]                   res_sum_tx,
-  output logic [24:0]                   res_sum_obs,
-  output logic [41*NUM_CORRELATORS-1:0] res_corr,
+  output logic [31:0]                   res_data,
   input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic [7:0]                    scan_in,
@@ -229,6 +227,7 @@ module dpdcap_channel #(
     .ctl_start          (ctl_start),
     .ctl_window         (ctl_window),
     .ctl_read           (ctl_read),
+    .ctl_res_word       (ctl_res_word),
     .rd_ready           (rd_ready),
     .sample_valid       (sample_valid),
     .capture_ready_next (capture_ready_next),
@@ -246,10 +245,7 @@ module dpdcap_channel #(
     .read_credit        (read_credit),
     .res_ready          (res_ready),
     .res_valid          (res_valid),
-    .res_window         (res_window),
-    .res_sum_tx         (res_sum_tx),
-    .res_sum_obs        (res_sum_obs),
-    .res_corr           (res_corr)
+    .res_data           (res_data)
   );
 
 endmodule

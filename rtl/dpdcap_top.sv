@@ -41,7 +41,6 @@ module dpdcap_top #(
   output logic [7:0]  scan_out
 );
 
-  localparam int CORR_BITS = 41 * NUM_CORRELATORS;
 
   logic smp_clk;
   logic lnk_root_clk;
@@ -90,10 +89,8 @@ module dpdcap_top #(
   logic [3:0]       rd_last;
   logic [3:0]       res_ready;
   logic [3:0]       res_valid;
-  logic [3:0][3:0]  res_window;
-  logic [3:0][24:0] res_sum_tx;
-  logic [3:0][24:0] res_sum_obs;
-  logic [3:0][CORR_BITS-1:0] res_corr;
+  logic [3:0][31:0] res_data;
+  logic [4:0]       res_word;
   logic [3:0][7:0]  channel_scan_out;
 
   logic [1:0]  fifo_write_enable;
@@ -166,10 +163,8 @@ module dpdcap_top #(
     .drop_gray         (drop_gray),
     .drop_event        (drop_event),
     .res_valid         (res_valid),
-    .res_window        (res_window),
-    .res_sum_tx        (res_sum_tx),
-    .res_sum_obs       (res_sum_obs),
-    .res_corr          (res_corr),
+    .res_data          (res_data),
+    .res_word          (res_word),
     .capture_done      (capture_done)
   );
 
@@ -303,16 +298,14 @@ module dpdcap_top #(
     .ctl_start   (ctl_start[0]),
     .ctl_window  (ctl_window[0]),
     .ctl_read    (ctl_read[0]),
+    .ctl_res_word (res_word),
     .rd_ready    (rd_ready[0]),
     .rd_data     (rd_data[0]),
     .rd_valid    (rd_valid[0]),
     .rd_last     (rd_last[0]),
     .res_ready   (res_ready[0]),
     .res_valid   (res_valid[0]),
-    .res_window  (res_window[0]),
-    .res_sum_tx  (res_sum_tx[0]),
-    .res_sum_obs (res_sum_obs[0]),
-    .res_corr    (res_corr[0]),
+    .res_data    (res_data[0]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (8'd0),
@@ -331,16 +324,14 @@ module dpdcap_top #(
     .ctl_start   (ctl_start[1]),
     .ctl_window  (ctl_window[1]),
     .ctl_read    (ctl_read[1]),
+    .ctl_res_word (res_word),
     .rd_ready    (rd_ready[1]),
     .rd_data     (rd_data[1]),
     .rd_valid    (rd_valid[1]),
     .rd_last     (rd_last[1]),
     .res_ready   (res_ready[1]),
     .res_valid   (res_valid[1]),
-    .res_window  (res_window[1]),
-    .res_sum_tx  (res_sum_tx[1]),
-    .res_sum_obs (res_sum_obs[1]),
-    .res_corr    (res_corr[1]),
+    .res_data    (res_data[1]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (8'd0),
@@ -359,16 +350,14 @@ module dpdcap_top #(
     .ctl_start   (ctl_start[2]),
     .ctl_window  (ctl_window[2]),
     .ctl_read    (ctl_read[2]),
+    .ctl_res_word (res_word),
     .rd_ready    (rd_ready[2]),
     .rd_data     (rd_data[2]),
     .rd_valid    (rd_valid[2]),
     .rd_last     (rd_last[2]),
     .res_ready   (res_ready[2]),
     .res_valid   (res_valid[2]),
-    .res_window  (res_window[2]),
-    .res_sum_tx  (res_sum_tx[2]),
-    .res_sum_obs (res_sum_obs[2]),
-    .res_corr    (res_corr[2]),
+    .res_data    (res_data[2]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (8'd0),
@@ -387,16 +376,14 @@ module dpdcap_top #(
     .ctl_start   (ctl_start[3]),
     .ctl_window  (ctl_window[3]),
     .ctl_read    (ctl_read[3]),
+    .ctl_res_word (res_word),
     .rd_ready    (rd_ready[3]),
     .rd_data     (rd_data[3]),
     .rd_valid    (rd_valid[3]),
     .rd_last     (rd_last[3]),
     .res_ready   (res_ready[3]),
     .res_valid   (res_valid[3]),
-    .res_window  (res_window[3]),
-    .res_sum_tx  (res_sum_tx[3]),
-    .res_sum_obs (res_sum_obs[3]),
-    .res_corr    (res_corr[3]),
+    .res_data    (res_data[3]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (8'd0),

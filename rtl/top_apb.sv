@@ -28,14 +28,13 @@ module top_apb #(
   input  logic [7:0]                          drop_gray,
   input  logic                                drop_event,
   input  logic [3:0]                          res_valid,
-  input  logic [3:0][3:0]                     res_window,
-  input  logic [3:0][24:0]                    res_sum_tx,
-  input  logic [3:0][24:0]                    res_sum_obs,
-  input  logic [3:0][41*NUM_CORRELATORS-1:0]  res_corr,
+  input  logic [3:0][31:0]                    res_data,
+  output logic [4:0]                          res_word,
   output logic                                capture_done
 );
 
   localparam int WINDOWS = 32 / NUM_CORRELATORS;
+  localparam int RESULT_WORDS = 4 + 2 * NUM_CORRELATORS;
   localparam logic [23:0] ID_MARKER = 24'h444350;
   localparam logic [7:0] ID_CORRELATORS = 8'(NUM_CORRELATORS);
 
@@ -82,7 +81,12 @@ module top_apb #(
   logic [3:0]  shown;
   logic        hold_full;
   logic        release_sync;
-  logic        result_clk;
+  logic        collecting;
+  logic        collect_busy;
+  logic [2:0]  word_valid;
+  logic [2:0][4:0] word_index;
+  logic [3:0][31:0] res_data_seen;
+  logic [RESULT_WORDS-1:0] word_clk;
   logic        event_request;
   logic [1:0]  event_flags;
   logic [1:0]  event_pending;
@@ -404,10 +408,11 @@ module top_apb #(
   );
 
   // result collection
-  assign all_shown   = &(shown | res_valid_seen);
-  assign result_free = !hold_full && !release_sync;
-  assign result_load = all_shown && result_free;
-  assign overrun_now = all_shown && !result_free;
+  assign all_shown    = &(shown | res_valid_seen);
+  assign collect_busy = collecting | (word_valid != 3'd0);
+  assign result_free  = !hold_full && !release_sync && !collect_busy;
+  assign result_load  = all_shown && result_free;
+  assign overrun_now  = all_shown && !result_free;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -417,7 +422,7 @@ module top_apb #(
     end else begin
       res_valid_seen <= res_valid;
       shown          <= all_shown ? 4'd0 : (shown | res_valid_seen);
-      if (result_load) begin
+      if (word_valid[2] && (word_index[2] == 5'(RESULT_WORDS - 1))) begin
         hold_full <= 1'b1;
       end else if (release_sync) begin
         hold_full <= 1'b0;
@@ -427,27 +432,84 @@ module top_apb #(
 
   assign capture_done = res_valid_seen[0];
 
-  // the channels hold res_* until their next window ends, so the holding
-  // registers take them straight from the pins one cycle after the last
-  // res_valid was registered.
-  clock_gate u_result_gate (
-    .clk         (smp_clk),
-    .enable      (result_load),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge smp_rst_n) begin
+  // The channels hold their results until their next window ends, which
+  // is at least a capture after the last res_valid, so the words are read
+  // one per cycle over the narrow result bus. A word selected here reaches
+  // the holding registers three cycles later (channel boundary register,
+  // channel output register, arrival register).
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      result_window  <= '0;
-      result_sum_tx  <= '0;
-      result_sum_obs <= '0;
-      result_corr    <= '0;
+      collecting    <= 1'b0;
+      res_word      <= '0;
+      word_valid    <= '0;
+      word_index    <= '0;
+      res_data_seen <= '0;
     end else begin
-      result_window  <= res_window;
-      result_sum_tx  <= res_sum_tx;
-      result_sum_obs <= res_sum_obs;
-      result_corr    <= res_corr;
+      if (result_load) begin
+        collecting <= 1'b1;
+        res_word   <= '0;
+      end else if (collecting) begin
+        if (res_word == 5'(RESULT_WORDS - 1)) begin
+          collecting <= 1'b0;
+        end
+        res_word <= res_word + 5'd1;
+      end
+      word_valid    <= {word_valid[1:0], collecting};
+      word_index    <= {word_index[1:0], res_word};
+      res_data_seen <= res_data;
+    end
+  end
+
+  for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_word_gate
+    clock_gate u_result_gate (
+      .clk         (smp_clk),
+      .enable      (word_valid[2] && (word_index[2] == 5'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[w])
+    );
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_result_channel
+    always_ff @(posedge word_clk[0] or negedge smp_rst_n) begin
+      if (!smp_rst_n) begin
+        result_window[k] <= '0;
+      end else begin
+        result_window[k] <= res_data_seen[k][3:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[1] or negedge smp_rst_n) begin
+      if (!smp_rst_n) begin
+        result_sum_tx[k] <= '0;
+      end else begin
+        result_sum_tx[k] <= res_data_seen[k][24:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[2] or negedge smp_rst_n) begin
+      if (!smp_rst_n) begin
+        result_sum_obs[k] <= '0;
+      end else begin
+        result_sum_obs[k] <= res_data_seen[k][24:0];
+      end
+    end
+
+    for (genvar j = 0; j < NUM_CORRELATORS; j++) begin : g_corr
+      always_ff @(posedge word_clk[4+2*j] or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+          result_corr[k][41*j +: 32] <= '0;
+        end else begin
+          result_corr[k][41*j +: 32] <= res_data_seen[k];
+        end
+      end
+
+      always_ff @(posedge word_clk[5+2*j] or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+          result_corr[k][41*j+32 +: 9] <= '0;
+        end else begin
+          result_corr[k][41*j+32 +: 9] <= res_data_seen[k][8:0];
+        end
+      end
     end
   end
 
