@@ -1,0 +1,139 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export TMPDIR = /tmp
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+channel_CONFIG := $(CURDIR)/flow/dpdcap_channel/config.mk
+top_CONFIG := $(CURDIR)/flow/dpdcap_top/config.mk
+channel_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_channel/base
+top_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_top/base
+
+sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+channel_SOURCES := $(call sources,dpdcap_channel)
+top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(call sources,dpdcap_top))
+channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl)
+top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
+channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
+  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl) flow/floorplan/outline.py
+top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl \
+  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl) flow/floorplan/outline.py
+
+# A stage reruns only when the hash of its inputs, earlier stamps included, differs from its stamp.
+# The hash covers the names of the source files, so a change to the file lists counts too.
+# $(1) level, $(2) stage, $(3) command, $(4) input files
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(sha256sum $(4) | sha256sum | cut -c1-16); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).$(2) 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1).$(2) && \
+	  $(3) && \
+	  echo $$hash > $(STAMPS)/$(1).$(2); \
+	fi
+endef
+
+.PHONY: all synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: synth-channel floorplan-channel place-channel abstract-channel
+.PHONY: synth-top floorplan-top place-top
+
+all: place-channel place-top
+
+synth: synth-channel synth-top
+floorplan: floorplan-channel floorplan-top
+place: place-channel place-top
+abstract: abstract-channel
+
+# channel partition
+synth-channel: $(STAMPS)/channel.synth
+floorplan-channel: $(STAMPS)/channel.floorplan
+place-channel: $(STAMPS)/channel.place
+abstract-channel: $(STAMPS)/channel.abstract
+
+channel_ORFS = $(ORFS) DESIGN_CONFIG=$(channel_CONFIG)
+top_ORFS = $(ORFS) DESIGN_CONFIG=$(top_CONFIG)
+
+$(STAMPS)/channel.synth: FORCE
+	$(call run_stage,channel,synth,$(channel_ORFS) clean_synth synth,$(channel_CONFIG) $(channel_SOURCES) $(channel_SDC))
+
+$(STAMPS)/channel.floorplan: $(STAMPS)/channel.synth FORCE
+	$(call run_stage,channel,floorplan,$(channel_ORFS) do-floorplan,$< $(channel_CONFIG) $(channel_SDC) $(channel_HOOKS))
+
+$(STAMPS)/channel.place: $(STAMPS)/channel.floorplan FORCE
+	$(call run_stage,channel,place,$(channel_ORFS) do-place,$< $(channel_CONFIG) $(channel_HOOKS))
+
+ABSTRACT_FAST = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+ABSTRACT_TYP = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
+ABSTRACT_SLOW = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+
+# Each corner's timing view is written in a session of its own, because with several corners
+# loaded every view gets the slow corner's clock-to-output.
+$(STAMPS)/channel.abstract: $(STAMPS)/channel.place FORCE
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW),$<)
+
+# top
+synth-top: $(STAMPS)/top.synth
+floorplan-top: $(STAMPS)/top.floorplan
+place-top: $(STAMPS)/top.place
+
+$(STAMPS)/top.synth: $(STAMPS)/channel.abstract FORCE
+	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_SOURCES) $(top_SDC))
+
+$(STAMPS)/top.floorplan: $(STAMPS)/top.synth FORCE
+	$(call run_stage,top,floorplan,$(top_ORFS) do-floorplan,$< $(top_CONFIG) $(top_SDC) $(top_HOOKS))
+
+$(STAMPS)/top.place: $(STAMPS)/top.floorplan FORCE
+	$(call run_stage,top,place,$(top_ORFS) do-place,$< $(top_CONFIG) $(top_HOOKS))
+
+# checks
+check-floorplan: place-channel place-top
+	openroad -python -exit scripts/check_floorplan.py channel $(channel_CONFIG) $(channel_RESULTS)
+	openroad -python -exit scripts/check_floorplan.py top $(top_CONFIG) $(top_RESULTS)
+
+# worst paths and a global route of each placed level, in the level's logs folder as 3_report_placed.log
+reports: place-channel place-top
+	REPORT_CONGESTION=1 $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed run
+	REPORT_CONGESTION=1 $(top_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed run
+
+# the checker must reject a channel configuration that routes up to TopMetal1
+check-floorplan-fault: place-channel
+	! openroad -python -exit scripts/check_floorplan.py channel tests/cases/floorplan_wrong_layer.mk $(channel_RESULTS)
+
+# placement pictures for the run records
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+channel_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+top_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CURDIR)/$(channel_RESULTS)/dpdcap_channel.lef
+
+images: place-channel place-top
+	echo "read_db $(channel_RESULTS)/3_place.odb; write_def $(channel_RESULTS)/3_place.def" > $(BUILD)/write_def.tcl
+	openroad -exit -no_init $(BUILD)/write_def.tcl
+	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(channel_RESULTS)/3_place.def -rd lefs="$(channel_LEFS)" \
+	  -rd png=runs/dpdcap_channel.png -rd width=1200 -rd height=260
+	echo "read_db $(top_RESULTS)/3_place.odb; write_def $(top_RESULTS)/3_place.def" > $(BUILD)/write_def.tcl
+	openroad -exit -no_init $(BUILD)/write_def.tcl
+	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_RESULTS)/3_place.def -rd lefs="$(top_LEFS)" \
+	  -rd png=runs/dpdcap_top.png -rd width=900 -rd height=600
+
+# CI: the channel through global placement in a folder of its own
+CI_WORK := $(CURDIR)/$(BUILD)/ci
+CI_CORES ?= 8
+CI_RESULTS := $(CI_WORK)/results/ihp-sg13g2/dpdcap_channel/base
+
+ci-place:
+	rm -rf $(CI_WORK)
+	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) synth
+	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) do-floorplan
+	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
+	openroad -python -exit scripts/check_floorplan.py channel $(channel_CONFIG) $(CI_RESULTS)
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) $(CI_WORK)
+
+FORCE:

@@ -1,0 +1,60 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_SP = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export DESIGN_NAME = dpdcap_channel
+export DESIGN_NICKNAME = dpdcap_channel
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export NUM_CORES = 4
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/dpdcap_channel.json))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpdcap_channel_flow.sdc
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_SP).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_SP)_slow_1p08V_125C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_SP).gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_SP)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_SP)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM_SP)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+# the generic abc pass inside yosys's synth ran for over 17 minutes on the filter multipliers without
+# finishing, so it is skipped and the mapping pass alone optimizes
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# floorplan
+# Pins are placed by FOOTPRINT_TCL, which makes the flow skip its own pin placer. The platform then
+# also loads its pad views unless LOAD_ADDITIONAL_FILES is 0.
+export LOAD_ADDITIONAL_FILES = 0
+export REMOVE_ABC_BUFFERS = 1
+export DIE_AREA = $(shell $(PYTHON_EXE) $(FLOW_DIR)/floorplan/outline.py channel die $(REPORTS_DIR)/synth_stat.txt)
+export CORE_AREA = $(shell $(PYTHON_EXE) $(FLOW_DIR)/floorplan/outline.py channel core $(REPORTS_DIR)/synth_stat.txt)
+export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FOOTPRINT_TCL = $(FLOW_DIR)/common/channel_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/common/channel_macros.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(FLOW_DIR)/common/cut_rows.tcl
+export PDN_TCL = $(FLOW_DIR)/common/channel_pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+# timing-driven global placement stays off, as scan replacement on this kit requires
+export GPL_TIMING_DRIVEN = 0
