@@ -2,6 +2,7 @@
   "top": "dpdcap_channel",
   "files": [
     "rtl/dpdcap_pkg.sv",
+    "rtl/reset_retime.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_sp_512x32.sv",
     "rtl/channel_input.sv",
@@ -52,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_channel_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=narrow +seed=2",
+      "+test=switch +seed=3",
+      "+test=reset_smp +seed=4",
+      "+test=reset_lnk +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_all +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=apb_errors +seed=9",
+      "+test=search +seed=10",
+      "+test=align +seed=11",
+      "+test=contention +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

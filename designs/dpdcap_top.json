@@ -4,6 +4,7 @@
     "rtl/dpdcap_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_retime.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_gate_mux.sv",
     "rtl/clock_or.sv",
@@ -81,9 +82,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=narrow +seed=2",
+      "+test=switch +seed=3",
+      "+test=reset_smp +seed=4",
+      "+test=reset_lnk +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_all +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=apb_errors +seed=9",
+      "+test=search +seed=10",
+      "+test=align +seed=11",
+      "+test=contention +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

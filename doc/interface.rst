@@ -795,8 +795,9 @@ third edge. The sample clock is stopped while ``rst_smp_n`` is low, because
 the reset clears both mux enables. Counting edges of ``smp_w`` after
 ``rst_smp_n`` rises, the mux enable synchronizer releases at edge 2, the
 wide enable rises at edge 3, the sample clock restarts at edge 4, the
-synchronized sample reset releases at edge 5, and the ports are sampled
-from edge 6 on. Where a reset rises within a setup or hold window of an
+synchronized sample reset releases at edge 5 and its retimed copy, which
+every sample register of the top and the channels uses, at edge 6, and the
+ports are sampled from edge 7 on. Where a reset rises within a setup or hold window of an
 edge, every later edge can come one cycle later. While a reset is low, and
 until its domain has left reset:
 

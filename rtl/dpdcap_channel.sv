@@ -26,6 +26,7 @@ module dpdcap_channel #(
   output logic [7:0]                    scan_out
 );
 
+  logic        rst_n;
   logic [31:0] tx_word;
   logic [31:0] obs_word;
   logic        sample_valid;
@@ -78,9 +79,18 @@ module dpdcap_channel #(
   // chains are stitched by the flow
   assign scan_out = '0;
 
+  // The top's synchronized reset is retimed here, so that the route from
+  // the top and the tree inside the partition each get a full period.
+  reset_retime u_reset_retime (
+    .clk           (smp_clk),
+    .async_rst_n   (smp_rst_n),
+    .scan_mode     (scan_mode),
+    .retimed_rst_n (rst_n)
+  );
+
   channel_input u_input (
     .clk          (smp_clk),
-    .rst_n        (smp_rst_n),
+    .rst_n        (rst_n),
     .cnv_tx       (cnv_tx),
     .cnv_obs      (cnv_obs),
     .cnv_valid    (cnv_valid),
@@ -91,7 +101,7 @@ module dpdcap_channel #(
 
   channel_delay u_delay (
     .clk           (smp_clk),
-    .rst_n         (smp_rst_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .apply         (apply),
     .apply_delay   (apply_delay),
@@ -103,7 +113,7 @@ module dpdcap_channel #(
 
   channel_fracfilter u_fracfilter (
     .clk            (smp_clk),
-    .rst_n          (smp_rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .apply          (apply),
     .apply_phase    (apply_phase),
@@ -119,7 +129,7 @@ module dpdcap_channel #(
 
   channel_txdelay u_txdelay (
     .clk          (smp_clk),
-    .rst_n        (smp_rst_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .tx_word      (tx_word),
     .sample_valid (sample_valid),
@@ -129,7 +139,7 @@ module dpdcap_channel #(
 
   channel_magnitude u_magnitude (
     .clk             (smp_clk),
-    .rst_n           (smp_rst_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .tx_word         (aligned_word),
     .obs_word        (filtered_word),
@@ -143,7 +153,7 @@ module dpdcap_channel #(
     .NUM_CORRELATORS (NUM_CORRELATORS)
   ) u_correlator (
     .clk             (smp_clk),
-    .rst_n           (smp_rst_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .start           (start),
     .start_window    (start_window),
@@ -162,7 +172,7 @@ module dpdcap_channel #(
 
   channel_capture u_capture (
     .clk           (smp_clk),
-    .rst_n         (smp_rst_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (start),
     .tx_word       (aligned_word),
@@ -198,7 +208,7 @@ module dpdcap_channel #(
 
   channel_readout u_readout (
     .clk          (smp_clk),
-    .rst_n        (smp_rst_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_request (read_request),
     .read_credit  (read_credit),
@@ -219,7 +229,7 @@ module dpdcap_channel #(
     .NUM_CORRELATORS (NUM_CORRELATORS)
   ) u_control (
     .clk                (smp_clk),
-    .rst_n              (smp_rst_n),
+    .rst_n              (rst_n),
     .scan_en            (scan_en),
     .ctl_apply          (ctl_apply),
     .ctl_delay          (ctl_delay),

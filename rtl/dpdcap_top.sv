@@ -46,6 +46,7 @@ module dpdcap_top #(
   logic lnk_root_clk;
   logic apb_root_clk;
   logic smp_rst_sync_n;
+  logic smp_rst_n;
   logic lnk_rst_sync_n;
   logic apb_rst_sync_n;
   logic apb_joint_rst_n;
@@ -133,6 +134,15 @@ module dpdcap_top #(
     .running_narrow  (running_narrow)
   );
 
+  // the top's own sample logic leaves reset on the same edge as the
+  // channels, which retime the synchronized reset once more
+  reset_retime u_reset_retime_smp (
+    .clk           (smp_clk),
+    .async_rst_n   (smp_rst_sync_n),
+    .scan_mode     (scan_mode),
+    .retimed_rst_n (smp_rst_n)
+  );
+
   top_apb #(
     .NUM_CORRELATORS (NUM_CORRELATORS)
   ) u_apb (
@@ -140,7 +150,7 @@ module dpdcap_top #(
     .apb_rst_n         (apb_rst_sync_n),
     .apb_joint_rst_n   (apb_joint_rst_n),
     .smp_clk           (smp_clk),
-    .smp_rst_n         (smp_rst_sync_n),
+    .smp_rst_n         (smp_rst_n),
     .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -172,7 +182,7 @@ module dpdcap_top #(
     .NUM_CORRELATORS (NUM_CORRELATORS)
   ) u_trigger (
     .smp_clk           (smp_clk),
-    .smp_rst_n         (smp_rst_sync_n),
+    .smp_rst_n         (smp_rst_n),
     .cnv_frame         (cnv_frame),
     .res_ready         (res_ready),
     .apply_request     (apply_request),
@@ -204,7 +214,7 @@ module dpdcap_top #(
 
   top_framer u_framer (
     .smp_clk       (smp_clk),
-    .smp_rst_n     (smp_rst_sync_n),
+    .smp_rst_n     (smp_rst_n),
     .fifo_rst_n    (smp_fifo_rst_n),
     .set_push      (set_push),
     .set_window    (set_window),
