@@ -98,6 +98,15 @@ reports: place-channel place-top
 	REPORT_CONGESTION=1 $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed run
 	REPORT_CONGESTION=1 $(top_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed run
 
+# placed slack of every mode at both corners, one session each, in the level's logs folder
+MODES := wide narrow shift
+mode-reports: place-channel place-top
+	for level in channel top; do for mode in $(MODES); do for corner in slow fast; do \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dpdcap_$$level/config.mk CORNERS=$$corner SIGNOFF_ROLE=$$corner SIGNOFF_MODE=$$mode \
+	    MODE_SDC=$(CURDIR)/constraints/dpdcap_$${level}_$$mode.sdc RUN_SCRIPT=$(CURDIR)/flow/common/report_modes.tcl \
+	    RUN_LOG_NAME_STEM=3_mode_$${mode}_$$corner run > /dev/null || exit 1; \
+	done; done; done
+
 # the checker must reject a channel configuration that routes up to TopMetal1
 check-floorplan-fault: place-channel
 	! openroad -python -exit scripts/check_floorplan.py channel tests/cases/floorplan_wrong_layer.mk $(channel_RESULTS)
@@ -132,6 +141,29 @@ ci-place:
 	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
 	openroad -python -exit scripts/check_floorplan.py channel $(channel_CONFIG) $(CI_RESULTS)
+
+# CI: the test command of the README
+CI_JOBS ?= 8
+CI_OUT := build/ci
+
+ci: ci-function ci-early-top ci-place ci-early-channel ci-floorplan-fault
+
+ci-function:
+	signoff run signoff/dpdcap_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top
+	signoff run signoff/dpdcap_channel.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_channel
+
+# the top's constraints against its own synthesis, with the channel as a black box
+ci-early-top:
+	mkdir -p $(CI_OUT)
+	yosys -q -l $(CI_OUT)/synth_top_early.log -s scripts/synth_top_early.ys
+	$(PYTHON) scripts/strip_block_params.py $(CI_OUT)/dpdcap_top_early.v
+	signoff run signoff/dpdcap_top.toml --early $(CI_OUT)/dpdcap_top_early.v --out $(CI_OUT)/early_top
+
+ci-early-channel: ci-place
+	signoff run signoff/dpdcap_channel.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early_channel
+
+ci-floorplan-fault: ci-place
+	! openroad -python -exit scripts/check_floorplan.py channel tests/cases/floorplan_wrong_layer.mk $(CI_RESULTS)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) $(CI_WORK)

@@ -126,10 +126,41 @@ Second review
    * - S4
      - Repeated triggers keep captures running, so an apply can wait for ever.
      - medium
-     - No new set is started from the moment the synchronized request is seen. The request is accepted once all started sets, including those in the broadcast pipeline, has drained.
+     - No new set is started from the moment the synchronized request is seen. The request is accepted once all started sets, including those in the broadcast pipeline, have drained.
      - ``test=contention`` with continuous triggers during an apply
    * - S5
      - The refill count left out the correlators' lag line, so the first window after an apply mixed settings, and after a rate switch the count could start on the old clock.
      - medium
      - The refill is 64 valid samples (delay line 16, filter 3, magnitude stage, lag line 32). ``ctl_apply`` is sent only once the mux runs on the new clock.
      - ``test=switch``, with each capture after a switch matched to the model, ``test=align``
+
+Found in implementation
+-----------------------
+
+These cases were found in the placed trial netlist and changed the plan.
+They are listed with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - what the design does
+     - covered by
+   * - I1
+     - Channel 0 lies wholly beside the keep-out, so all its east-edge signals run down the 40 um vertical channel, which holds about 115 tracks. With the results on 138 parallel pins (208 east-edge signals at 2 correlators), global routing of the top overflowed by 4,281 and spilled into the keep-out.
+     - high
+     - The channel holds its window results and returns them one 32-bit word per cycle on ``res_data``, selected by ``ctl_res_word``. The top reads the 4 + 2N words of all four channels in parallel after the last ``res_valid``. The result pins fall from 138 to 38 and the top's overflow to 0.
+     - ``test=search`` and every run that reads results, the top's global route in the run table
+   * - I2
+     - The synchronized sample reset drove about 3,900 flops in each channel straight from the partition pin, with 40% of the period left inside the channel and the rest for a route of up to 2.5 mm from the top. Placed recovery missed by 1.35 ns in the channel and 2.36 ns at the top.
+     - medium
+     - A ``reset_retime`` flop at each partition's pin and a matching one for the top's sample logic. All sample registers leave reset one edge later, as the interface specification states.
+     - ``test=reset_smp``, ``test=reset_all`` (sampling from edge 7), recovery in the placed reports
+   * - I3
+     - The first floorplan spaced the partitions 40.32 um apart, a common multiple of the routing pitches, which is over the specification's limit of 40 um.
+     - low
+     - The gaps are 39.90 um (95 horizontal tracks), and the floorplan check now fails any gap over 40 um.
+     - the floorplan check in CI

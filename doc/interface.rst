@@ -438,9 +438,10 @@ Trigger and start
 ^^^^^^^^^^^^^^^^^
 
 A strobe is a rising edge of ``cnv_frame``: the edge at which the port
-register first samples it high is the strobe's edge 0. The strobe counter
-counts strobes. With the trigger divider ``div``, every ``(div+1)``-th
-strobe after an apply is a counted strobe. A counted strobe starts a
+register first samples it high is the strobe's edge 0. The strobe count
+(header word 2) counts every strobe since the sample reset. A separate
+divider count restarts at 0 at every apply, and with the trigger divider
+``div`` every ``(div+1)``-th strobe after an apply is a counted strobe. A counted strobe starts a
 capture set when all of the following hold in the cycle after edge 0:
 
 * the trigger mode is single (and no capture has been started since the
@@ -726,7 +727,7 @@ set already started, including starts still in the broadcast pipeline, has
 been written to the FIFO or discarded. On acceptance the sample domain
 copies the settings, switches the clock mux if the rate changed and waits
 until the sample clock runs from the new source, sends ``ctl_apply`` with
-the new delay and phase to every channel, restarts the strobe counter at 0
+the new delay and phase to every channel, restarts the divider count at 0
 and sets the next window index to ``WINDOW``. It then acknowledges.
 ``STATUS.apply_busy`` clears and ``IRQ_STATUS.apply_done`` is set when the
 handshake has ended.
@@ -758,7 +759,7 @@ Requests that meet
 * A hardware set of an ``IRQ_STATUS`` bit in the cycle of a write that
   clears it wins, so the bit stays set.
 * A counted strobe in the cycle in which an apply is accepted is dropped,
-  and the strobe counter then restarts at 0.
+  and the divider count then restarts at 0.
 * Writes to settings during an apply take effect at the next apply.
 * A start never meets a readout of the same bank, since a bank that holds
   an unread capture is not written.
@@ -781,7 +782,7 @@ minimum length.
      - clears
    * - ``rst_smp_n``
      - 4 periods of ``smp_n`` (70 ns)
-     - all channel logic, the trigger, framer, FIFO write side, the applied settings (wide rate, delay 0, phase 0, window 0, trigger off), the results holding registers, the clock mux enables
+     - all channel logic, the trigger (with the strobe count and ``DROP_COUNT``), framer, FIFO write side, the applied settings (wide rate, delay 0, phase 0, window 0, trigger off), the results holding registers, the clock mux enables
    * - ``rst_lnk_n``
      - 4 periods of ``lnk_clk`` (40 ns)
      - the FIFO read side and the stream output

@@ -128,9 +128,12 @@ asynchronous, release follows two clock edges, and the output is forced
 inactive while ``scan_mode`` is high so that the chains shift through the
 reset flops.
 
-The channel's ``smp_rst_n`` input is the top's synchronized sample reset, so
-the four channels and the sample logic of the top leave reset on the same
-edge. The synchronized sample reset needs the mux output to be running, so
+The channel's ``smp_rst_n`` input is the top's synchronized sample reset.
+Each channel retimes it once more in a ``reset_retime`` flop at its pin, and
+the top's own sample logic uses a matching flop, so the four channels and
+the top leave reset on the same edge. The retiming gives the route across
+the die and each reset tree of about 4,000 flops a full period each; without
+it, placement showed the channel's recovery 1.35 ns short. The synchronized sample reset needs the mux output to be running, so
 the glitch-free mux's enable registers are instead reset by ``rst_smp_n``
 through their own synchronizers in ``smp_w`` and ``smp_n``. After reset the
 mux selects ``smp_w``.
@@ -142,8 +145,9 @@ Channel partition
 -----------------
 
 The channel is a single sample-clock domain. Data moves from west to east
-through the units below. The cell counts are the plan's estimates and will
-be replaced by the first synthesis.
+through the units below. The plan's estimates stand beside the counts of the
+first synthesis with ``NUM_CORRELATORS`` at 2 (flow synthesis of run
+trial-3, before scan replacement and repair).
 
 .. list-table::
    :header-rows: 1
@@ -152,42 +156,52 @@ be replaced by the first synthesis.
      - function
      - pipeline stages
      - cells (estimate)
+     - cells (synthesis)
    * - ``channel_input``
      - port registers for ``cnv_tx``, ``cnv_obs`` and ``cnv_valid``, with their hold padding
      - 1
      - 100
+     - 65
    * - ``channel_delay``
      - integer delay of the observation stream, 0 to 16 samples
      - 1
      - 1,500
+     - 2,006
    * - ``channel_fracfilter``
      - four-tap fractional-delay filter with 16 phases, I and Q
      - 5
      - 7,500
+     - 16,999
    * - ``channel_txdelay``
      - fixed transmit delay, equal to the observation path at an integer delay of 16
      - matched
      - 1,200
+     - 736
    * - ``channel_magnitude``
      - magnitude estimates of both streams
      - 1
      - 300
+     - 1,357
    * - ``channel_correlator``
      - ``NUM_CORRELATORS`` lag correlators, lag delay line and magnitude sums
-     - 3
+     - 4
      - 6,300 at 4
+     - 9,489
    * - ``channel_capture``
      - ping-pong capture writer into the four SRAMs
      - 1
      - 400
+     - 218
    * - ``channel_readout``
-     - bank reader and readout stream with a skid buffer
+     - bank reader and readout stream under credit
      - 2
      - 400
+     - 433
    * - ``channel_control``
-     - boundary registers for control inputs and results
+     - boundary registers for control inputs, held results and the result word bus
      - 1
      - 200
+     - 424
 
 The hold padding on the ``cnv_*`` and SRAM inputs adds about 500 cells to
 these (see Timing budgets).
@@ -225,15 +239,17 @@ alignment. Correlator ``j`` in window ``w`` measures lag
 ``32 / NUM_CORRELATORS`` capture windows. Each accumulator is kept in
 carry-save form, so its one-cycle loop is a single row of full adders, and
 it is resolved by a pipelined adder after the window. Each window also sums
-both magnitude streams. The results and the two sums are held on the
-``res_*`` outputs until the next window ends. Lags from different windows
+both magnitude streams. The results and the two sums are held in the
+channel until the next window ends and are read by the top one 32-bit word
+at a time over ``res_data``, selected by ``ctl_res_word``. Lags from different windows
 are compared by software after normalization by their own window's sums.
 
-``NUM_CORRELATORS`` is the sizing parameter of the design. It must be a
-power of two from 2 to 8 and is 4 until the first synthesis. It is then set,
-in the RTL default of ``dpdcap_channel``, to the value that brings the
-placed cell count of all levels nearest 79,000. The value is read back in
-``ID[7:0]``.
+``NUM_CORRELATORS`` is the sizing parameter of the design, a power of two
+from 2 to 8, set once in ``dpdcap_pkg``. The first synthesis counted 24,300
+channel cells at 4 and 20,600 at 2 (generic mapping), and the flow's
+synthesis 31,800 at 2. Four channels and the top at 2 already exceed the
+79,000 cells of the estimate, so 2 is the value nearest it. The placed
+total is recorded in the run table. The value is read back in ``ID[7:0]``.
 
 Capture banks
 ^^^^^^^^^^^^^
@@ -575,14 +591,14 @@ bus and its start route down the vertical channel to the top region.
 Routing beside the keep-out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Channel 0 has 291 east-edge signals with the correlators at 4 (17 control
-inputs, 254 outputs, 18 scan pins and the clock and reset). Beside the
-keep-out they can only run south, through the 40 um vertical channel, which
-holds about 84 Metal2, 84 Metal4 and 17 TopMetal1 tracks. The part of
-channel 0's bus that does not fit runs on TopMetal1 over the eastern strip
-of channel 0, between the partition's TopMetal1 straps. The channel routes no
-signal above Metal5, so its abstract must leave TopMetal1 open between the
-straps.
+Channel 0 lies wholly beside the keep-out, so all its east-edge signals run
+south through the 40 um vertical channel, which holds about 115 signal
+tracks once the clock trunk and the power straps are placed. The results
+therefore leave a channel on a 32-bit word bus (``res_data``, selected by
+``ctl_res_word``) and not in parallel. A channel then has 110 pins on its
+east edge (22 control inputs with ``rd_ready``, 34 readout and 34 result
+outputs, 18 scan pins, the clock and the reset), and the top's global route
+has no overflow (design review I1).
 
 Clock placement
 ^^^^^^^^^^^^^^^

@@ -254,7 +254,7 @@ def check_top(block, pins):
     report(len(channels) == 4 and all(o == "R0" for o in orient) and order == sorted(order, reverse=True),
            "partitions", f"{len(channels)} found, orientations {orient}, channel 0 north")
     gaps = [boxes[k][1] - boxes[k + 1][3] for k in range(len(boxes) - 1)]
-    report(len(gaps) == 3 and all(abs(gap - PARTITION_GAP) <= GAP_TOLERANCE for gap in gaps),
+    report(len(gaps) == 3 and all(PARTITION_GAP - GAP_TOLERANCE <= gap <= PARTITION_GAP for gap in gaps),
            "horizontal channels", f"gaps {[round(gap, 2) for gap in gaps]} um")
     column_east = max((box[2] for box in boxes), default=0.0)
     column_west = min((box[0] for box in boxes), default=0.0)

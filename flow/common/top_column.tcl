@@ -4,7 +4,7 @@ proc channel_column {block} {
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster dpdcap_channel]
   set height [$master getHeight]
-  set gap [expr {round(40.32 * $units)}]
+  set gap [expr {round(39.90 * $units)}]
   set track [expr {round(0.42 * $units)}]
   set column [expr {4 * $height + 3 * $gap}]
   set bottom [expr {(([$core yMin] + [$core yMax] - $column) / 2 / $track) * $track}]
