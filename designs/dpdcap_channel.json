@@ -44,6 +44,7 @@
       "rtl/top_framer.sv",
       "rtl/top_linkout.sv",
       "rtl/dpdcap_top.sv",
+      "tb/mux_phase_monitor.sv",
       "tb/dpdcap_tb.sv"
     ],
     "inc": [],

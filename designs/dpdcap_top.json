@@ -76,6 +76,13 @@
   "bench": {
     "top": "dpdcap_tb",
     "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/clock_gate_mux.sv",
+      "rtl/clock_or.sv",
+      "rtl/clock_mux.sv",
+      "rtl/top_clocking.sv",
+      "tb/mux_phase_monitor.sv",
       "tb/dpdcap_tb.sv"
     ],
     "inc": [],

@@ -150,14 +150,14 @@ They are listed with the same columns.
      - what the design does
      - covered by
    * - I1
-     - Channel 0 lies wholly beside the keep-out, so all its east-edge signals run down the 40 um vertical channel, which holds about 115 tracks. With the results on 138 parallel pins (208 east-edge signals at 2 correlators), global routing of the top overflowed by 4,281 and spilled into the keep-out.
+     - Channel 0 lies wholly beside the keep-out, so all its east-edge signals run down the 40 um vertical channel, which holds about 115 signal tracks. With the results on 138 parallel outputs (209 east-edge pins at 2 correlators), global routing of the top overflowed by 4,281 and spilled into the keep-out (run top-place-3).
      - high
-     - The channel holds its window results and returns them one 32-bit word per cycle on ``res_data``, selected by ``ctl_res_word``. The top reads the 4 + 2N words of all four channels in parallel after the last ``res_valid``. The result pins fall from 138 to 38 and the top's overflow to 0.
+     - The channel holds its window results and returns them one 32-bit word per cycle on ``res_data``, selected by ``ctl_res_word``. The top reads the 4 + 2N words of all four channels in parallel after the last ``res_valid``. The result pins fall from 138 to 39, the east edge from 209 pins to 110, and the top's overflow to 0 (run trial-1).
      - ``test=search`` and every run that reads results, the top's global route in the run table
    * - I2
-     - The synchronized sample reset drove about 3,900 flops in each channel straight from the partition pin, with 40% of the period left inside the channel and the rest for a route of up to 2.5 mm from the top. Placed recovery missed by 1.35 ns in the channel and 2.36 ns at the top.
+     - The synchronized sample reset drove about 3,900 flops in each channel straight from the partition pin. The channel's constraints give the route from the top 40% of the period and the tree inside the channel the rest. At placement (run trial-1, reset trees not yet repaired) recovery missed by 1.35 ns inside the channel and by 2.36 ns on the route to channel 2.
      - medium
-     - A ``reset_retime`` flop at each partition's pin and a matching one for the top's sample logic. All sample registers leave reset one edge later, as the interface specification states.
+     - A ``reset_retime`` flop at each partition's pin and a matching one for the top's sample logic. The route then ends at one flop per partition, and each reset tree starts from a flop of its own level. All sample registers except the FIFO write side and the mux's own synchronizers leave reset one edge later, as the interface specification states. Recovery was met by 0.96 ns in the channel and 3.04 ns at the top (run trial-2).
      - ``test=reset_smp``, ``test=reset_all`` (sampling from edge 7), recovery in the placed reports
    * - I3
      - The first floorplan spaced the partitions 40.32 um apart, a common multiple of the routing pitches, which is over the specification's limit of 40 um.

@@ -11,3 +11,4 @@ four-transmit small-cell transceiver, built on IHP SG13G2.
    interface
    integration
    design_review
+   verification

@@ -515,9 +515,9 @@ edge ``e`` is on ``res_data`` after edge ``e + 1``.
      - ``[8:0]``, bits 40 to 32 of ``C_j``
 
 Other words read as 0. The words follow the layout of the ``RES_K``
-registers. A narrow bus is used because the partition's east edge beside
-the clock generator keep-out can carry only about a hundred signals down
-the 40 um channel.
+registers. A narrow bus is used because the signals of the partition
+beside the clock generator's keep-out run down a 40 um channel of about
+115 signal tracks.
 
 Readout
 -------
@@ -796,9 +796,11 @@ third edge. The sample clock is stopped while ``rst_smp_n`` is low, because
 the reset clears both mux enables. Counting edges of ``smp_w`` after
 ``rst_smp_n`` rises, the mux enable synchronizer releases at edge 2, the
 wide enable rises at edge 3, the sample clock restarts at edge 4, the
-synchronized sample reset releases at edge 5 and its retimed copy, which
-every sample register of the top and the channels uses, at edge 6, and the
-ports are sampled from edge 7 on. Where a reset rises within a setup or hold window of an
+synchronized sample reset releases at edge 5 and its retimed copy at
+edge 6, and the ports are sampled from edge 7 on. Every sample register of
+the top and the channels uses the retimed copy, except the FIFO write side,
+which follows the FIFO clear handshake, and the synchronizers of the clock
+mux. Where a reset rises within a setup or hold window of an
 edge, every later edge can come one cycle later. While a reset is low, and
 until its domain has left reset:
 

@@ -112,6 +112,72 @@ timing views written from the placed channel, and are estimates.
      - not routed
      - 169,256
      - top_place_1
+   * - trial-1
+     - channel
+     - detailed placement
+     - -0.11
+     - -1.35
+     - -668.3
+     - -1.37
+     - 0
+     - not routed
+     - not kept
+     - trial_netlist
+   * - trial-1
+     - top
+     - detailed placement
+     - +0.18
+     - -2.36
+     - -5.8
+     - -0.09
+     - 0
+     - not routed
+     - not kept
+     - trial_netlist
+   * - trial-2
+     - channel
+     - detailed placement
+     - -0.08
+     - +0.96
+     - -0.1
+     - -1.37
+     - 0
+     - not routed
+     - 518,644
+     - trial_netlist
+   * - trial-2
+     - top
+     - detailed placement
+     - +0.50
+     - +3.04
+     - 0.0
+     - -0.02
+     - 0
+     - not routed
+     - not kept
+     - trial_netlist
+   * - trial-3
+     - channel
+     - detailed placement
+     - -0.08
+     - +0.96
+     - -0.1
+     - -1.37
+     - 0
+     - not routed
+     - 518,644
+     - trial_netlist
+   * - trial-3
+     - top
+     - detailed placement
+     - +0.30
+     - +2.84
+     - 0.0
+     - -0.09
+     - 0
+     - not routed
+     - 180,121
+     - trial_netlist
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

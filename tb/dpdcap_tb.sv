@@ -637,6 +637,16 @@ module dpdcap_tb;
       update_captures(edge_number);
   endfunction
 
+  // inputs may change anywhere from 0.4 ns to 4.3 ns after the edge that launches them
+  function automatic void scramble_inputs();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      cnv_tx[channel] = random32();
+      cnv_obs[channel] = random32();
+      cnv_valid[channel] = random32() % 2 == 1;
+    end
+    cnv_frame = random32() % 2 == 1;
+  endfunction
+
   initial begin : sample_driver
     for (int channel = 0; channel < CHANNELS; channel++) begin
       cnv_valid[channel] = 0;
@@ -654,7 +664,11 @@ module dpdcap_tb;
       else
         @(posedge smp_w);
       smp_edge++;
-      #1.0;
+      #0.4;
+      // no garbage while a rate switch may have moved the sample clock to the other input
+      if (!apply_active)
+        scramble_inputs();
+      #(real'(random_range(0, 3900)) / 1000.0);
       drive_edge(smp_edge + 1);
     end
   end
@@ -898,6 +912,38 @@ module dpdcap_tb;
       m_axis_tready = next_tready();
     end
   end
+
+  // mux phase monitor
+
+  bit monitor_run = 0;
+  logic monitor_done;
+  int monitor_switches;
+  int monitor_short_phases;
+  real monitor_shortest_ns;
+
+  mux_phase_monitor u_mux_monitor (
+    .smp_w             (smp_w),
+    .smp_n             (smp_n),
+    .run               (monitor_run),
+    .switch_count      (16),
+    .seed              (seed),
+    .done              (monitor_done),
+    .switches_seen     (monitor_switches),
+    .short_phases      (monitor_short_phases),
+    .shortest_phase_ns (monitor_shortest_ns)
+  );
+
+  task automatic check_mux_phases();
+    real start;
+    start = now_ns();
+    while (monitor_done !== 1 && now_ns() - start < 100000.0)
+      #100.0;
+    note($sformatf("mux monitor: %0d switches, shortest phase %0.3f ns", monitor_switches, monitor_shortest_ns));
+    if (monitor_switches < 16)
+      fail($sformatf("mux monitor completed %0d of 16 switches", monitor_switches));
+    if (monitor_short_phases != 0)
+      fail($sformatf("mux monitor saw %0d phases shorter than %0.3f ns", monitor_short_phases, period_w / 2.0));
+  endtask
 
   // frame checker
   // context 1 follows the frames that a sample reset cut short, context 0 the live sample epoch
@@ -1715,6 +1761,7 @@ module dpdcap_tb;
     random_valid(85, 100);
     results_service = 1;
     results_strict = 1;
+    monitor_run = 1;
     for (int switch_number = 0; switch_number < 16; switch_number++) begin
       if (switch_number > 0 && chance(50))
         wait_set_received(last_strobe());
@@ -1723,6 +1770,7 @@ module dpdcap_tb;
       strobe_when_safe();
       wait_capture_done(last_strobe());
     end
+    check_mux_phases();
   endtask
 
   task automatic finish_interrupted_apply(settings_t settings, bit must_repeat);
@@ -2047,11 +2095,80 @@ module dpdcap_tb;
     strobe_when_safe(0, random_range(0, 3));
   endtask
 
+  // W1C writes of IRQ_STATUS.drop on every second pclk edge while a dropped strobe sets the bit.
+  // apb_irq is registered from IRQ_STATUS, so a set that lasts one cycle still shows on it and a set
+  // lost to the clearing write leaves it low.
+  task automatic race_drop_clear(inout int met);
+    int clear_edges [$];
+    int rise_edge;
+    int extra;
+    bit stop;
+    logic [31:0] status;
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    rise_edge = -1;
+    extra = random_range(0, 3);
+    stop = 0;
+    fork
+      give_strobe(KIND_DROP, 0, -1, -1, 1);
+      begin
+        @(posedge pclk);
+        repeat (random_range(0, 1))
+          @(posedge pclk);
+        #1.0;
+        while (!stop) begin
+          apb_psel = 1;
+          apb_penable = 0;
+          apb_pwrite = 1;
+          apb_paddr = ADDR_IRQ_STATUS;
+          apb_pwdata = 1 << IRQ_DROP;
+          @(posedge pclk);
+          #1.0;
+          apb_penable = 1;
+          @(posedge pclk);
+          #0.5;
+          clear_edges.push_back(apb_edge);
+          if (rise_edge >= 0) begin
+            if (extra == 0)
+              stop = 1;
+            extra--;
+          end
+          if (clear_edges.size() > 200)
+            stop = 1;
+          #0.5;
+        end
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_pwrite = 0;
+      end
+      while (!stop) begin
+        @(negedge pclk);
+        if (apb_irq === 1 && rise_edge < 0)
+          rise_edge = apb_edge;
+      end
+    join
+    apb_lock = 0;
+
+    apb_read(ADDR_IRQ_STATUS, status);
+    if (rise_edge < 0) begin
+      fail("a drop met by W1C writes of IRQ_STATUS.drop never showed on apb_irq");
+    end else begin
+      foreach (clear_edges[i])
+        if (clear_edges[i] == rise_edge - 1)
+          met++;
+      if (status[IRQ_DROP] && clear_edges[$] > rise_edge)
+        fail("IRQ_STATUS.drop still set after a later W1C write");
+    end
+    apb_write(ADDR_IRQ_STATUS, 1 << IRQ_DROP);
+  endtask
+
   task automatic test_contention();
     settings_t first;
     settings_t second;
     settings_t settings;
     int base;
+    int met = 0;
     random_valid(90, 100);
     apply_settings(random_settings(0, MODE_CONTINUOUS));
     results_service = 1;
@@ -2070,7 +2187,17 @@ module dpdcap_tb;
     expect_irq_status(IRQ_DROP, 1, "drop");
     apb_write(ADDR_IRQ_STATUS, 1 << IRQ_DROP);
     expect_irq_status(IRQ_DROP, 0, "drop after its clear");
-    repeat (255)
+
+    // a hardware set in the cycle of a clearing write wins
+    apb_write(ADDR_IRQ_ENABLE, 1 << IRQ_DROP);
+    repeat (12)
+      race_drop_clear(met);
+    apb_write(ADDR_IRQ_ENABLE, 0);
+    note($sformatf("a W1C write met the drop set in its own cycle in %0d of 12 trials", met));
+    if (met == 0)
+      fail("no W1C write of IRQ_STATUS.drop met the hardware set in the same cycle");
+
+    repeat (243)
       give_strobe(KIND_DROP, 0, -1, -1, 1);
     #500.0;
     apb_expect(ADDR_DROP_COUNT, 0, 32'hFF, "DROP_COUNT after 256 drops");

@@ -119,7 +119,9 @@ def top_geometry(channel):
     channel_width, channel_height = channel["die"][2], channel["die"][3]
     die_width = snap_up((2 * TOP_MARGIN_X + channel_width + PARTITION_GAP)
                         / (1 - TOP_REGION_FRACTION), SITE_WIDTH)
-    die_height = snap_up(2 * TOP_MARGIN_Y + 4 * channel_height + 3 * PARTITION_GAP, TRACK_Y)
+    # the core is cut to whole rows, so the column is rounded up to a row
+    column_height = snap_up(4 * channel_height + 3 * PARTITION_GAP, ROW_HEIGHT)
+    die_height = snap_up(2 * TOP_MARGIN_Y + column_height, TRACK_Y)
     core = (TOP_MARGIN_X, TOP_MARGIN_Y, die_width - TOP_MARGIN_X, die_height - TOP_MARGIN_Y)
     channels = []
     for index in range(4):

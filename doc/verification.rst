@@ -1,0 +1,104 @@
+Verification
+============
+
+The design is verified at the top level by one self-checking testbench
+(``tb/dpdcap_tb.sv``) against a bit-exact reference model in Python
+(``model/dpdcap_model.py``). The model's generator
+(``model/gen_vectors.py``) writes the input streams, the coefficient table,
+datapath check cases, reference frames and the lag-search expectations into
+``tests/cases``. The testbench carries a compact copy of the datapath, which
+it checks against the model's vectors at the start of every run, so the
+Python model stays the reference. The testbench reaches the design only
+through its ports. The channel partition is tested where it stands, as the
+four instances ``dut.u_channel_0`` to ``dut.u_channel_3``.
+
+Every run compares every word of every frame (headers, samples, ``m_axis_tlast``
+and the hold of data while ``m_axis_tready`` is low), the correlator results
+and sums, ``STATUS``, ``IRQ_STATUS`` and ``DROP_COUNT``, and asserts that
+the strobe to first write latency is 6 in every channel of every capture.
+The ``cnv_*`` inputs change at a random time between 0.4 and 4.3 ns after
+each sample clock edge, with random values before that time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - sustained wide-mode traffic with continuous triggers, prints ``set_link_cycles`` and ``strobe_latency_cycles``; the activity for power
+   * - ``test=narrow``
+     - narrow-mode traffic after an apply that switches the rate
+   * - ``test=switch``
+     - 16 live rate switches with traffic, each following capture against the model; a second instance of ``top_clocking`` in the testbench, fed with the same ``smp_w`` and ``smp_n`` and switched 16 times at random times, has every high and low phase of its mux output measured against 4.34 ns
+   * - ``test=reset_smp``, ``test=reset_lnk``, ``test=reset_apb``
+     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole
+   * - ``test=reset_all``
+     - all resets together at their minimum lengths, then normal operation
+   * - ``test=backpressure``
+     - long ``m_axis_tready`` low periods in wide mode
+   * - ``test=apb_errors``
+     - every ``apb_pslverr`` case, reset values, W1C behaviour and the interrupt
+   * - ``test=search``
+     - a full 32-lag search at unequal window powers, in which only the normalized peak finds the true lag
+   * - ``test=align``
+     - loop delays 0, 5 and 16 aligned by the integer delay, delay and phase changed between captures, ``cnv_valid`` low around the strobe in one channel
+   * - ``test=contention``
+     - a counted strobe while one channel holds two unread captures, an apply during continuous triggers, settings written during an apply, a second apply while busy, and an ``IRQ_STATUS`` bit set by hardware in the cycle of its clearing write
+
+The mux phase measurement runs on a second instance because the testbench
+may not probe inside the design. It sees the same clocks and the same unit,
+but its switch times are the testbench's, not those of the apply handshake
+inside the design. A threshold set above 4.34 ns made the run fail, which
+shows that the measurement is live.
+
+Mutant survivors
+----------------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+The testbench catches 24 of the 30 (26 are required) and 17 of the 20 (14
+required). Each survivor was examined, and no test at the ports can show
+it for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port-level test shows it
+   * - ``u_apb.res_word`` never reset
+     - it is loaded with 0 at every result load before a word is taken, and words selected outside a load never reach the holding registers, whose load pipeline is reset
+   * - ``u_trigger.apply_broadcast``, ``u_channel_3.u_fracfilter.filtered_valid``, ``u_channel_1.u_control.read_request``, ``u_channel_3.u_control.read_credit`` never reset
+     - each copies a register that is reset, and the sample clock runs two edges before the retimed reset releases, so each holds 0 again before anything that reads it leaves reset
+   * - ``u_channel_1.u_delay.line`` never reset
+     - no capture can start after a sample reset without an apply, whose refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
+   * - ``smp_w`` side clock gate, CLK pin inverted
+     - this moves the wide sample clock to the falling edge of ``smp_w``, and every input is stable from 4.3 ns, before that edge at 4.34 ns, while all other ports are asynchronous to the sample clock
+   * - ``!reset_pending`` stuck at 1 in the framer's write permission
+     - it allows writing in one cycle before the clear handshake starts, when the framer, cleared by the same reset, has nothing to write
+   * - ``frame_state == FRAME_IDLE`` stuck at 1 in ``framer_empty``
+     - the term is implied by an empty set queue, since the state leaves idle only with a queued set and returns to it on the edge that removes the set
+
+These stand as a listed miss in ``signoff/pending``.
+
+Not checked
+-----------
+
+* A counted strobe in the exact cycle in which an apply is accepted.
+* The channel's limit of 6 words after ``rd_ready`` falls, which is
+  internal; only the absence of loss under backpressure is checked.
+* ``scan_out``, which carries chain data once the chains are stitched.
+* Gate-level simulation and the four-state reset simulation have not been
+  run. Coverage was measured once, on an earlier form of the testbench
+  (99.3% of lines, 98.5% of branches), and not on the final one.
+
+Known weaknesses
+----------------
+
+* When ``rst_smp_n`` is asserted while a FIFO clear started by ``rst_lnk_n``
+  is waiting for its acknowledge, the write side runs a second full clear
+  handshake after the sample reset, because its pending flag is released
+  one edge after the pointer is zeroed. No word is lost and the open frame
+  is still completed, but the first write comes later than it needs to.
+  This was found by reading the design and has no test.
