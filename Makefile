@@ -155,7 +155,7 @@ ci-function:
 # the top's constraints against its own synthesis, with the channel as a black box
 ci-early-top:
 	mkdir -p $(CI_OUT)
-	yosys -q -l $(CI_OUT)/synth_top_early.log -s scripts/synth_top_early.ys
+	yosys -q -l $(CI_OUT)/synth_top_early.log -c scripts/synth_top_early.tcl
 	$(PYTHON) scripts/strip_block_params.py $(CI_OUT)/dpdcap_top_early.v
 	signoff run signoff/dpdcap_top.toml --early $(CI_OUT)/dpdcap_top_early.v --out $(CI_OUT)/early_top
 
