@@ -11,8 +11,10 @@ specification, and the structure and budgets behind it in the Design plan.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from the final
-databases into ``build/views/dpdcap_top`` and ``build/views/dpdcap_channel``.
+The hand-off views of both levels are built from the final databases into
+``build/views/dpdcap_top`` and ``build/views/dpdcap_channel``. The target
+that builds them (``make views``) is not written yet, because no level has
+been routed; the table gives the views it will deliver.
 The chip needs only the top's views, because the channel instances are
 inside the top's GDS and netlist. The channel's views are delivered for
 reference and for flat timing.
