@@ -102,3 +102,11 @@ Known weaknesses
   one edge after the pointer is zeroed. No word is lost and the open frame
   is still completed, but the first write comes later than it needs to.
   This was found by reading the design and has no test.
+* Gate simulation of the channel's synthesized netlist (``signoff run
+  --only gatesim`` on the channel, the final netlist not yet built) failed
+  one run from a random start: the top's result holding registers, which
+  are RTL in that simulation, read random values after reset. They sit
+  behind clock gates that stay closed during reset, and a reset that is low
+  from time 0 gives the RTL's ``negedge`` no event. Every other run of the
+  synthesized netlist passed. Opening the clock gates during reset would
+  remove the difference; it has not been done.

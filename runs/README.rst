@@ -178,6 +178,17 @@ timing views written from the placed channel, and are estimates.
      - not routed
      - 180,121
      - trial_netlist
+   * - channel-cts-probe
+     - channel
+     - clock tree (probe, not in ``make``)
+     - -1.29
+     - +0.69
+     -
+     - -0.09
+     -
+     - not routed
+     -
+     - channel_cts_probe
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
