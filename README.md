@@ -19,7 +19,7 @@ sign-off run of each level are the next work.
 
 ## Targets
 
-Figures name the run that made them (see `runs/README.rst`). Placed timing
+Figures name the run that made them (see the table of runs in `runs/`). Placed timing
 uses ideal clocks and placement parasitics, so it is an estimate, and top
 figures rest on the channel's abstract and timing views.
 
@@ -41,8 +41,8 @@ figures rest on the channel's abstract and timing views.
 The die is 3,318.24 x 2,199.96 um. The channels (2,594.40 x 506.52 um each, 52%
 utilization of their rows) form a column along the west edge with 39.90 um
 between them, and the top's region, with the FIFO SRAMs, fills the east fifth
-below the clock generator's keep-out. The plan and its derivations are in
-`doc/plan.rst`, the ports and registers in `doc/interface.rst`.
+below the clock generator's keep-out. The Design plan gives the derivations
+and the Interface specification the ports and registers; both are in `doc/`.
 
 ## Tools and commands
 
@@ -71,7 +71,7 @@ The reference model and its vectors: `python3 model/gen_vectors.py --check`.
   the smallest `NUM_CORRELATORS` (2); the fractional filter is 17,000 cells
   against 7,500 planned.
 - Mutants: 24 of 30 caught over all modules (26 needed), listed in
-  `signoff/pending` with the reason for each survivor in the verification
-  notes (`doc/verification.rst`).
+  `signoff/pending` with the reason for each survivor in Verification,
+  Mutant survivors.
 - The glitch-free mux's phases are measured on a second instance of its unit
   in the testbench, since the testbench may not probe inside the design.
