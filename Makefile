@@ -14,12 +14,18 @@ top_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_top/base
 sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 channel_SOURCES := $(call sources,dpdcap_channel)
 top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(call sources,dpdcap_top))
-channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl)
+channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
   scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl) flow/floorplan/outline.py
-top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl \
+top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_stitch.tcl \
   scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl) flow/floorplan/outline.py
+
+channel_CTS_HOOKS := flow/common/post_cts.tcl flow/common/converter_padding.tcl flow/common/clock_latency.tcl
+top_CTS_HOOKS := flow/common/post_cts.tcl flow/common/top_clock_balance.tcl
+ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
+ROUTE_CORES := 8
 
 # A stage reruns only when the hash of its inputs, earlier stamps included, differs from its stamp.
 # The hash covers the names of the source files, so a change to the file lists counts too.
@@ -37,10 +43,10 @@ define run_stage
 endef
 
 .PHONY: all synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
-.PHONY: synth-channel floorplan-channel place-channel abstract-channel
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel finish-channel abstract-channel
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views
 
-all: place-channel place-top
+all: finish-channel finish-top
 
 synth: synth-channel synth-top
 floorplan: floorplan-channel floorplan-top
@@ -51,6 +57,10 @@ abstract: abstract-channel
 synth-channel: $(STAMPS)/channel.synth
 floorplan-channel: $(STAMPS)/channel.floorplan
 place-channel: $(STAMPS)/channel.place
+cts-channel: $(STAMPS)/channel.cts
+grt-channel: $(STAMPS)/channel.grt
+route-channel: $(STAMPS)/channel.route
+finish-channel: $(STAMPS)/channel.finish
 abstract-channel: $(STAMPS)/channel.abstract
 
 channel_ORFS = $(ORFS) DESIGN_CONFIG=$(channel_CONFIG)
@@ -65,19 +75,35 @@ $(STAMPS)/channel.floorplan: $(STAMPS)/channel.synth FORCE
 $(STAMPS)/channel.place: $(STAMPS)/channel.floorplan FORCE
 	$(call run_stage,channel,place,$(channel_ORFS) do-place,$< $(channel_CONFIG) $(channel_HOOKS))
 
-ABSTRACT_FAST = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-ABSTRACT_TYP = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typ do-generate_abstract
-ABSTRACT_SLOW = $(channel_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+$(STAMPS)/channel.cts: $(STAMPS)/channel.place FORCE
+	$(call run_stage,channel,cts,$(channel_ORFS) do-cts,$< $(channel_CONFIG) $(channel_SDC) $(channel_CTS_HOOKS))
+
+$(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
+	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG))
+
+$(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
+	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
+
+$(STAMPS)/channel.finish: $(STAMPS)/channel.route FORCE
+	$(call run_stage,channel,finish,$(channel_ORFS) do-finish && $(channel_ORFS) do-gds,$< $(channel_CONFIG))
+
+ABSTRACT_FAST = $(channel_ORFS) CORNERS=fast do-generate_abstract
+ABSTRACT_TYP = $(channel_ORFS) CORNERS=typ do-generate_abstract
+ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow do-generate_abstract
 
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
-$(STAMPS)/channel.abstract: $(STAMPS)/channel.place FORCE
+$(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
 	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW),$<)
 
 # top
 synth-top: $(STAMPS)/top.synth
 floorplan-top: $(STAMPS)/top.floorplan
 place-top: $(STAMPS)/top.place
+cts-top: $(STAMPS)/top.cts
+grt-top: $(STAMPS)/top.grt
+route-top: $(STAMPS)/top.route
+finish-top: $(STAMPS)/top.finish
 
 $(STAMPS)/top.synth: $(STAMPS)/channel.abstract FORCE
 	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_SOURCES) $(top_SDC))
@@ -87,6 +113,18 @@ $(STAMPS)/top.floorplan: $(STAMPS)/top.synth FORCE
 
 $(STAMPS)/top.place: $(STAMPS)/top.floorplan FORCE
 	$(call run_stage,top,place,$(top_ORFS) do-place,$< $(top_CONFIG) $(top_HOOKS))
+
+$(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
+	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
+
+$(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_antennas.tcl)
+
+$(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
+	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))
+
+$(STAMPS)/top.finish: $(STAMPS)/top.route FORCE
+	$(call run_stage,top,finish,$(top_ORFS) do-finish && $(top_ORFS) do-gds,$< $(top_CONFIG))
 
 # checks
 check-floorplan: place-channel place-top
@@ -127,6 +165,29 @@ images: place-channel place-top
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_RESULTS)/3_place.def -rd lefs="$(top_LEFS)" \
 	  -rd png=runs/dpdcap_top.png -rd width=900 -rd height=600
 
+# the top's own abstract, for the hand-off views
+abstract-top: $(STAMPS)/top.abstract
+$(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
+	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast do-generate_abstract && \
+	  $(top_ORFS) CORNERS=typ do-generate_abstract && $(top_ORFS) CORNERS=slow do-generate_abstract,$<)
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+VIEWS := build/views
+views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
+	for level in channel top; do \
+	  results=$(BUILD)/results/ihp-sg13g2/dpdcap_$$level/base; out=$(VIEWS)/dpdcap_$$level; \
+	  rm -rf $$out && mkdir -p $$out && \
+	  cp $$results/6_final.gds $$out/dpdcap_$$level.gds && \
+	  cp $$results/6_final.v $$out/dpdcap_$$level.v && \
+	  cp $$results/6_final.spef $$out/dpdcap_$$level.spef && \
+	  cp $$results/dpdcap_$$level.lef $$out/ && \
+	  for corner in slow typ fast; do cp $$results/dpdcap_$${level}_$$corner.lib $$out/ || exit 1; done && \
+	  cp constraints/dpdcap_$${level}_wide.sdc constraints/dpdcap_$${level}_narrow.sdc \
+	    constraints/dpdcap_$${level}_shift.sdc constraints/dpdcap_$${level}_ports.tcl $$out/ || exit 1; \
+	done
+	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
+	ls -l $(VIEWS)/*
+
 # CI: the channel through global placement in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci
 CI_CORES ?= 8
@@ -149,7 +210,7 @@ CI_OUT := build/ci
 ci: ci-function ci-early-top ci-place ci-early-channel ci-floorplan-fault
 
 ci-function:
-	signoff run signoff/dpdcap_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top
+	signoff run signoff/dpdcap_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top
 	signoff run signoff/dpdcap_channel.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_channel
 
 # the top's constraints against its own synthesis, with the channel as a black box

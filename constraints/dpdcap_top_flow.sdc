@@ -1,10 +1,16 @@
 source /opt/signoff/sdc.tcl
 
-create_clock -name smp_w -period 8.680 [get_ports smp_w]
-create_clock -name smp_n -period 17.360 [get_ports smp_n]
-create_clock -name lnk_clk -period 10.000 [get_ports lnk_clk]
-create_clock -name pclk -period 20.000 [get_ports pclk]
-create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+# Read again after the tree, this file keeps the clocks that exist, since OpenSTA crashes on port
+# delays that referred to a clock it has replaced.
+set defined {}
+foreach clock [all_clocks] {
+  lappend defined [get_name $clock]
+}
+foreach {name period} {smp_w 8.680 smp_n 17.360 lnk_clk 10.000 pclk 20.000 scan_clk 40.000} {
+  if {$name ni $defined} {
+    create_clock -name $name -period $period [get_ports $name]
+  }
+}
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -95,7 +95,7 @@ module channel_capture (
   // write data
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (writing_next),
+    .enable      ((writing_next) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

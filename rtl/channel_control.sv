@@ -100,7 +100,7 @@ module channel_control #(
   // results, held until the next window ends
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      ((result_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

@@ -83,7 +83,7 @@ module channel_correlator #(
   // lag lines, a[n-1] to a[n-16] and b[n-1] to b[n-32]
   clock_gate u_lag_gate (
     .clk         (clk),
-    .enable      (magnitude_valid),
+    .enable      ((magnitude_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (lag_clk)
   );
@@ -113,7 +113,7 @@ module channel_correlator #(
   // operands
   clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (window_sample),
+    .enable      ((window_sample) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -162,7 +162,7 @@ module channel_correlator #(
   // multiply, and the magnitude sums in the same stage
   clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (operand_sample),
+    .enable      ((operand_sample) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
   );
@@ -230,7 +230,7 @@ module channel_correlator #(
   // products
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (multiply_sample),
+    .enable      ((multiply_sample) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -248,7 +248,7 @@ module channel_correlator #(
   // correlation accumulators, one row of full adders per sample
   clock_gate u_accumulate_gate (
     .clk         (clk),
-    .enable      (product_sample),
+    .enable      ((product_sample) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
   );
@@ -302,7 +302,7 @@ module channel_correlator #(
   // resolve, sums and low halves in the cycle after the window ends
   clock_gate u_resolve_gate (
     .clk         (clk),
-    .enable      (accumulate_last),
+    .enable      ((accumulate_last) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (resolve_clk)
   );

@@ -34,7 +34,7 @@ module channel_delay (
   // line of o[k-1] to o[k-16]
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      ((sample_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );

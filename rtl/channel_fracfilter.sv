@@ -136,7 +136,7 @@ module channel_fracfilter (
   // coefficients
   clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (apply),
+    .enable      ((apply) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
@@ -159,35 +159,35 @@ module channel_fracfilter (
   // stage clocks
   clock_gate u_tap_gate (
     .clk         (clk),
-    .enable      (delayed_valid),
+    .enable      ((delayed_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (tap_valid),
+    .enable      ((tap_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      ((product_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
 
   clock_gate u_round_gate (
     .clk         (clk),
-    .enable      (partial_valid),
+    .enable      ((partial_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
   );
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (round_valid),
+    .enable      ((round_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

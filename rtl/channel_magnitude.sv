@@ -38,7 +38,7 @@ module channel_magnitude (
 
   clock_gate u_magnitude_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      ((word_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (magnitude_clk)
   );

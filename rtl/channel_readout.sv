@@ -82,7 +82,7 @@ module channel_readout (
 
     clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (fetch[sram]),
+      .enable      ((fetch[sram]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (held_clk[sram])
     );
@@ -101,7 +101,7 @@ module channel_readout (
   // readout word
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (held_valid),
+    .enable      ((held_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

@@ -16,7 +16,7 @@ module channel_txdelay (
   // line of t[k] to t[k-17], read at the last place
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      ((sample_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -41,7 +41,7 @@ module channel_txdelay (
 
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (stage_valid[index-1]),
+      .enable      ((stage_valid[index-1]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[index])
     );

@@ -1,3 +1,5 @@
+// Every register behind one of these gates has an asynchronous reset, and its enable is ORed with the
+// inverted reset, so that the gated clock runs while the reset is asserted.
 module clock_gate (
   input  logic clk,
   input  logic enable,

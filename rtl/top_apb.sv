@@ -463,7 +463,7 @@ module top_apb #(
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_word_gate
     clock_gate u_result_gate (
       .clk         (smp_clk),
-      .enable      (word_valid[2] && (word_index[2] == 5'(w))),
+      .enable      ((word_valid[2] && (word_index[2] == 5'(w))) || !smp_rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[w])
     );

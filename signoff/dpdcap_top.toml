@@ -112,3 +112,8 @@ reason = "the chains are stitched after floorplanning, and scan_out is tied low 
 
 [power]
 workload = "test=workload,seed=1"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan links into, between and out of the channel partitions, open while the sample clock is low"

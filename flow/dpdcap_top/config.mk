@@ -59,7 +59,23 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/cut_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/common/top_pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/top_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 # timing-driven global placement stays off, as scan replacement on this kit requires
 export GPL_TIMING_DRIVEN = 0
+
+# clock tree
+# the kit's fanout limit of 8 binds the tree, so leaves take clusters of 8 at most
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
+export CHANNEL_LATENCY = $(CHANNEL_DIR)/clock_latency.txt
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

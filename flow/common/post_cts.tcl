@@ -1,0 +1,25 @@
+# The flow SDC adds the scan clock only once the tree is built, and the stock repair after the tree is
+# skipped so that it runs here against the whole SDC.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {[info exists ::env(CONVERTER_PADDING)] && $::env(CONVERTER_PADDING)} {
+  source $::env(FLOW_DIR)/common/converter_padding.tcl
+}
+if {[info exists ::env(CHANNEL_LATENCY)]} {
+  source $::env(FLOW_DIR)/common/top_clock_balance.tcl
+}
+
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+if {[info exists ::env(CONVERTER_PADDING)] && $::env(CONVERTER_PADDING)} {
+  source $::env(FLOW_DIR)/common/clock_latency.tcl
+}
