@@ -18,11 +18,11 @@ channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
   scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl) flow/floorplan/outline.py
-top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_stitch.tcl \
+top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl \
   scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl) flow/floorplan/outline.py
 
 channel_CTS_HOOKS := flow/common/post_cts.tcl flow/common/converter_padding.tcl flow/common/clock_latency.tcl
-top_CTS_HOOKS := flow/common/post_cts.tcl flow/common/top_clock_balance.tcl
+top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl top_clock_balance.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
 ROUTE_CORES := 8
@@ -42,7 +42,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views
 
@@ -187,6 +187,48 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	done
 	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
 	ls -l $(VIEWS)/*
+
+# sign-off of both levels and the project's own checks, from a clean checkout
+SIGNOFF_OUT := build/signoff
+TESTS_OUT := build/tests
+signoff: finish-channel finish-top
+	status=0; \
+	signoff run signoff/dpdcap_channel.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_channel || status=1; \
+	signoff run signoff/dpdcap_top.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# own checks, each with the bad input that it must reject
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
+	! $(PYTHON) scripts/flat_timing.py --sdc tests/cases/phys_clock_slew.sdc --modes wide --corners slow \
+	  --out $(TESTS_OUT)/flat_timing_slew
+
+check-tm2:
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON_EXE) scripts/check_tm2.py $(top_RESULTS)/6_final.gds --cell dpdcap_top
+	$(PYTHON_EXE) tests/cases/phys_tm2_bad.py $(TESTS_OUT)/phys_tm2_bad.gds
+	! $(PYTHON_EXE) scripts/check_tm2.py $(TESTS_OUT)/phys_tm2_bad.gds
+
+check-utilization:
+	mkdir -p $(TESTS_OUT)
+	openroad -python -exit scripts/check_utilization.py channel=$(channel_RESULTS)/2_floorplan.odb top=$(top_RESULTS)/2_floorplan.odb
+	openroad -python -exit tests/cases/phys_utilization_bad.py $(channel_RESULTS)/2_floorplan.odb $(TESTS_OUT)/phys_utilization_bad.odb
+	! openroad -python -exit scripts/check_utilization.py channel=$(TESTS_OUT)/phys_utilization_bad.odb
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/channel $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	$(PYTHON) tests/cases/sim_scan_break.py --kind sce $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_broken.v
+	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	! $(PYTHON) scripts/reset_xcheck.py --work $(TESTS_OUT)/reset_skip --seeds 1 --skip-reset rst_lnk_n \
+	  $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
 
 # CI: the channel through global placement in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci

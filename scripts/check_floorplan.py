@@ -36,8 +36,9 @@ LEVELS = {
     "top": {"max_layer": "TopMetal1", "supply_layer": "TopMetal2"},
 }
 
-# flops that stay plain: synchronizer first stages and the glitch-free mux enables
-UNSCANNED = [re.compile(r"/stage1"), re.compile(r"^u_clocking/.*enable"), re.compile(r"^u_clocking/u_sync_select_")]
+# flops that stay plain: synchronizer first stages, the glitch-free mux enables and its reset synchronizers
+UNSCANNED = [re.compile(r"/stage1"), re.compile(r"^u_clocking/.*enable"), re.compile(r"^u_clocking/u_sync_select_"),
+             re.compile(r"^u_clocking/u_reset_sync_(wide|narrow)/")]
 
 failures = []
 

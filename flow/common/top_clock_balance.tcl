@@ -3,49 +3,9 @@
 # pin's latency plus the channel's internal latency, and in front of the scan_clk inputs of the link
 # and APB scan muxes until those trees match the sample tree in shift.
 set block [ord::get_db_block]
-set coarse_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set fine_master [[ord::get_db] findMaster sg13g2_buf_4]
-set balance_limit 24
-set balance_added 0
-
-# Latencies of each register's active edge per clock, from the sign-off SDC helper that the flow SDC
-# also reads. Pin properties were no use here, since their rise arrival follows scan_clk's falling
-# edge wherever one reaches the pin.
-source /opt/signoff/sdc.tcl
-proc group_late {clock {of ""}} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  if {$of eq ""} {
-    set of $clock
-  }
-  set total 0.0
-  set count 0
-  dict for {pin corners} [dict get $latencies $of] {
-    set name [get_full_name $pin]
-    if {[string match u_clocking/u_sync_select_* $name] || [string match u_clocking/*enable* $name] ||
-        ![dict exists $latencies $clock $pin slow]} {
-      continue
-    }
-    set total [expr {$total + [dict get $latencies $clock $pin slow]}]
-    incr count
-  }
-  return [expr {1e9 * $total / $count}]
-}
-
-# delay cell in front of one input pin, placed at that pin
-proc delay_before {iterm master} {
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set name "clock_balance_$::balance_added"
-  set cell [odb::dbInst_create [ord::get_db_block] $master $name]
-  set delayed [odb::dbNet_create [ord::get_db_block] $name]
-  $iterm disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $delayed
-  $iterm connect $delayed
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr ::balance_added
-}
+set ::coarse_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set ::fine_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::balance_limit 24
 
 proc balance {label input target_proc actual_proc} {
   for {set round 1} {$round <= $::balance_limit} {incr round} {
@@ -67,7 +27,7 @@ close $stream
 proc channel_target {} {
   set total 0.0
   foreach pin [get_pins u_channel_*/smp_clk] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [pin_late $pin smp_w]}]
   }
   return [expr {$total / 4 + $::channel_late}]
 }
@@ -75,12 +35,23 @@ proc top_sample {} {
   return [group_late smp_w]
 }
 
-# the top's sample registers, behind the register tree's root buffer
-set root [$block findInst clkbuf_regs_1_smp_w]
-if {$root eq "NULL"} {
-  error "clock balance: no register tree root clkbuf_regs_1_smp_w"
+# the top's sample registers, behind the root buffer of their tree
+set root_net [$block findNet smp_clk_regs]
+if {$root_net ne "NULL"} {
+  set input [[[$root_net getFirstOutput] getInst] findITerm A]
+} else {
+  set loads {}
+  foreach iterm [[[[$block findInst u_clocking/u_smp_scan_mux/u_cell] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "channel_trunk_0"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "clock balance: the sample root drives [llength $loads] tree inputs besides the channel trunk"
+  }
+  set input [lindex $loads 0]
 }
-balance sample [$root findITerm A] channel_target top_sample
+balance sample $input channel_target top_sample
 
 # link and APB trees in shift, on their scan muxes' scan_clk inputs
 proc sample_shift {} {
@@ -94,5 +65,5 @@ proc apb_shift {} {
 }
 balance link [[$block findInst u_clocking/u_lnk_scan_mux/u_cell] findITerm A1] sample_shift link_shift
 balance apb [[$block findInst u_clocking/u_pclk_scan_mux/u_cell] findITerm A1] sample_shift apb_shift
-puts "clock balance: $balance_added cells"
+puts "clock balance: $::balance_added cells"
 global_connect

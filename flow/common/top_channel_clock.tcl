@@ -1,0 +1,73 @@
+# Own trunk for the channels: buffers from the sample root down the vertical channel, one tap beside each
+# channel's clock pin, then delay in front of the early taps until the four pins are within 50 ps.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_added 0
+set spacing [expr {400 * $units}]
+
+proc trunk_buffer {input x y} {
+  set name "channel_trunk_$::trunk_added"
+  set cell [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $output setSigType CLOCK
+  incr ::trunk_added
+  return $output
+}
+
+set mux [$block findInst u_clocking/u_smp_scan_mux/u_cell]
+set root [[$mux findITerm X] getNet]
+lassign [[$mux findITerm X] getAvgXY] found x y
+set net [trunk_buffer $root $x $y]
+
+# trunk, north to south
+foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
+  set pin [[$block findInst $channel] findITerm smp_clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set trunk_x [expr {$pin_x + 20 * $units}]
+  set run [expr {abs($x - $trunk_x) + abs($y - $pin_y)}]
+  set repeaters [expr {int($run / $spacing)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set net [trunk_buffer $net [expr {int($x + ($trunk_x - $x) * $fraction)}] [expr {int($y + ($pin_y - $y) * $fraction)}]]
+  }
+  set x $trunk_x
+  set y $pin_y
+  set net [trunk_buffer $net $x $y]
+  set tap [trunk_buffer $net [expr {$pin_x + 6 * $units}] $pin_y]
+  $pin connect $tap
+}
+detailed_placement
+global_connect
+puts "clock: channel trunk of $::trunk_added buffers"
+
+# equal arrival at the four pins
+source /opt/signoff/sdc.tcl
+set fine [[ord::get_db] findMaster sg13g2_buf_4]
+set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+for {set round 1} {$round <= 20} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
+    lappend arrivals [pin_late [get_pins $channel/smp_clk] smp_w]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts "clock: channel pins round $round at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
+  set changed 0
+  foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} arrival $arrivals {
+    set gap [expr {$latest - $arrival}]
+    if {$gap > 0.05} {
+      set pin [[$block findInst $channel] findITerm smp_clk]
+      delay_before $pin [expr {$gap > 0.5 ? $coarse : $fine}]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}

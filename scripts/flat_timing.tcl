@@ -1,0 +1,408 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set results $project/build/flow/results/ihp-sg13g2
+set mode [setting FLAT_MODE wide]
+set corner [setting FLAT_CORNER slow]
+set out [file normalize [setting FLAT_OUT $project/build/flat_timing]]
+set stem [file join $out ${mode}_$corner]
+file mkdir $out
+file delete -force $stem.txt
+
+set figures [dict create mode $mode corner $corner]
+set stage start
+
+proc write_summary {status} {
+  set line "flat_timing status=$status"
+  dict for {key value} $::figures {
+    append line " $key=$value"
+  }
+  set summary [open $::stem.txt w]
+  puts $summary $line
+  close $summary
+  puts $line
+}
+
+proc need_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    error "missing or empty file $path"
+  }
+  return $path
+}
+
+proc read_parasitics {top_spef channel_spef channels} {
+  read_spef $top_spef
+  foreach channel $channels {
+    read_spef -path $channel $channel_spef
+  }
+}
+
+proc ns {seconds} {
+  return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# clock network pins reachable from start, across live edges only
+proc clock_network {start} {
+  set seen [dict create]
+  set queue [list $start]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set pin [lindex $queue $index]
+    set name [sta::get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name $pin
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        set next [$edge to_pin]
+        if {[$edge role] in {wire combinational} && ![$edge is_disabled_constant] && [sta::is_clock $next]} {
+          lappend queue $next
+        }
+      }
+      $edges finish
+    }
+  }
+  return $seen
+}
+
+# edge that clocks a register or macro pin, empty for a pin that drives more clock network
+proc active_edge {pin} {
+  set active ""
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      if {$role in {wire combinational} && [sta::is_clock [$edge to_pin]]} {
+        set active ""
+        break
+      }
+      if {$role in {"Reg Clk to Q" "Latch En to Q"} || ($active eq "" && $role in {setup hold})} {
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      }
+    }
+    $edges finish
+  }
+  return $active
+}
+
+# {clock {early late}} of the active edge at a sink, from the clock's source edge
+proc sink_arrivals {pin edge} {
+  set found [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+        continue
+      }
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge]}]
+      set index [expr {$side eq "min" ? 0 : 1}]
+      set times [expr {[dict exists $found $clock] ? [dict get $found $clock] : [list {} {}]}]
+      set old [lindex $times $index]
+      if {$old eq "" || ($side eq "min" && $time < $old) || ($side eq "max" && $time > $old)} {
+        dict set found $clock [lreplace $times $index $index $time]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+set failed 0
+if {[catch {
+  # libraries of the corner
+  set stage liberty
+  set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  switch $corner {
+    slow {
+      set stdcell sg13g2_stdcell_slow_1p08V_125C
+      set sram_corner slow_1p08V_125C
+    }
+    fast {
+      set stdcell sg13g2_stdcell_fast_1p32V_m40C
+      set sram_corner fast_1p32V_m55C
+    }
+    default {
+      error "unknown corner $corner"
+    }
+  }
+  sta::set_thread_count [setting FLAT_THREADS 4]
+  read_liberty [need_file $kit/$stdcell.lib]
+  foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_liberty [need_file $sram_views/${sram}_$sram_corner.lib]
+  }
+
+  # netlists
+  # the channel's own netlist defines dpdcap_channel, so its abstract Liberty must not be read here
+  set stage netlist
+  read_verilog [need_file [setting FLAT_TOP_NETLIST $results/dpdcap_top/base/6_final.v]]
+  read_verilog [need_file [setting FLAT_CHANNEL_NETLIST $results/dpdcap_channel/base/6_final.v]]
+  link_design dpdcap_top
+  set black_boxes {}
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    set instance [$instances next]
+    if {[$instance liberty_cell] eq "NULL"} {
+      lappend black_boxes "[sta::get_full_name $instance] ([[$instance cell] name])"
+    }
+  }
+  $instances finish
+  if {[llength $black_boxes]} {
+    error "[llength $black_boxes] instances have no Liberty view, such as [lrange $black_boxes 0 3]"
+  }
+  set channels [lsort [lmap cell [get_cells -filter "ref_name == dpdcap_channel" *] {get_full_name $cell}]]
+  dict set figures channels [llength $channels]
+  if {[llength $channels] != 4} {
+    error "expected four dpdcap_channel instances, found [llength $channels]"
+  }
+
+  # parasitics, the channel's once for each instance
+  set stage parasitics
+  set top_spef [need_file [setting FLAT_TOP_SPEF $results/dpdcap_top/base/6_final.spef]]
+  set channel_spef [need_file [setting FLAT_CHANNEL_SPEF $results/dpdcap_channel/base/6_final.spef]]
+  read_parasitics $top_spef $channel_spef $channels
+
+  # constraints of the mode
+  # the sign-off variables are set as in sign-off's own sessions. with clock_tree_built set, the SDC's
+  # port budgets count from the mean arrival over the whole flat design, so the parasitics come first.
+  # the SDC's port loads are then timed wrongly until the parasitics are read once more.
+  set stage constraints
+  set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_CORNER) $corner
+  set ::env(SIGNOFF_ROLE) $corner
+  set ::clock_tree_built 1
+  read_sdc [need_file [setting FLAT_SDC $project/constraints/dpdcap_top_$mode.sdc]]
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $stem.sdc
+  set stage parasitics
+  read_parasitics $top_spef $channel_spef $channels
+
+  # annotation of every loaded net
+  # a driver without loads (a dummy clock load, an unused SRAM output or input port) carries no wire
+  # and is left out. a partly annotated driver always counts.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set section ""
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "whole" : "partial"}]
+      continue
+    }
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    if {$section eq "partial"} {
+      lappend unannotated "$name (partly)"
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "unparsed annotation report line '$line'"
+    }
+    set loads 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr loads
+        }
+      }
+      $edges finish
+    }
+    if {$loads} {
+      lappend unannotated "$name ($loads loads)"
+    }
+  }
+  if {$section eq ""} {
+    error "no annotation report"
+  }
+  dict set figures unannotated [llength $unannotated]
+  set listing [open $stem.unannotated.rpt w]
+  puts $listing [join $unannotated \n]
+  close $listing
+  if {[llength $unannotated]} {
+    set failed 1
+    puts "unannotated loaded drivers: [llength $unannotated], listed in $stem.unannotated.rpt"
+  }
+
+  # slack
+  set stage timing
+  foreach {check side} {setup max hold min} {
+    dict set figures ${check}_wns [format %.3f [sta::worst_slack -$side]]
+    dict set figures ${check}_tns [format %.3f [sta::total_negative_slack -$side]]
+    dict set figures ${check}_violators [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 > $stem.$check.rpt
+  }
+
+  # clock sinks of the mode
+  # a domain is every sink behind the scan mux at a root, keyed by the clock that arrives there.
+  # sinks that no root reaches (the glitch-free mux's own registers) form a domain of their own
+  # source clock.
+  set stage clocks
+  set roots {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *_scan_mux*] {
+    lappend roots [get_pins -of_objects $cell -filter "direction == output"]
+  }
+  if {[llength $roots] != 3} {
+    error "expected a scan mux at each of the three clock roots, found [llength $roots]"
+  }
+  set rooted [dict create]
+  foreach root $roots {
+    set rooted [dict merge $rooted [clock_network [lindex $root 0]]]
+  }
+  set network [dict create]
+  foreach clock [sta::all_clocks] {
+    foreach source [$clock sources] {
+      dict for {name pin} [clock_network $source] {
+        dict lappend network $name [sta::get_name $clock]
+      }
+    }
+  }
+
+  # clock-path slew limits as read
+  set limits [dict create]
+  set written [open $stem.sdc]
+  set constraints_text [read $written]
+  close $written
+  foreach line [split $constraints_text \n] {
+    if {[regexp {^set_max_transition\s.*-clock_path.*?\s([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value names]} {
+      foreach name $names {
+        if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+          dict set limits $name $value
+        }
+      }
+    }
+  }
+
+  set domains [dict create]
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  set slew_misses {}
+  dict for {name clocks} $network {
+    set pin [sta::find_pin $name]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [sta::time_sta_ui [$vertex slew $edge max]]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_slew_pin $name
+        }
+        foreach clock [lsort -unique $clocks] {
+          if {[dict exists $limits $clock] && $slew > [dict get $limits $clock]} {
+            lappend slew_misses [list $slew $name $edge [dict get $limits $clock]]
+          }
+        }
+      }
+    }
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+      continue
+    }
+    set part top
+    foreach channel $channels {
+      if {[string first $channel/ $name] == 0} {
+        set part $channel
+      }
+    }
+    dict for {clock times} [sink_arrivals $pin $edge] {
+      lassign $times early late
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      set domain [expr {[dict exists $rooted $name] ? $clock : "$clock.source"}]
+      dict lappend domains $domain [list $name $part [expr {($early + $late) / 2}] $late]
+    }
+  }
+  if {![dict size $domains]} {
+    error "no clock reaches a register"
+  }
+  dict set figures worst_clock_slew [format %.3f $worst_slew]
+
+  # insertion and skew by domain
+  # insertion is the latest late-derated arrival from the clock port. skew is the spread of the arrivals
+  # midway between early and late, which with equal derates either way is the arrival without derates.
+  set insertion_limit [setting FLAT_INSERTION_LIMIT 5.1]
+  set skew_limit [setting FLAT_SKEW_LIMIT 0.6]
+  set table [open $stem.clocks.rpt w]
+  puts $table [format "%-16s %-12s %7s %9s %9s %9s" domain part sinks "min (ns)" "max (ns)" "late (ns)"]
+  foreach domain [lsort [dict keys $domains]] {
+    set sinks [dict get $domains $domain]
+    set by_mean [lsort -real -index 2 $sinks]
+    set earliest [lindex $by_mean 0]
+    set latest [lindex $by_mean end]
+    set slowest [lindex [lsort -real -index 3 $sinks] end]
+    set insertion [sta::time_sta_ui [lindex $slowest 3]]
+    set skew [sta::time_sta_ui [expr {[lindex $latest 2] - [lindex $earliest 2]}]]
+    dict set figures insertion_$domain [format %.3f $insertion]
+    dict set figures skew_$domain [format %.3f $skew]
+    dict set figures sinks_$domain [llength $sinks]
+    if {$insertion > $insertion_limit || $skew > $skew_limit} {
+      set failed 1
+    }
+    foreach part [concat top $channels] {
+      set members [lsearch -all -inline -exact -index 1 $sinks $part]
+      if {![llength $members]} {
+        continue
+      }
+      set means [lsort -real [lmap member $members {lindex $member 2}]]
+      set lates [lsort -real [lmap member $members {lindex $member 3}]]
+      puts $table [format "%-16s %-12s %7d %9s %9s %9s" $domain $part [llength $members] \
+        [ns [lindex $means 0]] [ns [lindex $means end]] [ns [lindex $lates end]]]
+    }
+    puts $table [format "%-16s %-12s %7d %9s %9s %9s  skew %.3f" $domain all [llength $sinks] \
+      [ns [lindex $earliest 2]] [ns [lindex $latest 2]] [ns [lindex $slowest 3]] $skew]
+    puts $table "  earliest [lindex $earliest 0]"
+    puts $table "  latest   [lindex $latest 0]"
+    puts $table "  slowest  [lindex $slowest 0]"
+  }
+  puts $table ""
+  if {[dict size $limits]} {
+    puts $table "clock-path slew limits: $limits, [llength $slew_misses] pin transitions over"
+    foreach miss [lrange [lsort -real -decreasing -index 0 $slew_misses] 0 49] {
+      lassign $miss slew name edge limit
+      puts $table [format "  %s %s %.3f > %s" $name $edge $slew $limit]
+    }
+  } else {
+    puts $table "clock-path slew is not measured against a limit, because the mode SDC sets no clock-path max transition"
+  }
+  puts $table [format "worst clock-network slew %.3f ns at %s" $worst_slew $worst_slew_pin]
+  close $table
+
+  if {[dict size $limits]} {
+    dict set figures clock_slew_misses [llength $slew_misses]
+    if {[llength $slew_misses]} {
+      set failed 1
+    }
+  } else {
+    dict set figures clock_slew_misses not_limited
+    puts "note: the mode SDC sets no clock-path max transition, so clock slew is reported but not judged"
+  }
+
+  foreach check {setup hold} {
+    if {[dict get $figures ${check}_wns] < 0} {
+      set failed 1
+    }
+  }
+} message]} {
+  puts "error in $stage: $message"
+  dict set figures stage $stage
+  write_summary error
+  exit 1
+}
+
+write_summary [expr {$failed ? "fail" : "pass"}]
+exit $failed

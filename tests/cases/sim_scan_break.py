@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Write a copy of a gate netlist with one scan flop taken off its chain, for scan_flush.py to reject.
+
+With --kind sce the flop's scan enable is tied low, so the chain still traces but the flop loads its
+functional input in shift and the simulation must see the pattern broken. With --kind scd the flop's
+scan input is tied low, so the trace itself must find the chain cut.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FLOP = re.compile(r"^(\s*sg13g2_sdfrbpq?_\d+\s+(\\\S+|\w+)\s*\()(.*?)(\);)", re.S | re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("netlist")
+    parser.add_argument("copy")
+    parser.add_argument("--kind", choices=["sce", "scd"], default="sce")
+    parser.add_argument("--flop", help="instance name (default: the scan flop in the middle of the file)")
+    arguments = parser.parse_args()
+
+    text = Path(arguments.netlist).read_text()
+    flops = list(FLOP.finditer(text))
+    if not flops:
+        sys.exit(f"no scan flop in {arguments.netlist}")
+    if arguments.flop:
+        chosen = [match for match in flops if match.group(2).lstrip("\\") == arguments.flop.lstrip("\\")]
+        if not chosen:
+            sys.exit(f"no scan flop {arguments.flop} in {arguments.netlist}")
+        match = chosen[0]
+    else:
+        match = flops[len(flops) // 2]
+
+    pin = arguments.kind.upper()
+    connections, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]*)\)", f".{pin}(1'b0)", match.group(3))
+    if count != 1:
+        sys.exit(f"{match.group(2)} has no {pin} connection to cut")
+    Path(arguments.copy).write_text(text[:match.start(3)] + connections + text[match.end(3):])
+    print(f"{pin} of {match.group(2)} tied low in {arguments.copy}")
+
+
+if __name__ == "__main__":
+    main()
