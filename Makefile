@@ -21,8 +21,8 @@ channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl \
   scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl) flow/floorplan/outline.py
 
-channel_CTS_HOOKS := flow/common/post_cts.tcl flow/common/converter_padding.tcl flow/common/clock_latency.tcl
-top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl top_clock_balance.tcl)
+channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl converter_padding.tcl)
+top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl top_clock_balance.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
 ROUTE_CORES := 8
@@ -79,7 +79,7 @@ $(STAMPS)/channel.cts: $(STAMPS)/channel.place FORCE
 	$(call run_stage,channel,cts,$(channel_ORFS) do-cts,$< $(channel_CONFIG) $(channel_SDC) $(channel_CTS_HOOKS))
 
 $(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
-	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG))
+	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl)
 
 $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
@@ -93,8 +93,10 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow do-generate_abstract
 
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
+CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
+
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW),$<)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/clock_latency.tcl)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -118,7 +120,7 @@ $(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
 	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
 
 $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
-	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_antennas.tcl)
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl)
 
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
 	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))
@@ -223,6 +225,8 @@ scan-flush:
 	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
 	$(PYTHON) tests/cases/sim_scan_break.py --kind sce $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_broken.v
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
+	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
+	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_load $(TESTS_OUT)/scan_load.v
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v

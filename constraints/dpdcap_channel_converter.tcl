@@ -1,5 +1,7 @@
-# the top's window of 0.4 to 4.3 ns counts from its own clock port. it is moved to the smp_clk pin by the
-# top trunk latency of each corner, as derived in Timing constraints, Channel converter inputs.
+# The top's window of 0.4 to 4.3 ns counts from its own clock port. It is moved to the smp_clk pin by the
+# latency of the top's channel trunk at each corner, late for the earliest arrival and early for the
+# latest, with 0.15 ns for the route (Timing constraints, Channel converter inputs). Shift takes the
+# functional window, which is the stricter, since scan_clk skips the glitch-free mux.
 # The flow times both corners in one session with one window. It takes the fast corner's earliest
 # arrival, which binds hold there, and the slow corner's latest, which binds setup. The slow corner's
 # earlier arrival is then met by the converter hold padding after the clock tree, which checks each
@@ -10,15 +12,11 @@ if {[info exists ::converter_role]} {
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
   set role $::env(SIGNOFF_ROLE)
 }
-set converter_window {
-  function {slow {-1.46 2.76} typical {-0.77 3.34} fast {-0.36 3.68} flow {-0.36 2.76}}
-  shift {slow {-1.07 3.11} typical {-0.52 3.56} fast {-0.20 3.82} flow {-0.20 3.11}}
-}
+set converter_window {slow {-2.75 1.83} typical {-1.91 2.56} fast {-1.07 3.29} flow {-1.07 1.83}}
 set converter_ports [get_ports {cnv_tx[*] cnv_obs[*] cnv_valid}]
 set add {}
 foreach clock $channel_clocks {
-  set kind [expr {$clock eq "scan_clk" ? "shift" : "function"}]
-  lassign [dict get $converter_window $kind $role] earliest latest
+  lassign [dict get $converter_window $role] earliest latest
   set_input_delay -clock $clock -min $earliest $converter_ports {*}$add
   set_input_delay -clock $clock -max $latest $converter_ports {*}$add
   set add -add_delay

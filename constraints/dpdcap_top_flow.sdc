@@ -38,3 +38,9 @@ source [file join $constraints dpdcap_top_ports.tcl]
 set reference [at_mean_arrival scan_clk]
 set_input_delay {*}$reference -min 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$reference -max 16.0 [get_ports {scan_en scan_mode}]
+
+# scan links into the channels
+# The lockup latches run on the sample tree, so the functional clocks also time them into the channels'
+# scan inputs, which feed only scan data inputs and matter in shift alone. scan_clk keeps its checks.
+set_false_path -from [get_clocks {smp_w smp_n}] -to [get_pins u_channel_*/scan_in*]
+

@@ -20,6 +20,11 @@ set_case_analysis 0 [get_pins -hierarchical *u_smp_n_gate*/GCLK]
 # the chains pass between clock domains, and the kit's scan flops give their scan data checks no
 # condition on the scan enable. those checks are disabled because scan_en is low.
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
+# each channel's scan inputs feed only the scan data inputs of its chains' first flops, so their checks
+# in the channel's timing view are disabled for the same reason
+for {set chain 0} {$chain < 8} {incr chain} {
+  set_disable_timing -from smp_clk -to "scan_in\[$chain\]" [get_lib_cells */dpdcap_channel]
+}
 
 set sample_clocks {smp_w}
 set link_clocks {lnk_clk}

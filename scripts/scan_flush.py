@@ -347,6 +347,29 @@ def scan_sinks(design, net, outputs):
     return sinks
 
 
+def functional_loads(design, net):
+    """Loads of a net, through buffers, other than scan data inputs and lockup latches."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for index, pin in design.loads.get(net, []):
+            cell = design.cells[index]
+            if pin == SCAN_FLOP_PIN and "SCE" in cell["pins"]:
+                continue
+            if pin == "D" and LOCKUP_LATCH.match(cell["type"]):
+                continue
+            if pin == "A" and BUFFER.match(cell["type"]):
+                pending.append(cell["pins"]["X"])
+                continue
+            found.append(f"{design.name(index)}/{pin}")
+    return found
+
+
 def trace_chains(design):
     if "scan_in" not in design.top.directions or "scan_out" not in design.top.directions:
         raise NetlistError(f"{design.top.name} has no scan_in or scan_out port")
@@ -361,6 +384,11 @@ def trace_chains(design):
         net = design.find(f"scan_in[{k}]")
         where = f"scan_in[{k}]"
         visited = set()
+        # functional loads on a scan input would void the false paths into it in the SDCs
+        others = functional_loads(design, net)
+        if others:
+            chain.error = f"scan_in[{k}] also drives {', '.join(others[:3])}"
+            continue
         while True:
             sinks = scan_sinks(design, net, outputs)
             if len(sinks) != 1:

@@ -20,13 +20,8 @@ sdc = ["constraints/dpdcap_channel_shift.sdc"]
 
 [[timing.port]]
 name = "cnv_*"
-modes = ["wide", "narrow"]
-input_ns = [-0.36, 2.76]
-
-[[timing.port]]
-name = "cnv_*"
-modes = ["shift"]
-input_ns = [-0.20, 3.11]
+modes = ["wide", "narrow", "shift"]
+input_ns = [-1.07, 1.83]
 
 [[timing.port]]
 name = "*"

@@ -1,17 +1,17 @@
-# mean register clock latency from the clock port, late at the slow corner and early at the fast one,
-# for the top to balance its own registers against
-set late 0.0
-set early 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set late [expr {$late + [get_property $pin arrival_max_rise]}]
-  set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  incr count
-}
-if {$count == 0} {
-  error "clock latency: no register clock pins"
+# mean sample clock latency of the routed channel's registers from its clock pin, for the top to
+# balance its own registers against
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+
+set slow [mean_clock_arrival smp_w slow]
+set fast [mean_clock_arrival smp_w fast]
+if {$slow <= 0.0 || $fast <= 0.0} {
+  error "clock latency: no propagated smp_w latency"
 }
 set stream [open $::env(RESULTS_DIR)/clock_latency.txt w]
-puts $stream [format "registers %d late %.3f early %.3f" $count [expr {$late / $count}] [expr {$early / $count}]]
+puts $stream [format "mean slow %.3f fast %.3f" $slow $fast]
 close $stream
-puts [format "clock latency: %d registers, mean late %.3f ns, mean early %.3f ns" $count [expr {$late / $count}] [expr {$early / $count}]]
+puts [format "clock latency: mean %.3f ns at the slow corner, %.3f ns at the fast corner" $slow $fast]

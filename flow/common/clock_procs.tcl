@@ -4,7 +4,7 @@ set ::balance_added 0
 # also reads. Pin properties were no use here, since their rise arrival follows scan_clk's falling
 # edge wherever one reaches the pin.
 source /opt/signoff/sdc.tcl
-proc group_late {clock {of ""}} {
+proc group_mean {clock {of ""}} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   if {$of eq ""} {
     set of $clock
@@ -29,7 +29,7 @@ proc delay_before {iterm master} {
   lassign [$iterm getAvgXY] found x y
   set name "clock_balance_$::balance_added"
   set cell [odb::dbInst_create [ord::get_db_block] $master $name]
-  set delayed [odb::dbNet_create [ord::get_db_block] $name]
+  set delayed [odb::dbNet_create [ord::get_db_block] "${name}_net"]
   $iterm disconnect
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $delayed
@@ -39,26 +39,25 @@ proc delay_before {iterm master} {
   incr ::balance_added
 }
 
-# late slow-corner latency of the clock's rising edge at a pin
-proc pin_late {pin clock} {
+# slow-corner latency of the clock's rising edge at a pin, midway between early and late like the
+# sign-off command's mean
+proc pin_mean {pin clock} {
   # arrivals are searched only on demand
   sta::worst_slack_cmd max
-  set late ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name mark] &&
-        $corner eq "slow" && $name eq $clock && $mark eq "^"} {
-      set time [expr {1e9 * [$path arrival]}]
-      if {$late eq "" || $time > $late} {
-        set late $time
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name mark] &&
+          $corner eq "slow" && $name eq $clock && $mark eq "^"} {
+        lappend times [expr {1e9 * [$path arrival]}]
       }
     }
+    $paths finish
   }
-  $paths finish
-  if {$late eq ""} {
+  if {![llength $times]} {
     error "clock balance: no $clock arrival at [get_full_name $pin]"
   }
-  return $late
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
-

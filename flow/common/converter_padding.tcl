@@ -26,7 +26,8 @@ proc converter_slack {role scene delay} {
   return $slacks
 }
 
-# cells go in through the database, because timing crashed after insert_buffer in this session
+# Cells go in through the database, because timing crashed after insert_buffer in this session. Their
+# nets get names of their own, since a net named like an instance breaks the SPEF.
 set added 0
 for {set round 1} {$round <= $pad_limit} {incr round} {
   estimate_parasitics -placement
@@ -52,7 +53,7 @@ for {set round 1} {$round <= $pad_limit} {incr round} {
     set net [$load getNet]
     lassign [$load getAvgXY] found x y
     set pad [odb::dbInst_create $block $pad_master "converter_pad_$added"]
-    set padded [odb::dbNet_create $block "converter_pad_$added"]
+    set padded [odb::dbNet_create $block "converter_pad_net_$added"]
     $load disconnect
     [$pad findITerm A] connect $net
     [$pad findITerm X] connect $padded

@@ -1,6 +1,7 @@
 # The flow SDC adds the scan clock only once the tree is built, and the stock repair after the tree is
 # skipped so that it runs here against the whole SDC.
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/clock_wires.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -21,7 +22,3 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-
-if {[info exists ::env(CONVERTER_PADDING)] && $::env(CONVERTER_PADDING)} {
-  source $::env(FLOW_DIR)/common/clock_latency.tcl
-}

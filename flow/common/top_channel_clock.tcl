@@ -1,6 +1,7 @@
 # Own trunk for the channels: buffers from the sample root down the vertical channel, one tap beside each
 # channel's clock pin, then delay in front of the early taps until the four pins are within 50 ps.
 set block [ord::get_db_block]
+
 set units [$block getDbUnitsPerMicron]
 set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ::trunk_added 0
@@ -9,7 +10,7 @@ set spacing [expr {400 * $units}]
 proc trunk_buffer {input x y} {
   set name "channel_trunk_$::trunk_added"
   set cell [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] "${name}_net"]
   [$cell findITerm A] connect $input
   [$cell findITerm X] connect $output
   $cell setLocation $x $y
@@ -40,29 +41,31 @@ foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
   set net [trunk_buffer $net $x $y]
   set tap [trunk_buffer $net [expr {$pin_x + 6 * $units}] $pin_y]
   $pin connect $tap
+  set ::trunk_tap($channel) [[ord::get_db_block] findInst "channel_trunk_[expr {$::trunk_added - 1}]"]
 }
 detailed_placement
 global_connect
 puts "clock: channel trunk of $::trunk_added buffers"
 
 # equal arrival at the four pins
-source /opt/signoff/sdc.tcl
+# Delay goes in front of each tap, which keeps driving the pin's wire into the channel, one cell a round
+# because a cell's delay depends on where the placer puts it. The smallest cell adds about 0.13 ns, so
+# a pin within 0.16 ns of the latest is left, or the latest would keep moving.
 set fine [[ord::get_db] findMaster sg13g2_buf_4]
 set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 30} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
-    lappend arrivals [pin_late [get_pins $channel/smp_clk] smp_w]
+    lappend arrivals [pin_mean [get_pins $channel/smp_clk] smp_w]
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
   puts "clock: channel pins round $round at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
   set changed 0
   foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} arrival $arrivals {
     set gap [expr {$latest - $arrival}]
-    if {$gap > 0.05} {
-      set pin [[$block findInst $channel] findITerm smp_clk]
-      delay_before $pin [expr {$gap > 0.5 ? $coarse : $fine}]
+    if {$gap > 0.16} {
+      delay_before [$::trunk_tap($channel) findITerm A] [expr {$gap > 0.5 ? $coarse : $fine}]
       set changed 1
     }
   }

@@ -20,19 +20,19 @@ proc balance {label input target_proc actual_proc} {
   }
 }
 
-# channel latency, late at the slow corner
+# the routed channel's mean latency at the slow corner
 set stream [open $::env(CHANNEL_LATENCY)]
-lassign [gets $stream] - - - ::channel_late
+lassign [gets $stream] - - ::channel_late
 close $stream
 proc channel_target {} {
   set total 0.0
   foreach pin [get_pins u_channel_*/smp_clk] {
-    set total [expr {$total + [pin_late $pin smp_w]}]
+    set total [expr {$total + [pin_mean $pin smp_w]}]
   }
   return [expr {$total / 4 + $::channel_late}]
 }
 proc top_sample {} {
-  return [group_late smp_w]
+  return [group_mean smp_w]
 }
 
 # the top's sample registers, behind the root buffer of their tree
@@ -55,13 +55,13 @@ balance sample $input channel_target top_sample
 
 # link and APB trees in shift, on their scan muxes' scan_clk inputs
 proc sample_shift {} {
-  return [group_late scan_clk smp_w]
+  return [group_mean scan_clk smp_w]
 }
 proc link_shift {} {
-  return [group_late scan_clk lnk_clk]
+  return [group_mean scan_clk lnk_clk]
 }
 proc apb_shift {} {
-  return [group_late scan_clk pclk]
+  return [group_mean scan_clk pclk]
 }
 balance link [[$block findInst u_clocking/u_lnk_scan_mux/u_cell] findITerm A1] sample_shift link_shift
 balance apb [[$block findInst u_clocking/u_pclk_scan_mux/u_cell] findITerm A1] sample_shift apb_shift

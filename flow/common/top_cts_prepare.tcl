@@ -5,3 +5,5 @@ foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
   [[$block findInst $channel] findITerm smp_clk] disconnect
 }
 puts "clock: channel clock pins taken off the sample tree"
+
+source $::env(FLOW_DIR)/common/clock_wires.tcl

@@ -64,6 +64,7 @@ export GPL_TIMING_DRIVEN = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_channel_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export CONVERTER_PADDING = 1
@@ -71,5 +72,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/channel_pre_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -77,6 +77,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_pre_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -3,7 +3,9 @@
 
 With --kind sce the flop's scan enable is tied low, so the chain still traces but the flop loads its
 functional input in shift and the simulation must see the pattern broken. With --kind scd the flop's
-scan input is tied low, so the trace itself must find the chain cut.
+scan input is tied low, so the trace itself must find the chain cut. With --kind load the flop's
+functional input is moved to scan_in[0], which the trace must refuse as a functional load on a scan
+input.
 """
 
 import argparse
@@ -18,7 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist")
     parser.add_argument("copy")
-    parser.add_argument("--kind", choices=["sce", "scd"], default="sce")
+    parser.add_argument("--kind", choices=["sce", "scd", "load"], default="sce")
     parser.add_argument("--flop", help="instance name (default: the scan flop in the middle of the file)")
     arguments = parser.parse_args()
 
@@ -34,12 +36,13 @@ def main():
     else:
         match = flops[len(flops) // 2]
 
-    pin = arguments.kind.upper()
-    connections, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]*)\)", f".{pin}(1'b0)", match.group(3))
+    pin = "D" if arguments.kind == "load" else arguments.kind.upper()
+    value = "scan_in[0]" if arguments.kind == "load" else "1'b0"
+    connections, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]*)\)", f".{pin}({value})", match.group(3))
     if count != 1:
         sys.exit(f"{match.group(2)} has no {pin} connection to cut")
     Path(arguments.copy).write_text(text[:match.start(3)] + connections + text[match.end(3):])
-    print(f"{pin} of {match.group(2)} tied low in {arguments.copy}")
+    print(f"{pin} of {match.group(2)} set to {value} in {arguments.copy}")
 
 
 if __name__ == "__main__":

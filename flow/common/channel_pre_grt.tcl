@@ -1,0 +1,2 @@
+# clock nets on the upper layers, as the tree was estimated
+set_routing_layers -clock Metal4-Metal5
