@@ -46,7 +46,7 @@ Runs
    * - ``test=align``
      - loop delays 0, 5 and 16 aligned by the integer delay, delay and phase changed between captures, ``cnv_valid`` low around the strobe in one channel
    * - ``test=contention``
-     - a counted strobe while one channel holds two unread captures, an apply during continuous triggers, settings written during an apply, a second apply while busy, and an ``IRQ_STATUS`` bit set by hardware in the cycle of its clearing write
+     - a counted strobe while one channel holds two unread captures, an apply during continuous triggers, settings written during an apply, a second apply while busy, an ``IRQ_STATUS`` bit set by hardware in the cycle of its clearing write, and six applies that each wait for a set in flight while a strobe arrives in every second sample clock until ``STATUS.apply_busy`` clears, every strobe checked as dropped and counted in ``DROP_COUNT``
 
 The mux phase measurement runs on a second instance because the testbench
 may not probe inside the design. It sees the same clocks and the same unit,
@@ -54,29 +54,39 @@ but its switch times are the testbench's, not those of the apply handshake
 inside the design. A threshold set above 4.34 ns made the run fail, which
 shows that the measurement is live.
 
+The cycle in which an apply is accepted cannot be seen at the ports. In the
+contention run both settings count every strobe and ``cnv_valid`` is held low
+during the apply, so every strobe of the stream must be dropped, whichever one
+meets the acceptance. Each stream starts at a random phase, which gives each of
+the six applies an even chance of a strobe in exactly the accepting cycle. A
+probe of the acceptance in a local build, which is not part of the testbench,
+found such a strobe in 4 of the 6 applies with the listed seed and in 3 to 6
+over 12 seeds. Two altered copies of the trigger, one that leaves that strobe
+uncounted and one that starts a set with it, passed every run of the previous
+testbench and failed the contention run at the first apply that met a strobe.
+
 Mutant survivors
 ----------------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The testbench catches 24 of the 30 (26 are required) and 17 of the 20 (14
-required). Each survivor was examined, and no test at the ports can show
-it for the reason given.
+The testbench catches 25 of the 30 (26 are required) and 17 of the 20 (14
+required). ``u_apb.res_word`` never reset is now set aside by the check and
+redrawn. Each survivor was examined, and no test at the ports can show it for
+the reason given.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port-level test shows it
-   * - ``u_apb.res_word`` never reset
-     - it is loaded with 0 at every result load before a word is taken, and words selected outside a load never reach the holding registers, whose load pipeline is reset
    * - ``u_trigger.apply_broadcast``, ``u_channel_3.u_fracfilter.filtered_valid``, ``u_channel_1.u_control.read_request``, ``u_channel_3.u_control.read_credit`` never reset
-     - each copies a register that is reset, and the sample clock runs two edges before the retimed reset releases, so each holds 0 again before anything that reads it leaves reset
+     - each copies a register that is reset. The sample clock restarts two edges before the retimed reset releases on the third, in the top and in the channels, so each copy holds 0 again before anything that reads it leaves reset
    * - ``u_channel_1.u_delay.line`` never reset
      - no capture can start after a sample reset without an apply, whose refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
    * - ``smp_w`` side clock gate, CLK pin inverted
-     - this moves the wide sample clock to the falling edge of ``smp_w``, and every input is stable from 4.3 ns, before that edge at 4.34 ns, while all other ports are asynchronous to the sample clock
+     - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns) and holds the value that the rising edge would take. All other ports are asynchronous to the sample clock
    * - ``!reset_pending`` stuck at 1 in the framer's write permission
-     - it allows writing in one cycle before the clear handshake starts, when the framer, cleared by the same reset, has nothing to write
+     - it allows writing in the one cycle before the clear handshake starts. The framer, cleared by the same reset, has nothing to write then, because a set needs an apply, a refill and a capture after the reset, while the handshake ends within a few cycles of both running clocks. Only a ``lnk_clk`` that stops for several microseconds in the middle of a clear handshake would show it
    * - ``frame_state == FRAME_IDLE`` stuck at 1 in ``framer_empty``
      - the term is implied by an empty set queue, since the state leaves idle only with a queued set and returns to it on the edge that removes the set
 
@@ -85,7 +95,9 @@ These stand as a listed miss in ``signoff/pending``.
 Not checked
 -----------
 
-* A counted strobe in the exact cycle in which an apply is accepted.
+* The restart of the divider count in the accepting cycle on its own. With the
+  divider at 0 in both settings, which the drop check needs, a strobe in that
+  cycle and one in the cycle after it give the same result at the ports.
 * The channel's limit of 6 words after ``rd_ready`` falls, which is
   internal; only the absence of loss under backpressure is checked.
 * ``scan_out``, which carries chain data once the chains are stitched.

@@ -2163,6 +2163,56 @@ module dpdcap_tb;
     apb_write(ADDR_IRQ_STATUS, 1 << IRQ_DROP);
   endtask
 
+  // Strobes in every second sample clock run across an apply that waits for a set in flight. Both settings
+  // count every strobe and cnv_valid is held low, so each strobe must be dropped. The accepting cycle is not
+  // seen at the ports, so the stream starts at a random phase, which gives each call an even chance of a
+  // strobe in exactly that cycle.
+  task automatic strobes_across_accept();
+    settings_t settings;
+    logic [31:0] drops;
+    logic [31:0] status;
+    int set_end;
+    int first;
+    int count;
+    bit streaming;
+
+    wait_set_received(last_started_strobe());
+    set_end = words_received + SET_WORDS;
+    strobe_when_safe();
+    wait_capture_done(last_strobe());
+    apb_read(ADDR_DROP_COUNT, drops);
+    apb_write(ADDR_IRQ_STATUS, 1 << IRQ_DROP);
+    settings = random_settings(0, MODE_CONTINUOUS);
+    apply_begin(settings, 1);
+
+    // with 800 words of the set still to come, the FIFO and the stream output cannot hold them all, so the
+    // framer is still writing the set
+    wait_words(set_end - 800);
+    first = strobes.size();
+    hold_frame = 0;
+    wait_sample_edges(random_range(0, 1));
+    streaming = 1;
+    fork
+      while (streaming)
+        give_strobe(KIND_DROP, 0, -1, -1, 1);
+      begin
+        apb_read(ADDR_STATUS, status);
+        if (!status[STATUS_BUSY])
+          fail("the apply ended before the strobe stream began");
+        wait_apply_idle(600000.0, 0.0);
+        streaming = 0;
+      end
+    join
+    hold_frame = 1;
+    count = strobes.size() - first;
+    apply_end();
+
+    note($sformatf("%0d strobes across the acceptance of an apply", count));
+    apb_expect(ADDR_DROP_COUNT, (drops + 32'(count)) & 32'hFF, 32'hFF, "DROP_COUNT after strobes across an apply");
+    expect_irq_status(IRQ_DROP, 1, "drop after strobes across an apply");
+    apb_write(ADDR_IRQ_STATUS, 1 << IRQ_DROP);
+  endtask
+
   task automatic test_contention();
     settings_t first;
     settings_t second;
@@ -2232,6 +2282,10 @@ module dpdcap_tb;
     apply_settings(second);
     strobe_when_safe();
     give_strobe(KIND_DROP, 0, -1, -1, 1);
+
+    // a counted strobe in the cycle in which an apply is accepted
+    repeat (6)
+      strobes_across_accept();
 
     settings = random_settings(0, MODE_SINGLE);
     settings.divider = 2;
