@@ -1,6 +1,7 @@
 # The channel's abstract carries no antenna figures, so a net across its edge can break the rule while
-# the router's check passes. A diode is placed beside every channel input and beside every gate that a
-# channel output drives.
+# the router's check passes. A diode is placed beside every gate that a channel output drives. Diodes
+# beside the channel inputs would stand in the 40 um channel beside the column, whose tracks channel 0
+# needs, so those nets rely on the router's own repair at this level.
 set block [ord::get_db_block]
 set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set units [$block getDbUnitsPerMicron]
@@ -23,11 +24,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set direction [[$iterm getMTerm] getIoType]
-    if {$direction eq "INPUT"} {
-      lassign [$iterm getAvgXY] found x y
-      place_diode $block $net [list [expr {$x + 4 * $units}] $y] "channel_diode_$diodes"
-      incr diodes
-    } elseif {$direction eq "OUTPUT"} {
+    if {$direction eq "OUTPUT"} {
       foreach load [$net getITerms] {
         if {$load eq $iterm || [[$load getMTerm] getIoType] ne "INPUT" || [[$load getInst] isBlock]} {
           continue
@@ -39,7 +36,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "antennas: $diodes diodes beside the channel pins and the gates they drive"
+puts "antennas: $diodes diodes beside the gates that the channels drive"
 
 global_connect
 detailed_placement
