@@ -17,7 +17,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/channel_% r
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_TP).lef $(CHANNEL_DIR)/dpdcap_channel.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_TP)_slow_1p08V_125C.lib $(CHANNEL_DIR)/dpdcap_channel_slow.lib
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_TP).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_TP).gds $(CHANNEL_DIR)/6_final.gds
 
 # corners
 export CORNERS = slow fast
