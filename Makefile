@@ -163,6 +163,73 @@ images: finish-channel finish-top
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_RESULTS)/6_final.def -rd lefs="$(top_LEFS)" \
 	  -rd png=runs/dpdcap_top.png -rd width=900 -rd height=600
 
+# the top's own abstract, for the hand-off views
+abstract-top: $(STAMPS)/top.abstract
+$(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
+	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast do-generate_abstract && \
+	  $(top_ORFS) CORNERS=typ do-generate_abstract && $(top_ORFS) CORNERS=slow do-generate_abstract,$<)
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+VIEWS := build/views
+views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
+	for level in channel top; do \
+	  results=$(BUILD)/results/ihp-sg13g2/dpdcap_$$level/base; out=$(VIEWS)/dpdcap_$$level; \
+	  rm -rf $$out && mkdir -p $$out && \
+	  cp $$results/6_final.gds $$out/dpdcap_$$level.gds && \
+	  cp $$results/6_final.v $$out/dpdcap_$$level.v && \
+	  cp $$results/6_final.spef $$out/dpdcap_$$level.spef && \
+	  cp $$results/dpdcap_$$level.lef $$out/ && \
+	  for corner in slow typ fast; do cp $$results/dpdcap_$${level}_$$corner.lib $$out/ || exit 1; done && \
+	  cp constraints/dpdcap_$${level}_wide.sdc constraints/dpdcap_$${level}_narrow.sdc \
+	    constraints/dpdcap_$${level}_shift.sdc constraints/dpdcap_$${level}_ports.tcl $$out/ || exit 1; \
+	done
+	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
+	ls -l $(VIEWS)/*
+
+# sign-off of both levels and the project's own checks, from a clean checkout
+SIGNOFF_OUT := build/signoff
+TESTS_OUT := build/tests
+signoff: finish-channel finish-top
+	status=0; \
+	signoff run signoff/dpdcap_channel.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_channel || status=1; \
+	signoff run signoff/dpdcap_top.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# own checks, each with the bad input that it must reject
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
+	! $(PYTHON) scripts/flat_timing.py --sdc tests/cases/phys_clock_slew.sdc --modes wide --corners slow \
+	  --out $(TESTS_OUT)/flat_timing_slew
+
+check-tm2:
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON_EXE) scripts/check_tm2.py $(top_RESULTS)/6_final.gds --cell dpdcap_top
+	$(PYTHON_EXE) tests/cases/phys_tm2_bad.py $(TESTS_OUT)/phys_tm2_bad.gds
+	! $(PYTHON_EXE) scripts/check_tm2.py $(TESTS_OUT)/phys_tm2_bad.gds
+
+check-utilization:
+	mkdir -p $(TESTS_OUT)
+	openroad -python -exit scripts/check_utilization.py channel=$(channel_RESULTS)/2_floorplan.odb top=$(top_RESULTS)/2_floorplan.odb
+	openroad -python -exit tests/cases/phys_utilization_bad.py $(channel_RESULTS)/2_floorplan.odb $(TESTS_OUT)/phys_utilization_bad.odb
+	! openroad -python -exit scripts/check_utilization.py channel=$(TESTS_OUT)/phys_utilization_bad.odb
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/channel $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	$(PYTHON) tests/cases/sim_scan_break.py --kind sce $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_broken.v
+	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
+	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
+	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_load $(TESTS_OUT)/scan_load.v
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	! $(PYTHON) scripts/reset_xcheck.py --work $(TESTS_OUT)/reset_skip --seeds 1 --skip-reset rst_lnk_n \
+	  $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+
 # CI: the channel through global placement in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci
 CI_CORES ?= 8
