@@ -12,7 +12,7 @@ if {[info exists ::converter_role]} {
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
   set role $::env(SIGNOFF_ROLE)
 }
-set converter_window {slow {-2.75 1.83} typical {-1.91 2.56} fast {-1.07 3.29} flow {-1.07 1.83}}
+set converter_window {slow {-2.75 1.83} typical {-1.63 2.81} fast {-1.07 3.29} flow {-1.07 1.83}}
 set converter_ports [get_ports {cnv_tx[*] cnv_obs[*] cnv_valid}]
 set add {}
 foreach clock $channel_clocks {

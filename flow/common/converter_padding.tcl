@@ -4,7 +4,8 @@
 set pad_cell sg13g2_dlygate4sd3_1
 set block [ord::get_db_block]
 set pad_master [[ord::get_db] findMaster $pad_cell]
-set pad_margin 0.10
+# the first routed channel read up to 0.43 ns less hold on these paths than the flow's estimate
+set pad_margin 0.35
 set pad_limit 14
 
 # This runs on smp_w alone, before the SDC is read again after the tree. Only the converter delays are
@@ -34,12 +35,13 @@ for {set round 1} {$round <= $pad_limit} {incr round} {
   set hold_slow [converter_slack slow slow min]
   set setup_slow [converter_slack slow slow max]
   set hold_fast [converter_slack fast fast min]
+  set hold_typical [converter_slack typical typ min]
   set inserted 0
   set worst_hold 1e9
   set worst_setup 1e9
   foreach {port slow_slack endpoint} $hold_slow {port_f fast_slack endpoint_f} $hold_fast \
-          {port_s setup_slack endpoint_s} $setup_slow {
-    set hold [expr {min($slow_slack, $fast_slack)}]
+          {port_t typical_slack endpoint_t} $hold_typical {port_s setup_slack endpoint_s} $setup_slow {
+    set hold [expr {min($slow_slack, $fast_slack, $typical_slack)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
     set worst_setup [expr {min($worst_setup, $setup_slack)}]
     if {$hold >= $pad_margin} {

@@ -20,7 +20,8 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_TP)_slow_1p08V_125C.lib $(CHANNE
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_TP).gds $(CHANNEL_DIR)/6_final.gds
 
 # corners
-export CORNERS = slow fast
+# the typical corner is repaired too, since sign-off judges hold there as well
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_TP)_slow_1p08V_125C.lib \
                         $(CHANNEL_DIR)/dpdcap_channel_slow.lib
@@ -74,7 +75,12 @@ export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
 export CHANNEL_LATENCY = $(CHANNEL_DIR)/clock_latency.txt
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.05
+# The first routed channel read up to 1.1 ns worse than its global route, with weak drivers on long
+# nets, and sign-off's slow corner adds 12% to the extracted capacitance. Repair therefore keeps
+# 0.5 ns of setup in hand and a fifth of the slew and capacitance limits.
+export SETUP_SLACK_MARGIN = 0.5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_pre_grt.tcl
