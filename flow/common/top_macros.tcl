@@ -55,8 +55,9 @@ for {set index 0} {$index < 3} {incr index} {
 
 # The converter inputs run 10 um from the die edge to the channel pins, so they are not buffered here.
 # A buffer on them could only stand outside the column, across a channel that blocks every routing layer.
+# The frame strobe runs 2.6 mm to the trigger instead, and needs repeaters and its hold delay.
 foreach bterm [$block getBTerms] {
-  if {[string match "cnv_*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+  if {[string match "cnv_*" [$bterm getName]] && [$bterm getName] ne "cnv_frame" && [$bterm getNet] ne "NULL"} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
