@@ -61,3 +61,23 @@ proc pin_mean {pin clock} {
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
+
+# delay cell between a net and all its loads but those of the excluded instances
+proc delay_after {net master exclude} {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set name "clock_balance_$::balance_added"
+  set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+  set delayed [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $exclude} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr ::balance_added
+}

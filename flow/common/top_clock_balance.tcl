@@ -35,23 +35,33 @@ proc top_sample {} {
   return [group_mean smp_w]
 }
 
-# the top's sample registers, behind the root buffer of their tree
-set root_net [$block findNet smp_clk_regs]
-if {$root_net ne "NULL"} {
-  set input [[[$root_net getFirstOutput] getInst] findITerm A]
-} else {
-  set loads {}
-  foreach iterm [[[[$block findInst u_clocking/u_smp_scan_mux/u_cell] findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "channel_trunk_0"} {
-      lappend loads $iterm
+# the top's whole sample tree, behind one chain at the root
+# The chain sits between the sample root and every load but the channel trunk, so that the gated
+# branches and the SRAM clocks move with the register tree. A chain in front of the register tree's
+# root alone left the FIFO SRAMs' sample clocks at 2.66 ns against up to 6.91 ns for the top's other
+# sinks (run top-route-1).
+set ::sample_root [[[$block findInst u_clocking/u_smp_scan_mux/u_cell] findITerm X] getNet]
+# The first cell drives the whole tree, so it is a strong buffer, and each later one goes in front
+# of the chain.
+set ::root_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc balance_root {label target_proc actual_proc} {
+  for {set round 1} {$round <= $::balance_limit} {incr round} {
+    estimate_parasitics -placement
+    set gap [expr {[$target_proc] - [$actual_proc]}]
+    puts [format "clock balance %s round %d: %.3f ns early" $label $round $gap]
+    if {$gap < 0.15} {
+      return
     }
+    if {$round == 1} {
+      set master $::root_master
+    } else {
+      set master [expr {$gap > 0.9 ? $::coarse_master : $::fine_master}]
+    }
+    delay_after $::sample_root $master {channel_trunk_0}
+    detailed_placement
   }
-  if {[llength $loads] != 1} {
-    error "clock balance: the sample root drives [llength $loads] tree inputs besides the channel trunk"
-  }
-  set input [lindex $loads 0]
 }
-balance sample $input channel_target top_sample
+balance_root sample channel_target top_sample
 
 # link and APB trees in shift, on their scan muxes' scan_clk inputs
 proc sample_shift {} {
