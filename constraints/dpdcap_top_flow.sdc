@@ -44,3 +44,11 @@ set_input_delay {*}$reference -max 16.0 [get_ports {scan_en scan_mode}]
 # scan inputs, which feed only scan data inputs and matter in shift alone. scan_clk keeps its checks.
 set_false_path -from [get_clocks {smp_w smp_n}] -to [get_pins u_channel_*/scan_in*]
 
+
+# converter inputs across the two sample clocks
+# The flow lets smp_w and smp_n both reach the sample tree, so an input delayed against one is also
+# taken into registers and channel pins of the other under the crossing bound between them. Only one
+# clocks the tree in each mode, so these paths do not exist. The bound had also kept the hold repair
+# off the frame strobe (-3.3 ns left at its port register, run top-route-2).
+set_false_path -from [get_clocks smp_w] -through [get_ports {cnv_*}] -to [get_clocks smp_n]
+set_false_path -from [get_clocks smp_n] -through [get_ports {cnv_*}] -to [get_clocks smp_w]
