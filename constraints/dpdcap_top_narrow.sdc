@@ -36,3 +36,8 @@ set crossings {
   {smp_w smp_n} {smp_n smp_w}
 }
 source [file join [file dirname [info script]] dpdcap_top_ports.tcl]
+
+# scan outputs outside shift
+# scan_out belongs to scan_clk (Interface specification, Top ports), and in functional operation no
+# receiver samples it, so its paths under the functional clocks are not timed.
+set_false_path -to [get_ports {scan_out[*]}]

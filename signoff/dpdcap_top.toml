@@ -106,12 +106,23 @@ reason = "the RES registers are loaded only while STATUS.results_ready is low an
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_channel_*/scan_in*"]
 stage = "layout"
-reason = "the chains are stitched after floorplanning, and scan_out is tied low in the RTL until then"
+reason = "the chains are stitched after floorplanning and then led through the channels, whose scan inputs the RTL ties low; scan_out is tied low in the RTL until then"
 
 [power]
 workload = "test=workload,seed=1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field uses these write data bits (Interface specification, Register map)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_linkout*", "u_apb*", "u_framer*", "u_trigger*"]
+to = ["scan_lockup_*"]
+reason = "scan data only: a lockup latch passes the last bit of its chain into a channel's scan input, which only shift uses, so in wide and narrow nothing captures it"
 
 [[allow]]
 what = "latch"
