@@ -105,10 +105,10 @@ from = ["u_apb*result_window", "u_apb*result_sum_tx", "u_apb*result_sum_obs", "u
 reason = "the RES registers are loaded only while STATUS.results_ready is low and hold still while it is high, and software reads them after seeing that flag"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_channel_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "dpdcap_channel/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after floorplanning and then led through the channels, whose scan inputs the RTL ties low; scan_out is tied low in the RTL until then"
+reason = "the chains are stitched after floorplanning and then led through the channels, whose scan inputs the RTL ties low and whose scan_en is low in functional operation; scan_out is tied low in the RTL until then"
 
 [power]
 workload = "test=workload,seed=1"
