@@ -12,9 +12,8 @@ Hand-off views
 --------------
 
 The hand-off views of both levels are built from the final databases into
-``build/views/dpdcap_top`` and ``build/views/dpdcap_channel``. The target
-that builds them (``make views``) is not written yet, because no level has
-been routed; the table gives the views it will deliver.
+``build/views/dpdcap_top`` and ``build/views/dpdcap_channel`` by
+``make views``, which first builds both levels and their abstracts.
 The chip needs only the top's views, because the channel instances are
 inside the top's GDS and netlist. The channel's views are delivered for
 reference and for flat timing.
@@ -38,15 +37,19 @@ reference and for flat timing.
      - final Verilog, channels as instances of ``dpdcap_channel``
      - final Verilog
    * - SPEF
-     - slow corner with maximum RC, fast corner with minimum RC
-     - same corners
+     - one file, extracted with the kit's nominal rules
+     - same
    * - SDC
      - ``wide``, ``narrow``, ``shift``
      - ``wide``, ``narrow``, ``shift``
 
-Each Liberty file is written in a session that holds only that corner,
-from an SDC without a driving cell on the clock ports, so that the
-clock-to-output of one corner does not leak into another. The Liberty
+Each Liberty file is written in a session that holds only that corner, so
+that the clock-to-output of one corner does not leak into another. The
+session reads the level's final SDC, which drives every input, the clock
+port included, through ``sg13g2_buf_4``, so each arc includes that
+buffer's delay. The sign-off command extracts its own parasitics at each
+corner, with the nominal capacitance scaled by 1.12 at the slow corner and
+by 0.88 at the fast one; the delivered SPEF is the flow's nominal one. The Liberty
 models are timing models of the block's boundary. A path inside the block
 that does not touch a port is not in them, and chip-level timing that needs
 it must be run flat from the netlists and SPEF files.

@@ -513,6 +513,44 @@ a maximum of 2.68 ns and a minimum of -1.39 ns at the slow corner, counted
 from the channel's ``smp_clk`` pin. The numbers are recomputed from the
 placed top.
 
+Clock trees as built
+^^^^^^^^^^^^^^^^^^^^
+
+The estimates above did not hold in layout. The placed top's mux cells take
+1.5 to 1.9 ns, the trunk down the vertical channel 1.0 to 1.4 ns more,
+and the routed channel's own tree 2.3 ns, so the sample registers stand at
+about 5 ns at the slow corner instead of 3.3 ns. The run records give the
+figures of each pass, and the README the measured insertion and skew
+against their limits.
+
+In the channel the stock tree is built with clusters of at most eight
+sinks and a buffer every 100 um. Its clock nets are estimated on Metal5 and
+routed on Metal4 and Metal5, because the platform's average clock wire is
+three times as resistive and gave a tree with 0.86 ns of skew on the placed
+channel, against 0.53 ns on Metal5. The ``cnv_*`` paths get
+``sg13g2_dlygate4sd3_1`` cells after the tree, one a round on each path
+still short of hold, until hold is met at every corner against that
+corner's own window and 0.35 ns is left in hand. This padding is about 600
+cells a channel, and the routed channel's mean latency is written out for
+the top.
+
+At the top the four channel clock pins are taken off the sample net before
+the tree is built, because the tree builder would balance them with the
+top's own registers. After the tree a trunk of ``sg13g2_buf_16`` stages runs
+from the sample root down the vertical channel, with a tap beside each
+channel pin, and delay in front of the early taps brings the four pins
+within 0.16 ns of each other. A chain between the sample root and every
+other load then delays the whole top tree, registers, clock gates and FIFO
+SRAM clocks alike, until its mean latency equals a channel pin's plus the
+channel's own. In ``shift`` the link and APB trees are brought to the
+sample tree by delay on the ``scan_clk`` inputs of their scan muxes, which
+leaves their functional latency unchanged.
+
+The top's eight chains run through its own flops and then through channels
+0 to 3. A lockup latch (``sg13g2_dllrq_1``, reset tied high, open while the
+sample clock is low) stands on every link into, between and out of the
+channels, 40 in all.
+
 Other critical paths
 ^^^^^^^^^^^^^^^^^^^^
 

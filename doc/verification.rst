@@ -65,6 +65,43 @@ over 12 seeds. Two altered copies of the trigger, one that leaves that strobe
 uncounted and one that starts a set with it, passed every run of the previous
 testbench and failed the contention run at the first apply that met a strobe.
 
+Layout checks of the project
+----------------------------
+
+The sign-off command judges the netlists and layouts of each level. The
+project's own scripts cover what it does not measure, and ``make signoff``
+runs them after both sign-off runs. Each was run once on an input that it
+must reject, and those runs stay in the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input that it rejects
+   * - ``flat-timing``
+     - both final netlists linked as one design, the channel SPEF read for each instance, one session per mode and corner: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, every loaded net annotated
+     - an SDC that sets a clock-path transition limit of 0.3 ns; a channel SPEF cut short and a missing SPEF were rejected during development
+   * - ``scan-flush``
+     - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
+     - a channel netlist with one scan flop's scan enable tied low, and one with a flop's data input moved onto ``scan_in[0]``
+   * - ``reset-xcheck``
+     - every register unknown, all resets asserted for their minimum lengths with the clocks running at random phases, then no control output unknown and every register with a reset value read back over APB, in Icarus
+     - the top with ``rst_lnk_n`` never asserted
+   * - ``check-tm2``
+     - TopMetal2 lines closer than 5 um where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR), in the top's GDS
+     - a generated GDS with two such pairs
+   * - ``check-utilization``
+     - the channel's standard-cell area over its core less the SRAMs and their halos, at the floorplan, against 52% with 2 points either way
+     - the channel's floorplan with 5,921 delay cells added
+
+The simulations are zero-delay apart from a 0.1 ns output delay on the
+kit's flops and latches, so they show no hold or skew problem in
+``shift``. Those are left to the timing checks. The scan flush checks the
+lockup latches by structure. The mode SDCs set no clock-path transition
+limit, so ``flat-timing`` reports clock slew without judging it, and the
+sign-off command's own limit on clock pins applies.
+
 Mutant survivors
 ----------------
 
@@ -100,10 +137,7 @@ Not checked
   cycle and one in the cycle after it give the same result at the ports.
 * The channel's limit of 6 words after ``rd_ready`` falls, which is
   internal; only the absence of loss under backpressure is checked.
-* ``scan_out``, which carries chain data once the chains are stitched.
-* Gate-level simulation and the four-state reset simulation have not been
-  run. Coverage was measured once, on an earlier form of the testbench
-  (99.3% of lines, 98.5% of branches), and not on the final one.
+* A capture through the scan chains. The scan flush shifts only.
 
 Known weaknesses
 ----------------
@@ -114,11 +148,16 @@ Known weaknesses
   one edge after the pointer is zeroed. No word is lost and the open frame
   is still completed, but the first write comes later than it needs to.
   This was found by reading the design and has no test.
-* Gate simulation of the channel's synthesized netlist (``signoff run
-  --only gatesim`` on the channel, the final netlist not yet built) failed
-  one run from a random start: the top's result holding registers, which
-  are RTL in that simulation, read random values after reset. They sit
-  behind clock gates that stay closed during reset, and a reset that is low
-  from time 0 gives the RTL's ``negedge`` no event. Every other run of the
-  synthesized netlist passed. Opening the clock gates during reset would
-  remove the difference; it has not been done.
+* The top's nets into channel inputs have no antenna diode of their own.
+  The channel's abstract gives no gate area for its inputs, so the router's
+  check at the top cannot judge them, and the sign-off antenna check says
+  it did not check them. Diodes beside those pins would stand in the
+  channel beside the column that channel 0's nets need.
+* The channel's converter window rests on the trunk latency of a placed
+  top with estimated parasitics, with 0.15 ns allowed for the routed trunk,
+  and its typical row is scaled from the slow one rather than read.
+* Gate simulation of the synthesized channel had once failed from a random
+  start, because the top's result registers, behind clock gates that
+  stayed closed during reset, missed their reset in RTL simulation. The
+  gates now open while their reset is asserted, and gate simulation passes
+  on both levels.

@@ -18,13 +18,10 @@ sdc = ["constraints/dpdcap_channel_narrow.sdc"]
 name = "shift"
 sdc = ["constraints/dpdcap_channel_shift.sdc"]
 
-# the converter window counts from the clock at the smp_clk pin, as derived in Timing constraints,
-# Channel converter inputs
 [[timing.port]]
 name = "cnv_*"
 modes = ["wide", "narrow", "shift"]
 input_ns = [-1.07, 1.83]
-against = "pin"
 
 [[timing.port]]
 name = "*"
