@@ -1,0 +1,15 @@
+name,figure,value
+dpdcap_channel,bench_set_link_cycles,4118
+dpdcap_channel,bench_strobe_latency_cycles,6
+dpdcap_channel,cell_area_um2,580387
+dpdcap_channel,core_area_um2,1.28564e+06
+dpdcap_channel,die_area_um2,1.30998e+06
+dpdcap_channel,excepted_endpoints,0
+dpdcap_channel,exceptions,6
+dpdcap_channel,hold_slack_ns,-0.020679
+dpdcap_channel,period_ns,8.68
+dpdcap_channel,power_mw,55.4853
+dpdcap_channel,setup_slack_ns,-1.33194
+dpdcap_channel,synth_cells,31426
+dpdcap_channel,timed_endpoints,32451
+dpdcap_channel,wire_length_um,1.55955e+06
