@@ -4,6 +4,9 @@ load_design 3_3_place_gp.odb 2_floorplan.sdc
 set misses {}
 
 # constraints as written, warnings count as misses
+# They are read in their form after the clock tree, with scan_clk and the scan controls, which the flow
+# adds only then.
+set ::clock_tree_built 1
 sta::redirect_string_begin
 read_sdc $::env(SDC_FILE)
 set text [sta::redirect_string_end]
