@@ -1,14 +1,16 @@
 Runs
 ====
 
-Every run is at 8.68 ns with scan flops, the slow and fast corners, 5% OCV
-derates and the locked uncertainty, at ``NUM_CORES`` = 4. Timing is read
-at the slow corner for setup and at the fast corner for hold, with ideal
-clocks and placement parasitics. Recovery from ``smp_rst_n`` is listed on
-its own, because placement leaves the reset tree unrepaired. Overflow is
-that of a global route of the placed cells. No run has been routed, so no
-run has a DRC count. Top figures rest on the channel's abstract and on
-timing views written from the placed channel, and are estimates.
+Every run is at 8.68 ns with scan flops, 5% OCV derates and the locked
+uncertainty, at ``NUM_CORES`` = 4 and eight threads for detailed routing.
+Placed runs are read at the slow corner for setup and at the fast corner
+for hold, with ideal clocks and placement parasitics, and their top figures
+rest on the channel's placed views. Routed runs give the worst setup and
+hold of ``signoff run`` over every mode and corner, where one was run, and
+otherwise the flow's own figure after the tree, marked as such. Recovery
+from ``smp_rst_n`` is listed on its own for placed runs. Overflow is that
+of the level's global route. ``signoff.csv`` holds the recorded figures of
+the last sign-off run of each level.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +191,94 @@ timing views written from the placed channel, and are estimates.
      - not routed
      -
      - channel_cts_probe
+   * - channel-route-1
+     - channel
+     - GDS, not signed off
+     - -0.29 (flow, routed)
+     -
+     -
+     - -0.18 (flow, routed)
+     - 0
+     - 0
+     -
+     - channel_route_1
+   * - top-cts-trial
+     - top
+     - clock tree (variant ``trial``)
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - top_trial_trees
+   * - top-grt-trial
+     - top
+     - global route (variant ``trial``)
+     -
+     -
+     -
+     -
+     - 3,542 to 0
+     - not routed
+     -
+     - top_trial_trees
+   * - channel-route-2
+     - channel
+     - GDS, sign-off
+     - -0.922
+     -
+     - -3.44
+     - -0.427
+     - 0
+     - 0
+     - 578,893
+     - channel_route_2
+   * - top-route-1
+     - top
+     - GDS, sign-off without DRC
+     - -1.14 (``scan_out``)
+     -
+     -
+     - -6.05
+     - 0
+     - stopped
+     -
+     - top_route_1
+   * - top-route-2
+     - top
+     - GDS, stopped
+     -
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     - top_route_1
+   * - channel-route-3
+     - channel
+     - GDS, sign-off recorded
+     - -1.332
+     -
+     - -1.44
+     - -0.021
+     - 0
+     - 0
+     - 580,387
+     - channel_route_3
+   * - top-route-3
+     - top
+     - GDS, sign-off recorded
+     - +0.316
+     -
+     -
+     - -0.546
+     - 0
+     - running
+     -
+     - top_route_3
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
