@@ -276,8 +276,8 @@ the last sign-off run of each level.
      -
      - -0.546
      - 0
-     - running
-     -
+     - 414 (off-grid)
+     - 214,847
      - top_route_3
 
 The WNS column is the worst setup slack of the register paths of the

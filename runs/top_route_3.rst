@@ -51,7 +51,7 @@ Sign-off, recorded
 
    * - check
      - result
-   * - lock, size, design, structure, equiv, placement, grid, parasitics, bench, corners, routing, coverage, constrained, clocks, exceptions, sdc, power, gatesim, macros, ir, rtl, lvs
+   * - lock, size, design, structure, equiv, goals, placement, grid, parasitics, bench, corners, routing, coverage, constrained, clocks, exceptions, sdc, power, gatesim, macros, ir, rtl, lvs
      - pass (IR drop 0.06% on VDD and 0.07% on VSS with each rail fed at all of its pins)
    * - slack
      - setup meets everywhere (worst +0.316 ns, ``narrow`` at the slow corner); hold -0.444 ns in ``wide`` and -0.546 ns in ``narrow`` at the slow corner, -0.124 ns at the fast corner, all on the frame strobe register, and -0.005 ns in ``shift`` at the fast corner on a FIFO SRAM data input
@@ -63,8 +63,10 @@ Sign-off, recorded
      - the lockup crossing entry named domains that no chain end came from in this layout; with the link domain alone it passes (``--only crossings``, run after)
    * - mutants
      - open: 25 of 30 (26 needed), as listed in ``signoff/pending``
+   * - levels
+     - fails because the channel's run fails
    * - drc
-     - 0 errors in five of its six decks; the sixth was still running when this record was written
+     - 278 Metal1, 68 TopMetal2 and 68 TopMetal2 pin shapes off the 5 nm grid at x = 2,644.5 to 2,646.3 um, along the PLL keep-out's west edge, whose position (one fifth of the die width from the east, 2,646.528 um) is off the grid; the latch-up deck alone took 78 minutes
 
 The frame strobe's hold repair now works, but it was made on the flow's
 estimates and left 0.44 to 0.55 ns at the slow corner. Its hold needs the

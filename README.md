@@ -39,7 +39,7 @@ netlists with the channel's SPEF at each instance.
 | insertion delay, clock port to any sink | 5.1 ns at every corner | flat, `smp_w`: 5.39 ns slow, 2.47 ns fast; `scan_clk` 4.97 ns slow | top-route-3 |
 | skew per domain across partitions and top | 0.6 ns | flat, `smp_w`: 0.650 ns slow, 0.301 ns fast; `scan_clk` 0.610 ns slow; `lnk_clk` 0.055 ns; `pclk` 0.016 ns | top-route-3 |
 | static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.04% VDD, 0.03% VSS; top 0.06% VDD, 0.07% VSS (each rail fed at all supply pins) | channel-route-3, top-route-3 |
-| DRC and LVS | clean | channel 0 DRC errors, LVS clean; top LVS clean, DRC 0 errors in five of its six decks, the sixth still running when this was written | channel-route-3, top-route-3 |
+| DRC and LVS | clean | channel 0 DRC errors, LVS clean; top LVS clean, DRC 278 Metal1 and 68 TopMetal2 shapes (and 68 pin shapes) off the 5 nm grid along the PLL keep-out's west edge | channel-route-3, top-route-3 |
 | TopMetal2 spacing (TM2.bR) | no violation | 0 in the top's GDS | top-route-3 |
 | partition utilization | 52% at the start | 52.3% of the channel's free rows at the floorplan | channel-route-3 |
 | scan chains | 8 per channel, the top's 8 through channels 0 to 3 | flushed: 8 chains of 494 flops in the channel, 8 of 2,211 flops and 5 lockup latches at the top | top-route-3 |
@@ -99,6 +99,12 @@ Each failing sign-off item is in `signoff/pending` with its figure.
 - Top, electrical: the 268 converter ports reach the channel pins without a
   buffer, as the floorplan keeps those 10 um nets unbuffered; one FIFO SRAM
   output carries 65.9 fF against 64 fF.
+- Top, DRC: 278 Metal1 and 68 TopMetal2 shapes (with their 68 pin shapes)
+  are off the 5 nm grid at x = 2,644.5 to 2,646.3 um, along the PLL
+  keep-out's west edge. That edge lies one fifth of the die width from the
+  east (2,646.528 um), which is not on the grid; snapping it is the likely
+  fix. The channel and the rest of the top are clean.
+- Top, levels: fails because the channel's own run fails.
 - Top, antenna: one net at a ratio of 287 against 200. The nets into channel
   inputs are not checked by `signoff`, which lacks gate areas for them, and
   carry no diode of their own.
