@@ -38,3 +38,14 @@ period_ns = 40.0
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the converter window counts from the clock at the top's own port, which reaches smp_clk through the top's trunk
+[[timing.port]]
+name = "cnv_*"
+modes = ["wide", "narrow", "shift"]
+against = "pin"
+
+# outline at 52% utilization of the rows beside the SRAMs, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1316000

@@ -78,3 +78,8 @@ max = 4200
 [[goal]]
 figure = "bench_strobe_latency_cycles"
 max = 7
+
+# die of about 1.5:1 around four channels at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7315000
