@@ -35,10 +35,97 @@ proc need_file {path} {
   return $path
 }
 
+# the top must be read first and nothing reduced, because each channel's half of a boundary net is
+# added to the network that the top's half left on the net above the port
 proc read_parasitics {top_spef channel_spef channels} {
-  read_spef $top_spef
-  foreach channel $channels {
-    read_spef -path $channel $channel_spef
+  sta::redirect_string_begin
+  set failed [catch {
+    read_spef $top_spef
+    foreach channel $channels {
+      read_spef -path $channel $channel_spef
+    }
+  } message]
+  set text [sta::redirect_string_end]
+  set log [open $::stem.parasitics.log w]
+  puts -nonewline $log $text
+  close $log
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -line {^(Warning|Error)} $text]
+  dict set ::figures spef_warnings $warnings
+  if {$warnings} {
+    set ::failed 1
+    puts "SPEF lines not applied: $warnings, listed in $::stem.parasitics.log"
+  }
+}
+
+proc read_inventory {path} {
+  set diodes {}
+  set caps {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+      diode {
+        lappend diodes [lrange $fields 1 end]
+      }
+      net {
+        lappend caps [lrange $fields 1 end]
+      }
+      default {
+        error "unparsed line '$line' in $path"
+      }
+    }
+  }
+  close $file
+  return [list $diodes $caps]
+}
+
+# a SPEF name with an unescaped divider is also tried as a flat name, as the SPEF reader does
+proc find_spef_net {path} {
+  set net [sta::find_net $path]
+  if {$net eq "NULL"} {
+    set matches [get_nets -quiet $path]
+    if {[llength $matches] == 1} {
+      set net [lindex $matches 0]
+    }
+  }
+  return $net
+}
+
+proc place_diodes {diodes parent} {
+  set prefix [expr {$parent eq "" ? "" : "$parent/"}]
+  set parent_instance [expr {$parent eq "" ? [sta::top_instance] : [sta::find_instance $parent]}]
+  foreach diode $diodes {
+    lassign $diode name pin cell net_name
+    set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$lib_cell eq ""} {
+      error "antenna cell $cell has no Liberty view"
+    }
+    foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+      if {[get_property $lib_pin direction] ne "input"} {
+        error "antenna cell $cell has a pin [get_name $lib_pin] that is not an input"
+      }
+    }
+    set net [find_spef_net $prefix$net_name]
+    if {$net eq "NULL"} {
+      error "net $prefix$net_name of antenna diode $prefix$name not found"
+    }
+    set instance [sta::find_instance $prefix$name]
+    if {$instance eq "NULL"} {
+      set instance [sta::make_instance_cmd $name $lib_cell $parent_instance]
+    } elseif {[[$instance liberty_cell] name] ne $cell} {
+      error "$prefix$name is already a [[$instance liberty_cell] name]"
+    }
+    set existing [$instance find_pin $pin]
+    if {$existing ne "NULL" && [$existing net] ne "NULL"} {
+      if {[[$existing net] highest_connected_net] ne [$net highest_connected_net]} {
+        error "$prefix$name/$pin is already on net [get_full_name [$existing net]]"
+      }
+      continue
+    }
+    sta::connect_pin_cmd $instance [[$instance cell] find_port $pin] $net
   }
 }
 
@@ -167,6 +254,18 @@ if {[catch {
     error "expected four dpdcap_channel instances, found [llength $channels]"
   }
 
+  # antenna diodes
+  # the final netlists leave the diodes out while the SPEF still routes through their pins, so they are
+  # placed from the SPEF's own list. without them the wire beyond a diode is lost and its loads cut off.
+  set stage diodes
+  lassign [read_inventory [need_file [setting FLAT_TOP_INVENTORY ""]]] top_diodes top_caps
+  lassign [read_inventory [need_file [setting FLAT_CHANNEL_INVENTORY ""]]] channel_diodes channel_caps
+  place_diodes $top_diodes ""
+  foreach channel $channels {
+    place_diodes $channel_diodes $channel
+  }
+  dict set figures diodes [expr {[llength $top_diodes] + [llength $channels] * [llength $channel_diodes]}]
+
   # parasitics, the channel's once for each instance
   set stage parasitics
   set top_spef [need_file [setting FLAT_TOP_SPEF $results/dpdcap_top/base/6_final.spef]]
@@ -196,16 +295,21 @@ if {[catch {
   set annotation [sta::redirect_string_end]
   set section ""
   set unannotated {}
+  set partial_loads [dict create]
   foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
       set section [expr {$partial eq "" ? "whole" : "partial"}]
+      continue
+    }
+    if {$section eq "partial" && [regexp {^  (\S.*)$} $line -> load]} {
+      dict lappend partial_loads $name $load
       continue
     }
     if {![regexp {^ (\S.*)$} $line -> name]} {
       continue
     }
     if {$section eq "partial"} {
-      lappend unannotated "$name (partly)"
+      dict set partial_loads $name {}
       continue
     }
     set pin [sta::find_pin $name]
@@ -229,6 +333,9 @@ if {[catch {
   if {$section eq ""} {
     error "no annotation report"
   }
+  dict for {name loads} $partial_loads {
+    lappend unannotated "$name (partly, not reaching [join $loads {, }])"
+  }
   dict set figures unannotated [llength $unannotated]
   set listing [open $stem.unannotated.rpt w]
   puts $listing [join $unannotated \n]
@@ -236,6 +343,58 @@ if {[catch {
   if {[llength $unannotated]} {
     set failed 1
     puts "unannotated loaded drivers: [llength $unannotated], listed in $stem.unannotated.rpt"
+  }
+
+  # wire capacitance of every net against its SPEF total
+  # a boundary net is one net here, so the totals of its halves in the two files are added
+  set stage capacitance
+  set expected [dict create]
+  set missing {}
+  set sources [list "" $top_caps]
+  foreach channel $channels {
+    lappend sources $channel/ $channel_caps
+  }
+  foreach {prefix caps} $sources {
+    foreach entry $caps {
+      lassign $entry name cap
+      set net [find_spef_net $prefix$name]
+      if {$net eq "NULL"} {
+        lappend missing $prefix$name
+        continue
+      }
+      set flat [$net highest_connected_net]
+      dict set expected $flat [expr {$cap + ([dict exists $expected $flat] ? [dict get $expected $flat] : 0.0)}]
+    }
+  }
+  set scene [sta::cmd_scene]
+  set mismatches {}
+  set spef_total 0.0
+  set read_total 0.0
+  dict for {net cap} $expected {
+    set read [$net wire_capacitance $scene max]
+    set spef_total [expr {$spef_total + $cap}]
+    set read_total [expr {$read_total + $read}]
+    # the reduction to a pi model in single precision moves a total by up to about 5e-6 of it
+    if {abs($read - $cap) > 1e-19 + 1e-5 * $cap} {
+      lappend mismatches [list [get_full_name $net] $cap $read [expr {abs($read - $cap)}]]
+    }
+  }
+  dict set figures cap_mismatches [expr {[llength $mismatches] + [llength $missing]}]
+  dict set figures wire_cap_spef_pf [format %.3f [expr {$spef_total * 1e12}]]
+  dict set figures wire_cap_read_pf [format %.3f [expr {$read_total * 1e12}]]
+  set listing [open $stem.capacitance.rpt w]
+  puts $listing [format "%-60s %12s %12s" net "SPEF (fF)" "read (fF)"]
+  foreach mismatch [lsort -real -decreasing -index 3 $mismatches] {
+    lassign $mismatch name cap read
+    puts $listing [format "%-60s %12.4f %12.4f" $name [expr {$cap * 1e15}] [expr {$read * 1e15}]]
+  }
+  foreach name $missing {
+    puts $listing [format "%-60s %12s %12s" $name "" "not found"]
+  }
+  close $listing
+  if {[llength $mismatches] || [llength $missing]} {
+    set failed 1
+    puts "nets whose wire capacitance differs from the SPEF: [dict get $figures cap_mismatches], listed in $stem.capacitance.rpt"
   }
 
   # slack
