@@ -9,8 +9,8 @@ foreach clock [all_clocks] {
 if {"smp_w" ni $defined} {
   create_clock -name smp_w -period 8.680 [get_ports smp_clk]
 }
-# The tree builder stops on two clocks at one pin (CTS-0114), so scan_clk is added once the tree is
-# built; the hook after the tree sets ::clock_tree_built and reads this file again.
+# scan_clk is added only once the tree is built, because the tree builder stops on two clocks at one pin
+# (CTS-0114). the hook after the tree sets ::clock_tree_built and reads this file again.
 set channel_clocks {smp_w}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   if {"scan_clk" ni $defined} {
@@ -36,7 +36,8 @@ if {![file exists [file join $constraints dpdcap_channel_ports.tcl]]} {
 source [file join $constraints dpdcap_channel_ports.tcl]
 
 # scan controls
-# before the tree they are left unconstrained, since only smp_w exists then
+# they take 40% of the scan_clk period, as every other input from the top does. before the tree they are
+# left unconstrained, since only smp_w exists then.
 if {"scan_clk" in $channel_clocks} {
   set reference [at_mean_arrival scan_clk]
   set_input_delay {*}$reference -min 0.0 [get_ports {scan_en scan_mode}]

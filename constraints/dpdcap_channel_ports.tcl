@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] dpdcap_channel_converter.tcl]
 
 # control, readout and results
 # the top registers these ports next to the partition on a tree balanced to the channel's,
-# and takes 40% of the period for its clock-to-output, the route and its setup
+# and takes 40% of the period for its clock-to-output, the route and its setup. the scan ports take the
+# same figure in every mode so that each port has a budget, though only shift uses them.
 set inputs [get_ports {ctl_* rd_ready smp_rst_n scan_in[*]}]
 set outputs [get_ports {rd_data[*] rd_valid rd_last res_* scan_out[*]}]
 set add {}

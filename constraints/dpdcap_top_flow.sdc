@@ -11,6 +11,8 @@ foreach {name period} {smp_w 8.680 smp_n 17.360 lnk_clk 10.000 pclk 20.000 scan_
     create_clock -name $name -period $period [get_ports $name]
   }
 }
+# one setup figure for every clock. narrow's 0.52 ns is left to its mode SDC, and the 0.5 ns of setup
+# that the repair keeps in hand covers the difference.
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -40,15 +42,15 @@ set_input_delay {*}$reference -min 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$reference -max 16.0 [get_ports {scan_en scan_mode}]
 
 # scan links into the channels
-# The lockup latches run on the sample tree, so the functional clocks also time them into the channels'
+# the lockup latches run on the sample tree, so the functional clocks also time them into the channels'
 # scan inputs, which feed only scan data inputs and matter in shift alone. scan_clk keeps its checks.
 set_false_path -from [get_clocks {smp_w smp_n}] -to [get_pins u_channel_*/scan_in*]
 
 
 # converter inputs across the two sample clocks
-# The flow lets smp_w and smp_n both reach the sample tree, so an input delayed against one is also
-# taken into registers and channel pins of the other under the crossing bound between them. Only one
-# clocks the tree in each mode, so these paths do not exist. The bound had also kept the hold repair
+# the flow lets smp_w and smp_n both reach the sample tree, so an input delayed against one is also
+# taken into registers and channel pins of the other under the crossing bound between them. only one
+# clocks the tree in each mode, so these paths do not exist. the bound had also kept the hold repair
 # off the frame strobe (-3.3 ns left at its port register, run top-route-2).
 set_false_path -from [get_clocks smp_w] -through [get_ports {cnv_*}] -to [get_clocks smp_n]
 set_false_path -from [get_clocks smp_n] -through [get_ports {cnv_*}] -to [get_clocks smp_w]

@@ -26,6 +26,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set_disable_timing -from smp_clk -to "scan_in\[$chain\]" [get_lib_cells */dpdcap_channel]
 }
 
+# scan_in and scan_out take the sample clock outside shift so that every port keeps a budget. scan_in
+# feeds only scan data inputs, whose checks are disabled above, and scan_out is not timed below.
 set sample_clocks {smp_n}
 set link_clocks {lnk_clk}
 set apb_clocks {pclk}

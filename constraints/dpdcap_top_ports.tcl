@@ -48,6 +48,7 @@ foreach clock $apb_clocks {
 }
 
 # scan chain ends
+# the scan ports get 40% of the period outside the block, as the channel boundary does
 set add {}
 foreach clock $scan_clocks {
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]

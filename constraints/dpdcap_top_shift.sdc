@@ -13,10 +13,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester drives and reads every port in shift, so every port budget counts from scan_clk
 set sample_clocks {scan_clk}
 set link_clocks {scan_clk}
 set apb_clocks {scan_clk}
 set scan_clocks {scan_clk}
+# the glitch-free mux and its synchronizers stay on smp_w and smp_n in shift, so their crossings keep
+# their bounds
 set crossings {
   {scan_clk smp_w} {smp_w scan_clk}
   {scan_clk smp_n} {smp_n scan_clk}

@@ -2,57 +2,83 @@ Integration notes
 =================
 
 Savusavu-DPDCAP is delivered as one hard block, ``dpdcap_top``, which
-contains the four channel partitions. The chip places it once, beside the
-clock generator's PLL, and connects its clocks, resets, the front end on
-the west, the baseband link on the east and the APB and test signals on
-the south. The behaviour at the ports is given in the Interface
-specification, and the structure and budgets behind it in the Design plan.
+contains the four channel partitions ``u_channel_0`` to ``u_channel_3``
+(each a ``dpdcap_channel``, placed R0 in a column along the west edge,
+channel 0 at the north). The chip places the block once, with the clock
+generator's PLL in the block's north-east keep-out, and connects its clocks
+and resets, the front end on the west, the baseband link on the east and the
+APB and test signals on the south. The behaviour at the ports is given in the
+Interface specification, and the structure and budgets behind it in the
+Design plan.
+
+Figures marked with a run come from that layout and will change with the
+next one. Run top-route-3 is the top of the current layout and run
+channel-route-3 its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - origin in the top (um)
+   * - ``dpdcap_top`` outline
+     - 3,308.16 x 2,199.96 (run top-route-3)
+     - 0, 0
+   * - ``dpdcap_channel`` outline
+     - 2,586.24 x 506.52 (run channel-route-3)
+     - x = 10.08; y = 1,666.14, 1,119.72, 573.30 and 26.88 for channels 0 to 3 (run top-route-3)
+   * - PLL keep-out
+     - 661.63 x 549.99 (run top-route-3)
+     - 2,646.528, 1,649.97 to the north-east corner
 
 Hand-off views
 --------------
 
-The hand-off views of both levels are built from the final databases into
-``build/views/dpdcap_top`` and ``build/views/dpdcap_channel`` by
-``make views``, which first builds both levels and their abstracts.
-The chip needs only the top's views, because the channel instances are
-inside the top's GDS and netlist. The channel's views are delivered for
-reference and for flat timing.
+``make views`` builds both levels to GDS and their abstracts, and then
+copies the views into ``build/views/dpdcap_top`` and
+``build/views/dpdcap_channel``. The chip needs only the top's views, because
+the channel instances are inside the top's GDS and netlist. The channel's
+views are delivered for reference and for flat timing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``dpdcap_top``
-     - ``dpdcap_channel``
+     - file
+     - made by
    * - GDS
-     - full layout, channels and SRAMs included
-     - full layout, SRAMs included
+     - ``dpdcap_top.gds``
+     - the flow's final stream-out, with the channels and the SRAMs merged in
    * - LEF
-     - abstract with pins, TopMetal2 supply pins and obstructions
-     - abstract with TopMetal1 supply pins
+     - ``dpdcap_top.lef``
+     - the flow's abstract (``write_abstract_lef -bloat_occupied_layers``)
    * - Liberty
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - same corners
+     - ``dpdcap_top_slow.lib`` (1.08 V, 125 C), ``dpdcap_top_typ.lib`` (1.20 V, 25 C), ``dpdcap_top_fast.lib`` (1.32 V, -40 C)
+     - the flow's abstract (``write_timing_model``), one session per corner
    * - netlist
-     - final Verilog, channels as instances of ``dpdcap_channel``
-     - final Verilog
+     - ``dpdcap_top.v``
+     - the flow's final Verilog, with the channels as instances of ``dpdcap_channel``
    * - SPEF
-     - one file, extracted with the kit's nominal rules
-     - same
+     - ``dpdcap_top.spef``
+     - the flow's extraction at nominal parasitics
    * - SDC
-     - ``wide``, ``narrow``, ``shift``
-     - ``wide``, ``narrow``, ``shift``
+     - ``dpdcap_top_wide.sdc``, ``dpdcap_top_narrow.sdc``, ``dpdcap_top_shift.sdc`` with ``dpdcap_top_ports.tcl``
+     - copies of ``constraints/``
 
-Each Liberty file is written in a session that holds only that corner, so
+Each Liberty file is written in a session that holds only its corner, so
 that the clock-to-output of one corner does not leak into another. The
-session reads the level's final SDC, which drives every input, the clock
-port included, through ``sg13g2_buf_4``, so each arc includes that
-buffer's delay. The sign-off command extracts its own parasitics at each
-corner, with the nominal capacitance scaled by 1.12 at the slow corner and
-by 0.88 at the fast one; the delivered SPEF is the flow's nominal one. The Liberty
-models are timing models of the block's boundary. A path inside the block
-that does not touch a port is not in them, and chip-level timing that needs
-it must be run flat from the netlists and SPEF files.
+session reads the flow's final SDC and SPEF, and the SDC drives every input,
+the clock ports included, through ``sg13g2_buf_4``, so each arc includes
+that buffer's delay. The models cover the block's boundary only. A path
+inside the block that does not touch a port is not in them. The sign-off
+command extracts its own parasitics at each corner (about 12% above nominal
+capacitance at the slow corner), while the delivered SPEF is the flow's
+nominal one.
+
+The SDC files are written for OpenSTA and OpenROAD. They source
+``/opt/signoff/sdc.tcl`` of the installed sign-off command, whose
+``at_mean_arrival`` gives each budget a reference pin at the register
+nearest the mean clock arrival.
 
 Clocks
 ------
@@ -63,74 +89,221 @@ Clocks
    * - port
      - source
      - frequency
-     - edge
+     - SDC period (ns)
+     - pin (um, run top-route-3)
+     - pin capacitance, slow (fF)
+     - latency to the registers, slow / fast (ns)
    * - ``smp_w``
      - clock generator PLL
      - 115.2 MHz
-     - north, west of the keep-out
+     - 8.680
+     - north, x = 2,638.1
+     - 118
+     - 4.48 to 5.39 / 2.05 to 2.47
    * - ``smp_n``
      - clock generator PLL
      - 57.6 MHz
-     - north, west of the keep-out
+     - 17.360
+     - north, x = 2,629.0
+     - 166
+     - 4.56 to 5.46 / 2.09 to 2.51
    * - ``lnk_clk``
      - baseband interface block
      - 100 MHz
-     - east
+     - 10.000
+     - east, y = 1,341.9
+     - 61
+     - 1.35 to 1.48 / 0.60 to 0.68
    * - ``pclk``
      - APB
      - 50 MHz
-     - south
+     - 20.000
+     - south, x = 3,159.4
+     - 78
+     - 0.89 to 0.95 / 0.39 to 0.43
    * - ``scan_clk``
      - test pad
      - 25 MHz
-     - north
+     - 40.000
+     - north, x = 2,619.8
+     - 125
+     - 4.12 to 4.97 / 1.92 to 2.34, in ``shift``
 
-``smp_w`` and ``smp_n`` must come from the PLL of the clock generator and
-must both run without glitches whenever ``rst_smp_n`` is released and
-whenever an apply may change the rate. The glitch-free mux turns the old
-side off on the old clock before it turns the new side on, so it
-waits for ever if the old clock has stopped. No phase relation between the
-two is needed.
+The latencies run from the earliest register to the latest one with the late
+derate, over the channels and the top, from flat timing of both netlists
+(``make flat-timing``, run top-route-3). The pin capacitances are those of
+the slow Liberty. The block has no clock output, and all five clocks are
+asynchronous to each other inside it.
 
-The block has no clock output. All five clocks are asynchronous to each
-other inside the block.
+``smp_w`` and ``smp_n`` enter a glitch-free mux near their pins. Each side
+has a latch clock gate whose enable is synchronized in that side's clock, and
+the two gated clocks are ORed and pass through the scan mux into the sample
+tree. After a sample reset the mux selects ``smp_w``, and only an accepted
+apply changes the rate, while captures are idle. The mux turns the old side
+off on the old clock before it turns the new side on, so it waits for ever
+if the old clock has stopped. ``smp_w`` and ``smp_n`` must therefore both run
+whenever ``rst_smp_n`` is released and whenever an apply may change the rate.
+No phase relation between them is needed.
+
+The sample clock's latency builds up as follows at the slow corner in
+``wide`` (run top-route-3, with the flow's nominal SPEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - arrival from the ``smp_w`` pin (ns)
+   * - scan mux output, after the glitch-free mux
+     - 1.15 to 1.27
+   * - ``smp_clk`` pins of the four channels, at the end of the trunk
+     - 2.58 to 2.95
+   * - channel registers, mean from ``smp_clk`` (run channel-route-3)
+     - 2.31 more (1.05 at the fast corner)
+
+The top's own sample registers are balanced to the channels' registers. The
+specification's limits of 5.1 ns insertion and 0.6 ns skew are missed in
+this layout (5.39 ns and 0.65 ns at the slow corner), as listed under Not
+checked or not met.
 
 Resets
 ------
 
 ``rst_smp_n``, ``rst_lnk_n`` and ``rst_apb_n`` are asynchronous and active
-low. Each must stay low for at least the minimum length given in the
-Interface specification, section Resets, and may be asserted at any time,
-alone or together. The block synchronizes the release in each domain. The
-clock of a domain must run while its reset is released. ``smp_w`` and
-``smp_n`` must both run during a sample reset, because the mux enables are
-reset through their own synchronizers on those clocks.
+low. Each may be asserted at any time, alone or together, and the block
+synchronizes its release in every domain that it clears. Inside the block
+each reset port is bounded by ``set_max_delay`` (8.68 ns for ``rst_smp_n``
+and ``rst_lnk_n``, 20.0 ns for ``rst_apb_n``) and has no input budget, so
+the chip needs no timing relation between a reset and any clock.
 
-PLL keep-out
-------------
+.. list-table::
+   :header-rows: 1
 
-The north-east corner of the block, one fifth of its width by one quarter
-of its height (about 566 by 483 um at the estimated outline), contains no
-cell, wire or power strap on any layer. It is meant for the PLL of the
-clock generator, and the sample clock pins stand on the north edge just
-west of it.
+   * - reset
+     - minimum length
+     - clocks that must run at release
+     - first transfer after release
+   * - ``rst_smp_n``
+     - 70 ns (4 periods of ``smp_n``)
+     - ``smp_w`` and ``smp_n``
+     - ``cnv_*`` sampled from the seventh ``smp_w`` edge after the port rises
+   * - ``rst_lnk_n``
+     - 40 ns (4 periods of ``lnk_clk``)
+     - ``lnk_clk``, and the sample clock for the FIFO clear handshake
+     - from the third ``lnk_clk`` edge
+   * - ``rst_apb_n``
+     - 80 ns (4 periods of ``pclk``)
+     - ``pclk``
+     - from the third ``pclk`` edge
+
+The sample clock is stopped while ``rst_smp_n`` is low, because the reset
+clears both mux enables. What each reset clears and what the ports do
+during it are given in the Interface specification, section Resets.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``scan_clk``
+     - in
+     - shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - selects ``scan_clk`` at the three clock roots and holds the synchronized resets inactive; static
+   * - ``scan_en``
+     - in
+     - shift enable, and test enable of every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - chain outputs, each driven straight from a lockup latch (``sg13g2_dllrq_1``)
+
+The 8 chains run from ``scan_in[k]`` through the top's flops and then
+through channels 0 to 3 to ``scan_out[k]``. Each holds 2,211 flops and 5
+lockup latches (run top-route-3, ``make scan-flush``). The synchronizer
+first stages and the glitch-free mux are not scanned. Only shift is signed
+off, with ``scan_mode`` and ``scan_en`` high, at 25 MHz. Capture cycles
+(``scan_mode`` high with ``scan_en`` low) are not timed as a mode, and the
+paths between clock domains are not timed on ``scan_clk``.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs'
 ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and their ``VSS!``
-pins to ``VSS`` inside the block. Its supply
-pins are the ends of its horizontal TopMetal2 straps on the west and east
-edges, and on the west edge only for the straps that stop at the keep-out.
-The chip grid must join both ends of each strap. The block has no core
-ring.
+pins to ``VSS`` inside the block. The block has no core ring, because a ring
+would cross the keep-out.
 
-The block's static IR-drop limit of 3% per rail counts from these pins, so
-the drop in the chip grid up to them is outside it. Chip straps on TopMetal2
-that run beside the block's straps must keep the kit's TM2.bR spacing
-(5 um between lines wider than 5 um that run side by side for more than
-50 um).
+The supply pins are the block's horizontal TopMetal2 straps, whole, as the
+LEF gives them. Each is 4.0 um wide, and the straps of each net repeat every
+30.24 um with the two nets 15.12 um apart. Each net has 71 straps (run
+top-route-3). Most run from x = 10.08 um to x = 3,298.08 um, and the 17 or
+18 straps of each net beside the keep-out stop at its west edge (x =
+2,644.5 um), so they can be fed from the west end only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - role
+   * - top
+     - TopMetal2
+     - horizontal
+     - 4.0
+     - 30.24
+     - straps across the die, stopped at the keep-out; the block's supply pins
+   * - top
+     - TopMetal1
+     - vertical
+     - 4.0
+     - 37.8, 18.9 over the FIFO SRAMs
+     - straps in the top's region and the vertical channel
+   * - top
+     - Metal1
+     - horizontal
+     - 0.44
+     - row
+     - rails
+   * - channel
+     - TopMetal1
+     - vertical
+     - 4.0
+     - 18.9
+     - straps and the channel's supply pins
+   * - channel
+     - Metal5
+     - horizontal
+     - 2.2
+     - 37.8
+     - straps, across the SRAMs' Metal4 supply pins
+   * - channel
+     - Metal1
+     - horizontal
+     - 0.44
+     - row
+     - rails
+
+The static IR-drop limit of 3% per rail is shared as 1.0% in the top, from
+its TopMetal2 pins, and 2.0% in a channel, from its TopMetal1 pins. Sign-off
+read 0.06% on ``VDD`` and 0.07% on ``VSS`` in the top (run top-route-3) and
+0.045% in the channel (run channel-route-3), with every strap fed. The drop
+in the chip grid up to the block's pins comes on top of these, so the chip
+must feed every strap.
+
+The block's straps are below 5 um wide. A chip line on TopMetal2 wider than
+5 um that runs beside one of them for more than 50 um must keep 5 um from it
+(the kit's rule TM2.bR). ``make check-tm2`` measures the rule on the block's
+GDS only.
 
 Pin sides
 ---------
@@ -139,69 +312,118 @@ Pin sides
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
+     - position along the edge (um, run top-route-3)
    * - west
-     - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K`` for K = 0 to 3, each group opposite its channel with channel 0 at the north, and ``cnv_frame``
+     - Metal3
+     - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K``, opposite channel K
+     - y = 1,689.7 to 2,149.1 (channel 0), 1,143.2 to 1,602.7 (1), 596.8 to 1,056.3 (2), 50.4 to 509.9 (3)
+   * - west
+     - Metal3
+     - ``cnv_frame``, between channels 1 and 2
+     - y = 1,099.6
    * - north
-     - ``smp_w``, ``smp_n``, ``scan_clk``, ``rst_smp_n``
+     - Metal2
+     - ``rst_smp_n``, ``scan_clk``, ``smp_n``, ``smp_w``, just west of the keep-out
+     - x = 2,611.2 to 2,638.1
    * - east
-     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``lnk_clk``, ``rst_lnk_n``
+     - Metal3
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``, ``lnk_clk``, ``rst_lnk_n``, below the keep-out
+     - y = 1,152.5 to 1,347.4
    * - south
-     - ``apb_*``, ``pclk``, ``rst_apb_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - ``apb_*``, ``pclk``, ``rst_apb_n``, ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``, below the top's region
+     - x = 2,659.7 to 3,275.0
 
-Pins on the west and east edges are on Metal3, those on the north and
-south edges on Metal2. TopMetal2 over the block carries its power straps,
-so chip signals route around the block.
+Pin shapes are 1.0 by 0.2 um on the west and east edges and 0.2 by 1.0 um on
+the north and south edges, 404 signal pins in all. The block routes signals
+on Metal2 to TopMetal1 and its power on TopMetal2, and the LEF obstructs
+every layer from Metal1 to TopMetal2 over the whole outline, so no chip
+wire crosses the block.
+
+PLL keep-out
+------------
+
+The north-east corner of the block, one fifth of its width by one quarter
+of its height, contains no cell, wire or power strap on any layer. It holds
+a placement blockage and a routing obstruction on every routing layer in
+the block's database, and is meant for the PLL of the clock generator. The
+sample clock pins stand on the north edge just west of it.
 
 Port timing
 -----------
 
-Every port is timed with an ``sg13g2_buf_4`` driver and a load of 20 fF.
-The chip must meet these budgets at the block's pins.
+Every input is timed with an ``sg13g2_buf_4`` driver and every output with
+a load of 20 fF. The budgets below are those that the chip must meet at the
+block's pins.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
+     - counted from
      - budget (ns)
      - modes
    * - ``cnv_*``
-     - the selected sample clock at the block's clock port
+     - ``smp_w`` or ``smp_n``, the selected one
+     - the clock at the block's own ``smp_w`` or ``smp_n`` pin
      - input, 0.4 minimum, 4.3 maximum
      - ``wide``, ``narrow``
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``lnk_clk``
-     - output, 4.5
+     - mean register arrival
+     - output, 0.0 minimum, 4.5 maximum
      - ``wide``, ``narrow``
    * - ``m_axis_tready``
      - ``lnk_clk``
-     - input, 4.0
+     - mean register arrival
+     - input, 0.0 minimum, 4.0 maximum
      - ``wide``, ``narrow``
    * - ``apb_*``
      - ``pclk``
-     - input and output, 8.0
+     - mean register arrival
+     - input and output, 0.0 minimum, 8.0 maximum
      - ``wide``, ``narrow``
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - ``scan_clk``
-     - set in the ``shift`` SDC
+     - mean register arrival
+     - input and output, 0.0 minimum, 16.0 maximum
+     - ``shift``
+   * - every other port
+     - ``scan_clk``
+     - mean register arrival
+     - the functional figures above
      - ``shift``
 
-The ``cnv_*`` budget is pin timing. It counts from the clock at the block's
-``smp_w`` or ``smp_n`` pin, not from the registers, so the front end must
-launch ``cnv_*`` from the same clock as it arrives at that pin, and the
-0.4 ns minimum must hold at all corners. The block's insertion delay
-of about 3.3 ns is already absorbed by its hold padding.
+The ``cnv_*`` budget is pin timing. The front end must launch ``cnv_*``
+from the sample clock as it arrives at the block's pin, and the 0.4 ns
+minimum must hold at every corner. The block's insertion delay of about
+5.4 ns at the slow corner is absorbed by delay cells inside the channels
+(about 590 a channel, run channel-route-3) and on ``cnv_frame`` in the top.
+The other budgets count from the mean arrival of their clock at the block's
+registers, so seen from the block's clock pin they come later by the mean
+latency (about 1.40 ns for ``lnk_clk`` and 0.90 ns for ``pclk`` at the slow
+corner, 0.65 ns and 0.41 ns at the fast corner, run top-route-3). For
+example, ``m_axis_tdata`` is valid at most 5.9 ns after ``lnk_clk`` rises at
+the block's pin at the slow corner.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-``scan_mode`` selects ``scan_clk`` at the three clock roots and holds the
-synchronized resets inactive. ``scan_en`` selects shift. The 8 chains run
-from ``scan_in[k]`` through the top's flops and channels 0 to 3 to
-``scan_out[k]``. Only shift is signed off, at 25 MHz on ``scan_clk``.
-Capture cycles (``scan_mode`` high with ``scan_en`` low) are not timed as a
-mode, and the paths between clock domains are not timed on ``scan_clk``.
+   * - ports
+     - driver or largest pin capacitance (slow Liberty, run top-route-3)
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - ``sg13g2_buf_1`` (the kit allows 300 fF, but the budgets hold at 20 fF)
+   * - ``scan_out``
+     - ``sg13g2_dllrq_1``, no port buffer
+   * - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K``
+     - 86 fF, 46 fF and 80 fF
+   * - ``apb_paddr``, ``apb_pwdata``, ``scan_in``, ``rst_apb_n``
+     - 96 fF, 78 fF, 99 fF and 80 fF
+   * - every other input but the clocks
+     - 55 fF or less
 
 What the chip must guarantee
 ----------------------------
@@ -211,10 +433,48 @@ What the chip must guarantee
 * ``scan_mode`` is static in functional operation and tied low outside
   test. It changes only while every reset is asserted.
 * ``scan_en`` is low whenever ``scan_mode`` is low.
+* ``scan_out`` is not sampled outside test, because it is not timed in
+  ``wide`` and ``narrow``.
 * ``smp_w`` and ``smp_n`` come from the clock generator's PLL and run
   whenever the sample domain is out of reset.
 * ``cnv_*`` meet the 0.4 ns and 4.3 ns budget against the selected sample
-  clock at the block's pin, in both modes and at all corners.
+  clock at the block's pin, in both modes and at every corner.
 * Nothing is placed or routed in the keep-out but the PLL, and no chip
   signal crosses the block.
-* The chip grid feeds both ends of each TopMetal2 strap.
+* Every TopMetal2 strap is fed, at both ends where it reaches both edges.
+
+Not checked or not met
+----------------------
+
+* The block is not signed off. Run top-route-3 misses hold on the frame
+  strobe register (-0.444 ns in ``wide`` and -0.546 ns in ``narrow`` at the
+  slow corner, -0.124 ns at the fast corner) and by 0.005 ns on one FIFO SRAM
+  input in ``shift`` at the fast corner. Run channel-route-3 misses setup by
+  1.332 ns on one readout net. Flat timing reads 5.39 ns of insertion and
+  0.65 ns of skew at the slow corner against 5.1 ns and 0.6 ns. One antenna
+  violation and off-grid shapes along the keep-out edge remain. The next
+  layout is meant to clear these.
+* The Liberty models are more optimistic than sign-off and flat timing at
+  the converter ports. In run top-route-3 the slow model asks 0.39 ns of
+  hold at ``cnv_frame``, which the 0.4 ns minimum meets, where sign-off reads
+  -0.444 ns. It asks at most 3.09 ns of setup at ``cnv_tx_K``, where flat
+  timing leaves only 0.07 ns at 4.3 ns, which is about 4.05 ns of setup. The
+  cause was not traced. Chip timing of the ``cnv_*`` ports should be run
+  flat on the netlists and SPEF files.
+* The LEF obstructs the whole outline, the keep-out included, so the chip's
+  placement will see the PLL overlap the block's abstract. The TopMetal2
+  supply straps also end 10.08 um inside the west and east edges, within
+  that obstruction, so the chip's straps must run into the outline to reach
+  them. Neither has been tried in a chip-level flow.
+* The delivered SDC files need ``/opt/signoff/sdc.tcl`` and OpenSTA, and
+  have not been read by any other timer.
+* The typical converter window of the channel is scaled from the slow one,
+  and the typical trunk in ``narrow`` was not read.
+* The mode SDCs set no clock-path slew limit. Flat timing reports the worst
+  clock-network slew (0.291 ns at the slow corner in ``wide``, run
+  top-route-3) without judging it.
+* Capture cycles through the chains and the crossings on ``scan_clk`` are
+  not timed, and no capture is simulated.
+* The top's nets into the channels' inputs have no antenna diode of their
+  own, and the antenna check of the top cannot judge them.
+* No chip-level IR-drop or timing run has been made with these views.
