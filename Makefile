@@ -17,12 +17,14 @@ top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x
 channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
-  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl) flow/floorplan/outline.py
-top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl \
-  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl) flow/floorplan/outline.py
+top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
+  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl) flow/floorplan/outline.py
 
 channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl converter_padding.tcl)
-top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl top_clock_balance.tcl)
+top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl \
+  top_clock_balance.tcl top_frame_padding.tcl)
+GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
 ROUTE_CORES := 8
@@ -79,7 +81,7 @@ $(STAMPS)/channel.cts: $(STAMPS)/channel.place FORCE
 	$(call run_stage,channel,cts,$(channel_ORFS) do-cts,$< $(channel_CONFIG) $(channel_SDC) $(channel_CTS_HOOKS))
 
 $(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
-	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl)
+	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl $(GRT_HOOKS))
 
 $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
@@ -120,7 +122,7 @@ $(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
 	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
 
 $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
-	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl)
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl $(GRT_HOOKS))
 
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
 	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))
@@ -159,9 +161,10 @@ top_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CURDIR
 
 images: finish-channel finish-top
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(channel_RESULTS)/6_final.def -rd lefs="$(channel_LEFS)" \
-	  -rd png=runs/dpdcap_channel.png -rd width=1200 -rd height=260
+	  -rd png=runs/dpdcap_channel.png -rd width=1600
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_RESULTS)/6_final.def -rd lefs="$(top_LEFS)" \
-	  -rd png=runs/dpdcap_top.png -rd width=900 -rd height=600
+	  -rd channel_def=$(channel_RESULTS)/6_final.def -rd channel_lefs="$(channel_LEFS)" \
+	  -rd png=runs/dpdcap_top.png -rd width=1500 -rd small_png=runs/dpdcap_top_small.png -rd small_width=600
 
 # the top's own abstract, for the hand-off views
 abstract-top: $(STAMPS)/top.abstract
@@ -187,22 +190,40 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	ls -l $(VIEWS)/*
 
 # sign-off of both levels and the project's own checks, from a clean checkout
+# The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off.
 SIGNOFF_OUT := build/signoff
 TESTS_OUT := build/tests
-signoff: finish-channel finish-top
+SIGNOFF_FLAGS ?=
+signoff: finish-channel
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/dpdcap_channel.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_channel || status=1; \
-	signoff run signoff/dpdcap_top.toml -j 8 --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/dpdcap_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_channel \
+	  > $(SIGNOFF_OUT)/dpdcap_channel.log 2>&1 & channel=$$!; \
+	if $(MAKE) --no-print-directory finish-top; then \
+	  $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
+	  signoff run signoff/dpdcap_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
+	  wait $$own || status=1; \
+	  cat $(SIGNOFF_OUT)/own_checks.log; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$channel || status=1; \
+	cat $(SIGNOFF_OUT)/dpdcap_channel.log; \
 	exit $$status
 
 # own checks, each with the bad input that it must reject
 own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON) tests/cases/flat_spef_faults.py make $(channel_RESULTS)/6_final.spef $(TESTS_OUT)/flat_spef_faults.spef
+	! $(PYTHON) scripts/flat_timing.py --channel-spef $(TESTS_OUT)/flat_spef_faults.spef --modes wide --corners slow \
+	  --out $(TESTS_OUT)/flat_timing_spef
+	$(PYTHON) tests/cases/flat_spef_faults.py check $(TESTS_OUT)/flat_spef_faults.json $(TESTS_OUT)/flat_timing_spef
 	! $(PYTHON) scripts/flat_timing.py --sdc tests/cases/phys_clock_slew.sdc --modes wide --corners slow \
 	  --out $(TESTS_OUT)/flat_timing_slew
+	grep -q "clock slew over the limit" $(TESTS_OUT)/flat_timing_slew/summary.txt
+	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
 
 check-tm2:
 	mkdir -p $(TESTS_OUT)

@@ -524,7 +524,11 @@ figures of each pass, and the README the measured insertion and skew
 against their limits.
 
 In the channel the stock tree is built with clusters of at most eight
-sinks and a buffer every 100 um. Its clock nets are estimated on Metal5 and
+sinks and a buffer every 500 um. A buffer every 100 um had put 2.7 ns into
+the routed tree of run channel-route-3, most of it in chains of
+``sg13g2_buf_16`` along the channel. One such buffer drives 500 um of
+Metal5 with well under 0.1 ns of slew, and the placed channel's tree then
+estimated 1.32 to 1.84 ns against 1.68 to 2.22 ns. Its clock nets are estimated on Metal5 and
 routed on Metal4 and Metal5, because the platform's average clock wire is
 three times as resistive and gave a tree with 0.86 ns of skew on the placed
 channel, against 0.53 ns on Metal5. The ``cnv_*`` paths get
@@ -534,12 +538,21 @@ corner's own window and 0.35 ns is left in hand. This padding is about 600
 cells a channel, and the routed channel's mean latency is written out for
 the top.
 
-At the top the four channel clock pins are taken off the sample net before
+At the top the clock gates, their OR and the sample scan mux are fixed in
+the top row of the vertical channel, just under the clock ports, before
+global placement. Left to the placer they had stood 1.4 mm apart, with the
+OR driving 97 fF across the top region (run top-route-3). The four channel
+clock pins are taken off the sample net before
 the tree is built, because the tree builder would balance them with the
 top's own registers. After the tree a trunk of ``sg13g2_buf_16`` stages runs
 from the sample root down the vertical channel, with a tap beside each
 channel pin, and delay in front of the early taps brings the four pins
-within 0.16 ns of each other. A chain between the sample root and every
+within 0.16 ns of each other. The pins are then held inside the band that
+the channel's converter window assumes, 2.0 to 2.45 ns at the slow corner
+(Timing constraints, Channel converter inputs): early taps get more delay,
+and a pin past the band stops the flow. With the mux beside the ports the
+placed top's pins stood at 2.00 to 2.10 ns, against 2.73 to 2.83 ns before
+(runs top-cts-trial-2 and top-cts-trial). A chain between the sample root and every
 other load then delays the whole top tree, registers, clock gates and FIFO
 SRAM clocks alike, until its mean latency equals a channel pin's plus the
 channel's own. In ``shift`` the link and APB trees are brought to the
@@ -561,6 +574,26 @@ channel-to-top readout buses, the strobe broadcast and the ``cnv_*`` inputs
 are the other long paths. Each is checked on the placed design of the
 first trial netlist and is fixed in the RTL if it misses by more than about
 5% of the period (0.43 ns).
+
+Long wires
+^^^^^^^^^^
+
+In run channel-route-3 one readout net failed setup by 1.33 ns and its
+slew and load limits. Its driver (``sg13g2_a22oi_1``) and its register
+stood 580 um apart, which the placement estimate put near 110 fF, and the
+global route then took it 2,590 um round the SRAMs to 497 fF. The stock
+repair at global route runs before antenna repair and the incremental
+routes that follow it, so nothing saw the detour.
+
+Two rules now bound such nets. Every repair splits wires longer than
+500 um. The weakest gates on long nets are x1 AND-OR-inverts, whose
+output transition at the slow corner is 1.39 ns at 108 fF, and the routed
+signal wire of run channel-route-3 carries about 0.19 fF/um, so 500 um and
+two loads keep such a driver well inside the 2.0 ns that repair aims at
+(the 2.5 ns Liberty limit less its 20% margin). After antenna repair at
+global route, repair runs again on the final guides, slew and load first
+and then timing, and antenna repair follows with 30% of the ratio in hand
+so that detailed routing finds fewer nets to patch.
 
 Skew
 ^^^^

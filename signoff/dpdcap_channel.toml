@@ -21,7 +21,7 @@ sdc = ["constraints/dpdcap_channel_shift.sdc"]
 [[timing.port]]
 name = "cnv_*"
 modes = ["wide", "narrow", "shift"]
-input_ns = [-1.07, 1.83]
+input_ns = [-0.88, 2.45]
 
 [[timing.port]]
 name = "*"

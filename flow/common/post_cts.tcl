@@ -15,6 +15,9 @@ if {[info exists ::env(CHANNEL_LATENCY)]} {
 }
 
 source $::env(LEVEL_SDC)
+if {[info exists ::env(FRAME_PADDING)] && $::env(FRAME_PADDING)} {
+  source $::env(FLOW_DIR)/common/top_frame_padding.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,5 +1,5 @@
 # Own trunk for the channels: buffers from the sample root down the vertical channel, one tap beside each
-# channel's clock pin, then delay in front of the early taps until the four pins are within 50 ps.
+# channel's clock pin, then delay in front of the early taps until the four pins are within 0.16 ns.
 set block [ord::get_db_block]
 
 set units [$block getDbUnitsPerMicron]
@@ -73,4 +73,34 @@ for {set round 1} {$round <= 30} {incr round} {
     break
   }
   detailed_placement
+}
+
+# pins into the band of the channel's converter window
+# The channel's converter window counts from its smp_clk pin and was derived for pin arrivals inside
+# CHANNEL_PIN_BAND at the slow corner (Timing constraints, Channel converter inputs). Early pins get
+# delay up to its lower edge, and a pin past its upper edge stops the flow, because the channel would
+# then have been closed against the wrong window.
+lassign $::env(CHANNEL_PIN_BAND) band_low band_high
+for {set round 1} {$round <= 30} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
+    lappend arrivals [pin_mean [get_pins $channel/smp_clk] smp_w]
+  }
+  puts "clock: channel pins against the band at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
+  set changed 0
+  foreach channel {u_channel_0 u_channel_1 u_channel_2 u_channel_3} arrival $arrivals {
+    set gap [expr {$band_low - $arrival}]
+    if {$gap > 0} {
+      delay_before [$::trunk_tap($channel) findITerm A] [expr {$gap > 0.5 ? $coarse : $fine}]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}
+if {[tcl::mathfunc::max {*}$arrivals] > $band_high} {
+  error "clock: channel pins at [join [lmap value $arrivals {format %.3f $value}] {, }] ns, past the band's $band_high ns"
 }

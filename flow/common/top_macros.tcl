@@ -63,8 +63,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # PLL keep-out at the north-east corner, a fifth of the width by a quarter of the height, on every layer
-set keepout_x [expr {[$die xMax] - ([$die xMax] - [$die xMin]) / 5}]
-set keepout_y [expr {[$die yMax] - ([$die yMax] - [$die yMin]) / 4}]
+# Its edges are snapped down to the site and row grid, since a fifth of the width lies off the
+# 5 nm manufacturing grid and the shapes cut along it would too.
+set row [expr {round(3.78 * $units)}]
+set keepout_x [expr {(([$die xMax] - ([$die xMax] - [$die xMin]) / 5) / $site) * $site}]
+set keepout_y [expr {(([$die yMax] - ([$die yMax] - [$die yMin]) / 4) / $row) * $row}]
 odb::dbBlockage_create $block $keepout_x $keepout_y [$die xMax] [$die yMax]
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

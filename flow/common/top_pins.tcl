@@ -7,8 +7,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [expr {[$die xMax] / double($units)}]
 set height [expr {[$die yMax] / double($units)}]
-set keepout_x [expr {$width * 0.8}]
-set keepout_y [expr {$height * 0.75}]
+set keepout_x [expr {floor($width * 0.8 / 0.48) * 0.48}]
+set keepout_y [expr {floor($height * 0.75 / 3.78) * 3.78}]
 
 # converter inputs of channel K on the stretch of the west edge beside channel K, as the channel orders its own
 set index 0

@@ -63,21 +63,28 @@ export GPL_TIMING_DRIVEN = 0
 # clock tree
 # the kit's fanout limit of 8 binds the tree, so leaves take clusters of 8 at most
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 100 um on the Metal4 and Metal5 clock wires put 2.7 ns into the routed channel's tree
+# (run channel-route-3). A buf_16 drives 500 um of Metal5 with under 0.1 ns of slew, and the placed
+# channel's tree then estimated 1.32 to 1.84 ns against 1.68 to 2.22 ns.
+export CTS_BUF_DISTANCE = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_channel_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export CONVERTER_PADDING = 1
-export HOLD_SLACK_MARGIN = 0.05
+# 0.05 ns left -0.021 ns at the channel's SRAM address and -0.005 ns at the top's FIFO input after routing
+export HOLD_SLACK_MARGIN = 0.1
 # The first routed channel read up to 1.1 ns worse than its global route, with weak drivers on long
 # nets, and sign-off's slow corner adds 12% to the extracted capacitance. Repair therefore keeps
 # 0.5 ns of setup in hand and a fifth of the slew and capacitance limits.
 export SETUP_SLACK_MARGIN = 0.5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export MAX_WIRE_LENGTH = 500
+export PRE_RESIZE_TCL = $(FLOW_DIR)/common/repair_wires.tcl
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/channel_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

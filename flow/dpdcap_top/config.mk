@@ -60,6 +60,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/cut_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/common/top_pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/top_clock_mux.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/top_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 # timing-driven global placement stays off, as scan replacement on this kit requires
@@ -68,21 +69,29 @@ export GPL_TIMING_DRIVEN = 0
 # clock tree
 # the kit's fanout limit of 8 binds the tree, so leaves take clusters of 8 at most
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# repeaters every 500 um, as in the channel
+export CTS_BUF_DISTANCE = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/top_cts_prepare.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
 export CHANNEL_LATENCY = $(CHANNEL_DIR)/clock_latency.txt
+# slow-corner arrival at the channels' smp_clk pins that their converter window assumes
+export CHANNEL_PIN_BAND = 2.0 2.45
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export FRAME_PADDING = 1
+# 0.05 ns left -0.021 ns at the channel's SRAM address and -0.005 ns at the top's FIFO input after routing
+export HOLD_SLACK_MARGIN = 0.1
 # The first routed channel read up to 1.1 ns worse than its global route, with weak drivers on long
 # nets, and sign-off's slow corner adds 12% to the extracted capacitance. Repair therefore keeps
 # 0.5 ns of setup in hand and a fifth of the slew and capacitance limits.
 export SETUP_SLACK_MARGIN = 0.5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export MAX_WIRE_LENGTH = 500
+export PRE_RESIZE_TCL = $(FLOW_DIR)/common/repair_wires.tcl
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
