@@ -46,7 +46,7 @@ endef
 
 .PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel finish-channel abstract-channel
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views views-check
 
 all: finish-channel finish-top
 
@@ -89,16 +89,17 @@ $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 $(STAMPS)/channel.finish: $(STAMPS)/channel.route FORCE
 	$(call run_stage,channel,finish,$(channel_ORFS) do-finish && $(channel_ORFS) do-gds,$< $(channel_CONFIG))
 
-ABSTRACT_FAST = $(channel_ORFS) CORNERS=fast do-generate_abstract
-ABSTRACT_TYP = $(channel_ORFS) CORNERS=typ do-generate_abstract
-ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow do-generate_abstract
+ABSTRACT = RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl run
+ABSTRACT_FAST = $(channel_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT)
+ABSTRACT_TYP = $(channel_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT)
+ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT)
 
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/clock_latency.tcl)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/clock_latency.tcl)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -169,8 +170,9 @@ images: finish-channel finish-top
 # the top's own abstract, for the hand-off views
 abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
-	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast do-generate_abstract && \
-	  $(top_ORFS) CORNERS=typ do-generate_abstract && $(top_ORFS) CORNERS=slow do-generate_abstract,$<)
+	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
+	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
+	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
@@ -179,7 +181,7 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	  results=$(BUILD)/results/ihp-sg13g2/dpdcap_$$level/base; out=$(VIEWS)/dpdcap_$$level; \
 	  rm -rf $$out && mkdir -p $$out && \
 	  cp $$results/6_final.gds $$out/dpdcap_$$level.gds && \
-	  cp $$results/6_final.v $$out/dpdcap_$$level.v && \
+	  VIEWS_DB=$$results/6_final.odb VIEWS_NETLIST=$$out/dpdcap_$$level.v openroad -no_init -exit flow/common/views_netlist.tcl && \
 	  cp $$results/6_final.spef $$out/dpdcap_$$level.spef && \
 	  cp $$results/dpdcap_$$level.lef $$out/ && \
 	  for corner in slow typ fast; do cp $$results/dpdcap_$${level}_$$corner.lib $$out/ || exit 1; done && \
@@ -188,6 +190,16 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	done
 	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
 	ls -l $(VIEWS)/*
+
+# hand-off views loaded as an integrator loads them, and the channel's Liberty against its own timing
+# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass
+views-check: views
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON) tests/cases/views_bad_liberty.py $(VIEWS) $(TESTS_OUT)/views_bad
+	$(PYTHON) scripts/views_check.py $(VIEWS) --arcs-only --corners fast --pins 'rd_*' --out $(TESTS_OUT)/views_good_check
+	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_bad --arcs-only --corners fast --pins 'rd_*' \
+	  --out $(TESTS_OUT)/views_bad_check
+	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 
 # sign-off of both levels and the project's own checks, from a clean checkout
 # The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off.

@@ -1,7 +1,8 @@
 # mean sample clock latency of the routed channel's registers from its clock pin, for the top to
 # balance its own registers against
+# measured from the pin without the port driver, as the timing views are
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_final_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl

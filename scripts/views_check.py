@@ -1,0 +1,578 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import concurrent.futures
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+LEVELS = ["channel", "top"]
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["wide", "narrow", "shift"]
+SESSION_TIMEOUT = 3600
+
+# every arc is compared at the model's own table points, so no interpolation error enters, and
+# 0.05 ns is the hold uncertainty, the least margin that the top keeps at a partition port
+TOLERANCE = 0.050
+
+CLASSES = {
+    "setup": "setup at inputs",
+    "hold": "hold at inputs",
+    "late": "clock to output, late",
+    "early": "clock to output, early",
+}
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Loads the hand-off views of dpdcap_channel and dpdcap_top as an "
+                                                 "integrator would and compares the channel's Liberty with its own timing.")
+    parser.add_argument("views", help="the views folder, with dpdcap_channel/ and dpdcap_top/")
+    parser.add_argument("--out", default=str(PROJECT / "build/views_check"))
+    parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
+    parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
+    parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
+    parser.add_argument("--arcs-only", action="store_true", help="compare the channel's Liberty, and load nothing else")
+    parser.add_argument("--pins", nargs="+", default=["*"], help="compare only the arcs of these channel ports")
+    return parser.parse_args()
+
+
+# liberty
+
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    return re.findall(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', text)
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_group(tokens, index, kind, args):
+    group = {"kind": kind, "args": args, "attributes": {}, "complex": collections.defaultdict(list), "groups": []}
+    while index < len(tokens):
+        name = tokens[index]
+        if name == "}":
+            return group, index + 1
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if following == ":":
+            group["attributes"][name] = unquote(tokens[index + 2])
+            index += 3
+            if index < len(tokens) and tokens[index] == ";":
+                index += 1
+        elif following == "(":
+            close = tokens.index(")", index + 2)
+            values = [unquote(token) for token in tokens[index + 2:close] if token != ","]
+            index = close + 1
+            if index < len(tokens) and tokens[index] == "{":
+                child, index = parse_group(tokens, index + 1, name, values)
+                group["groups"].append(child)
+            else:
+                group["complex"][name].append(values)
+                if index < len(tokens) and tokens[index] == ";":
+                    index += 1
+        else:
+            raise ValueError(f"unparsed Liberty statement at '{' '.join(tokens[index:index + 4])}'")
+    if kind != "file":
+        raise ValueError(f"Liberty group {kind}({','.join(args)}) is not closed")
+    return group, index
+
+
+def read_liberty(path, cell_name):
+    root, _ = parse_group(liberty_tokens(Path(path).read_text()), 0, "file", [])
+    libraries = [group for group in root["groups"] if group["kind"] == "library"]
+    if len(libraries) != 1:
+        raise ValueError(f"{path}: expected one library group, found {len(libraries)}")
+    library = libraries[0]
+    if library["attributes"].get("time_unit") != "1ns":
+        raise ValueError(f"{path}: time unit {library['attributes'].get('time_unit')}, expected 1ns")
+    if library["complex"].get("capacitive_load_unit") not in ([["1", "pF"]], [["1", "pf"]]):
+        raise ValueError(f"{path}: capacitive load unit {library['complex'].get('capacitive_load_unit')}, expected 1 pF")
+    templates = {}
+    for group in library["groups"]:
+        if group["kind"] == "lu_table_template":
+            variables = [group["attributes"].get(f"variable_{axis}") for axis in (1, 2, 3)]
+            templates[group["args"][0]] = [variable for variable in variables if variable]
+    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["args"] == [cell_name]]
+    if len(cells) != 1:
+        raise ValueError(f"{path}: expected one cell {cell_name}, found {len(cells)}")
+    return cells[0], templates
+
+
+def pins_of(group):
+    for child in group["groups"]:
+        if child["kind"] == "pin":
+            yield child["args"][0], child
+        elif child["kind"] in ("bus", "bundle"):
+            yield from pins_of(child)
+
+
+def table_of(group, templates):
+    template = group["args"][0] if group["args"] else "scalar"
+    values = [float(number) for row in group["complex"].get("values", [[]])[0] for number in row.split(",")]
+    if template == "scalar":
+        return None, values
+    variables = templates.get(template)
+    if variables is None:
+        raise ValueError(f"table template {template} is not defined")
+    if variables != ["total_output_net_capacitance"]:
+        raise ValueError(f"table template {template} has the axes {variables}, which this check does not compare")
+    own_index = group["complex"].get("index_1")
+    if own_index is None:
+        raise ValueError(f"table on template {template} has no index_1")
+    index = [float(number) for row in own_index[0] for number in row.split(",")]
+    if len(index) != len(values):
+        raise ValueError(f"table on template {template} has {len(index)} loads and {len(values)} values")
+    return index, values
+
+
+CHECK_TYPES = {
+    "setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
+    "recovery_rising": ("setup", "rise"), "recovery_falling": ("setup", "fall"),
+    "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall"),
+    "removal_rising": ("hold", "rise"), "removal_falling": ("hold", "fall"),
+}
+EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
+
+
+def liberty_arcs(path):
+    """{(class, pin, data edge, clock edge): [(loads or None, values)]}, a list entry for each timing group,
+    and the arcs that this check does not compare."""
+    cell, templates = read_liberty(path, "dpdcap_channel")
+    arcs = collections.defaultdict(list)
+    uncompared = []
+    pins = list(pins_of(cell))
+    clocks = {name for name, pin in pins if pin["attributes"].get("clock") == "true"}
+    for name, pin in pins:
+        for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
+            timing_type = timing["attributes"].get("timing_type", "combinational")
+            related = timing["attributes"].get("related_pin")
+            if related not in clocks:
+                uncompared.append(f"{name} {timing_type} from {related}, which is not a clock pin")
+                continue
+            tables = {group["kind"]: group for group in timing["groups"]}
+            if timing_type in CHECK_TYPES:
+                kind, clock_edge = CHECK_TYPES[timing_type]
+                for table_name, data_edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
+                    if table_name in tables:
+                        index, values = table_of(tables[table_name], templates)
+                        if index is not None or len(values) != 1:
+                            uncompared.append(f"{name} {timing_type} {table_name} depends on a slew")
+                            continue
+                        arcs[(kind, name, data_edge, clock_edge)].append((None, values))
+            elif timing_type in EDGE_TYPES:
+                clock_edge = EDGE_TYPES[timing_type]
+                for table_name, data_edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    if table_name in tables:
+                        index, values = table_of(tables[table_name], templates)
+                        if index is None:
+                            index = [None] * len(values)
+                        for kind in ("late", "early"):
+                            arcs[(kind, name, data_edge, clock_edge)].append((index, values))
+            else:
+                uncompared.append(f"{name} {timing_type} from {related}")
+    return arcs, uncompared
+
+
+# sessions
+
+def macros_of(netlist):
+    found = set()
+    with open(netlist) as stream:
+        for line in stream:
+            match = re.match(r"\s*(RM_IHPSG13_\w+)\s", line)
+            if match:
+                found.add(match.group(1))
+    return sorted(found)
+
+
+def run_session(options, task, level, corner, mode, macros, loads=None):
+    out = Path(options.out)
+    stem = out / (f"arcs_{corner}_{mode}" if task == "arcs" else f"{level}_{corner}_{mode}")
+    environment = dict(os.environ,
+                       VIEWS_TASK=task,
+                       VIEWS_DIR=str(Path(options.views).resolve()),
+                       VIEWS_LEVEL=level,
+                       VIEWS_CORNER=corner,
+                       VIEWS_MODE=mode,
+                       VIEWS_STEM=str(stem),
+                       VIEWS_MACROS=" ".join(macros))
+    if loads:
+        environment["VIEWS_LOADS"] = str(loads)
+    for suffix in (".txt", ".arcs", ".unannotated.rpt", ".setup.rpt", ".hold.rpt"):
+        Path(f"{stem}{suffix}").unlink(missing_ok=True)
+    started = time.monotonic()
+    with open(f"{stem}.log", "w") as log:
+        try:
+            process = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                      str(PROJECT / "scripts/views_check.tcl")],
+                                     stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=SESSION_TIMEOUT)
+            code = process.returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+        except OSError as error:
+            code = f"not started ({error})"
+    return {"code": code, "seconds": time.monotonic() - started, "stem": stem,
+            "fields": read_summary(Path(f"{stem}.txt")), "warnings": read_warnings(Path(f"{stem}.log"))}
+
+
+def read_summary(path):
+    if not path.exists():
+        return None
+    lines = path.read_text().splitlines()
+    if len(lines) != 1 or not lines[0].startswith("views_check "):
+        return None
+    fields = {}
+    for token in lines[0].split()[1:]:
+        key, equals, value = token.partition("=")
+        if not equals:
+            return None
+        fields[key] = value
+    return fields
+
+
+def read_warnings(log):
+    """{step: [warning lines]}, each line once."""
+    found = collections.defaultdict(list)
+    step = "start"
+    if not log.exists():
+        return found
+    for line in log.read_text(errors="replace").splitlines():
+        if line.startswith("views_check step "):
+            step = line[len("views_check step "):].split()[0]
+        elif re.match(r"\[WARNING|Warning:", line) and line not in found[step]:
+            found[step].append(line)
+    return found
+
+
+def spef_masters(spef, names):
+    """The master of each named instance as the SPEF's own connection section gives it."""
+    index = {}
+    masters = {}
+    wanted = set(names)
+    with open(spef, errors="replace") as stream:
+        for line in stream:
+            match = re.match(r"\*(\d+) (\S+)$", line)
+            if match:
+                if match.group(2) in wanted:
+                    index[match.group(1)] = match.group(2)
+                continue
+            match = re.match(r"\*I \*?([^:\s]+):\S+ [IOB] .*\*D (\S+)", line)
+            if match:
+                instance = index.get(match.group(1), match.group(1))
+                if instance in wanted:
+                    masters[instance] = match.group(2)
+    return masters
+
+
+def judge_load(result, views, level):
+    reasons = []
+    notes = []
+    fields = result["fields"]
+    if result["code"] == "timeout":
+        reasons.append(("time-out", f"time-out after {SESSION_TIMEOUT} s"))
+    elif isinstance(result["code"], str):
+        reasons.append(("not run", f"openroad {result['code']}"))
+    if fields is None:
+        return reasons + [("no summary", "no readable summary")], notes
+    if fields.get("status") != "done":
+        reasons.append(("error", f"error in step {fields.get('stage', 'unknown')} (see the session log)"))
+    elif result["code"] != 0:
+        reasons.append(("exit", f"exit {result['code']}"))
+    warnings = result["warnings"]
+    spef_lines = warnings.get("parasitics", [])
+    missing = set()
+    for line in spef_lines:
+        match = re.search(r"(?:instance|net|pin) (\S+?)(?::\S+)? not found", line)
+        if match:
+            missing.add(match.group(1))
+    if missing:
+        masters = spef_masters(Path(views) / f"dpdcap_{level}/dpdcap_{level}.spef", missing)
+        kinds = collections.Counter(masters.get(name, "unknown") for name in missing)
+        listing = ", ".join(f"{master} {count}" for master, count in kinds.most_common())
+        limit = " (at least: the message limit was reached)" if any("message limit" in line for line in spef_lines) else ""
+        reasons.append(("SPEF", f"the SPEF names {len(missing)} objects{limit} that the netlist lacks ({listing})"))
+    others = [line for line in spef_lines if not re.search(r"not found|message limit", line)]
+    if others:
+        reasons.append(("SPEF warnings", f"{len(others)} other warnings while reading the SPEF, such as '{others[0]}'"))
+    for step, lines in warnings.items():
+        if step == "parasitics":
+            continue
+        if step.startswith("kit_"):
+            notes.append(f"{level}: {len(lines)} warnings while reading the kit's {step[4:]} views, such as '{lines[0]}'")
+        else:
+            reasons.append((f"{step} warnings", f"{len(lines)} warnings in step {step}, such as '{lines[0]}'"))
+    if fields.get("status") == "done":
+        if fields.get("unannotated") != "0":
+            reasons.append(("annotation", f"{fields.get('unannotated')} loaded drivers unannotated or partly annotated "
+                                          f"(listed in {level}_CORNER_MODE.unannotated.rpt)"))
+    return reasons, notes
+
+
+# comparison
+
+def measured_arcs(results):
+    """{(class, port, data edge, clock edge, load): (value, mode)}, the envelope over the modes,
+    and the paths from inputs straight to outputs."""
+    envelope = {}
+    through = set()
+    for mode, result in results.items():
+        path = Path(f"{result['stem']}.arcs")
+        if not path.exists():
+            continue
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 8:
+                raise ValueError(f"unparsed line '{line}' in {path}")
+            kind, port, data_edge, clock_edge, load, value = fields[:6]
+            if kind == "through":
+                through.add(f"{port} to {fields[7]}")
+                continue
+            if kind not in CLASSES:
+                raise ValueError(f"unknown arc kind '{kind}' in {path}")
+            key = (kind, port, data_edge, clock_edge, None if load == "-" else load_key(load))
+            value = float(value)
+            if key in envelope:
+                old = envelope[key][0]
+                if (kind == "early" and value >= old) or (kind != "early" and value <= old):
+                    continue
+            envelope[key] = (value, mode)
+    return envelope, through
+
+
+def load_key(load):
+    return f"{float(load):.6g}"
+
+
+def compare_corner(liberty, results, patterns):
+    def wanted(pin):
+        return any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)
+
+    arcs, uncompared = liberty_arcs(liberty)
+    envelope, through = measured_arcs(results)
+    arcs = {key: copies for key, copies in arcs.items() if wanted(key[1])}
+    envelope = {key: value for key, value in envelope.items() if wanted(key[1])}
+    through = {path for path in through if wanted(path.split()[0])}
+    rows = []
+    missing = []
+    duplicates = []
+    for key, copies in sorted(arcs.items()):
+        kind, pin, data_edge, clock_edge = key
+        index = copies[0][0]
+        if any(copy[0] != index for copy in copies):
+            uncompared.append(f"{pin} {kind} copies with different load points")
+            continue
+        if any(copy[1] != copies[0][1] for copy in copies):
+            duplicates.append(f"{pin} {kind} {data_edge}")
+        pick = min if kind == "early" else max
+        values = [pick(column) for column in zip(*(copy[1] for copy in copies))]
+        for load, model in zip(index or [None], values):
+            lookup = (kind, pin, data_edge, clock_edge, None if load is None else load_key(load))
+            if lookup not in envelope:
+                rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": load, "model": model,
+                             "netlist": None, "mode": None, "difference": None})
+                continue
+            netlist, mode = envelope[lookup]
+            rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": load, "model": model,
+                         "netlist": netlist, "mode": mode, "difference": model - netlist})
+    modelled = {key[:4] for key in arcs}
+    for kind, port, data_edge, clock_edge in sorted({key[:4] for key in envelope} - modelled):
+        missing.append(f"{CLASSES[kind]} {port} {data_edge} from the {clock_edge} clock edge")
+    missing += [f"input to output path {path}" for path in sorted(through)]
+    return rows, missing, uncompared, duplicates
+
+
+def port_order(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def bus_groups(names):
+    groups = collections.OrderedDict()
+    for name in names:
+        groups.setdefault(re.sub(r"\[\d+\]$", "[*]", name), []).append(name)
+    return ", ".join(f"{group} ({len(members)})" if len(members) > 1 else group for group, members in groups.items())
+
+
+def corner_report(corner, rows, missing, uncompared, duplicates):
+    lines = [f"channel Liberty against the channel's own timing, corner {corner}",
+             f"{'class':24} {'arcs':>5} {'max |d|':>8} {'mean |d|':>9} {'mean d':>8} {'over':>5}  verdict"]
+    failed = bool(missing or uncompared)
+    overs = []
+    for kind, title in CLASSES.items():
+        compared = [row for row in rows if row["kind"] == kind and row["difference"] is not None]
+        over = [row for row in compared if abs(row["difference"]) > TOLERANCE]
+        if not compared:
+            lines.append(f"{title:24} {0:5d} {'-':>8} {'-':>9} {'-':>8} {'-':>5}  FAIL: nothing compared")
+            failed = True
+            continue
+        magnitudes = [abs(row["difference"]) for row in compared]
+        mean_signed = sum(row["difference"] for row in compared) / len(compared)
+        verdict = f"FAIL: {len(over)} over {TOLERANCE:.3f} ns" if over else "pass"
+        failed |= bool(over)
+        lines.append(f"{title:24} {len(compared):5d} {max(magnitudes):8.3f} {sum(magnitudes) / len(magnitudes):9.3f} "
+                     f"{mean_signed:8.3f} {len(over):5d}  {verdict}")
+        if over:
+            pins = sorted({row["pin"] for row in over}, key=port_order)
+            overs.append(f"over the tolerance, {title}: {bus_groups(pins)}")
+    lines.append(f"{'clock pin latency':24} {'-':>5} {'-':>8} {'-':>9} {'-':>8} {'-':>5}  "
+                 + ("the model carries clock tree path arcs, which this check does not compare: FAIL"
+                    if any("clock_tree_path" in entry for entry in uncompared) else "not carried by the model"))
+    lines.append("d is the model's value less the netlist's, in ns; the netlist's value is the worst over the modes")
+    lines += overs
+
+    ranked = sorted((row for row in rows if row["difference"] is not None), key=lambda row: -abs(row["difference"]))
+    lines.append("worst arcs")
+    lines.append(f"  {'class':24} {'pin':14} {'edge':4} {'load pF':>8} {'model':>8} {'netlist':>8} {'d':>8}  mode")
+    for row in ranked[:10]:
+        load = "-" if row["load"] is None else f"{row['load']:.4f}"
+        lines.append(f"  {CLASSES[row['kind']]:24} {row['pin']:14} {row['edge']:4} {load:>8} {row['model']:8.3f} "
+                     f"{row['netlist']:8.3f} {row['difference']:8.3f}  {row['mode']}")
+    untimed = sorted({row["pin"] for row in rows if row["netlist"] is None}, key=port_order)
+    if untimed:
+        lines.append(f"not timed in any mode (no netlist path): {bus_groups(untimed)}")
+    if duplicates:
+        lines.append(f"note: {len(duplicates)} arcs appear more than once with different values, and the worst copy is compared")
+    for entry in missing[:20]:
+        lines.append(f"FAIL: missing from the model: {entry}")
+    if len(missing) > 20:
+        lines.append(f"FAIL: {len(missing) - 20} more arcs missing from the model")
+    for entry in uncompared:
+        lines.append(f"FAIL: not compared: {entry}")
+    return lines, failed
+
+
+def write_arc_listing(path, rows):
+    with open(path, "w") as stream:
+        stream.write(f"{'class':8} {'pin':16} {'edge':4} {'load':>8} {'model':>9} {'netlist':>9} {'d':>9} mode\n")
+        for row in sorted(rows, key=lambda row: -abs(row["difference"] or 0.0)):
+            load = "-" if row["load"] is None else f"{row['load']:.5f}"
+            netlist = "-" if row["netlist"] is None else f"{row['netlist']:.5f}"
+            difference = "-" if row["difference"] is None else f"{row['difference']:.5f}"
+            stream.write(f"{row['kind']:8} {row['pin']:16} {row['edge']:4} {load:>8} {row['model']:9.5f} "
+                         f"{netlist:>9} {difference:>9} {row['mode'] or '-'}\n")
+
+
+def main():
+    options = arguments()
+    started = time.monotonic()
+    views = Path(options.views)
+    out = Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lines = []
+    failures = []
+    notes = []
+
+    macros = {}
+    liberty = {}
+    for level in options.levels:
+        netlist = views / f"dpdcap_{level}/dpdcap_{level}.v"
+        macros[level] = macros_of(netlist) if netlist.exists() else []
+    for corner in options.corners:
+        liberty[corner] = views / f"dpdcap_channel/dpdcap_channel_{corner}.lib"
+
+    # the loads of the model's tables, read before any session so that a broken file fails early
+    loads = {}
+    if options.arcs_only and "channel" not in options.levels:
+        failures.append("--arcs-only compares the channel's Liberty, so the channel level must be checked")
+    if "channel" in options.levels:
+        for corner in options.corners:
+            try:
+                arcs, _ = liberty_arcs(liberty[corner])
+                points = collections.defaultdict(set)
+                for (kind, pin, _, _), copies in arcs.items():
+                    for index, _ in copies:
+                        points[pin].update(load for load in index or [] if load is not None)
+                if not points:
+                    raise ValueError("no clock-to-output table")
+                loads[corner] = out / f"loads_{corner}.txt"
+                loads[corner].write_text("".join(f"{pin} {' '.join(f'{load:.6g}' for load in sorted(values))}\n"
+                                                 for pin, values in sorted(points.items()) if values))
+            except (OSError, ValueError) as error:
+                failures.append(f"channel Liberty at {corner}: {error}")
+
+    jobs = []
+    for corner in loads:
+        for mode in options.modes:
+            jobs.append(("arcs", "channel", corner, mode))
+    for level in [] if options.arcs_only else options.levels:
+        for corner in options.corners:
+            for mode in options.modes:
+                jobs.append(("timing", level, corner, mode))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = {job: pool.submit(run_session, options, *job, macros[job[1]], loads.get(job[2]))
+                   for job in jobs}
+        results = {job: future.result() for job, future in futures.items()}
+
+    # loading and worst slack
+    if options.arcs_only:
+        notes.append("note: the views were not loaded as an integrator loads them (--arcs-only)")
+    else:
+        lines.append("views loaded as an integrator loads them, worst slack in ns")
+        lines.append(f"{'level':7} {'corner':6} {'mode':6} {'setup':>8} {'hold':>8} {'seconds':>7}  verdict")
+    grouped = collections.OrderedDict()
+    for (task, level, corner, mode), result in results.items():
+        if task != "timing":
+            continue
+        reasons, level_notes = judge_load(result, views, level)
+        notes += level_notes
+        fields = result["fields"] or {}
+        verdict = "FAIL: " + ", ".join(tag for tag, _ in reasons) if reasons else "pass"
+        lines.append(f"{level:7} {corner:6} {mode:6} {fields.get('setup_wns', '-'):>8} {fields.get('hold_wns', '-'):>8} "
+                     f"{result['seconds']:7.0f}  {verdict}")
+        for _, detail in reasons:
+            grouped.setdefault((level, detail), []).append(f"{corner} {mode}")
+    for (level, detail), sessions in grouped.items():
+        where = ("every corner and mode" if len(sessions) == len(options.corners) * len(options.modes)
+                 else ", ".join(sessions))
+        failures.append(f"{level}, {where}: {detail}")
+    if not options.arcs_only:
+        lines.append("")
+    if options.pins != ["*"]:
+        notes.append(f"note: only the arcs of the channel ports {' '.join(options.pins)} are compared")
+
+    # channel arcs
+    for corner in loads:
+        corner_results = {}
+        for mode in options.modes:
+            result = results[("arcs", "channel", corner, mode)]
+            fields = result["fields"]
+            if result["code"] != 0 or fields is None or fields.get("status") != "done":
+                stage = (fields or {}).get("stage", "an unknown step")
+                failures.append(f"channel arcs {corner} {mode}: session failed in {stage} (exit {result['code']})")
+            corner_results[mode] = result
+        try:
+            rows, missing, uncompared, duplicates = compare_corner(liberty[corner], corner_results, options.pins)
+        except (OSError, ValueError) as error:
+            failures.append(f"channel arcs {corner}: {error}")
+            continue
+        write_arc_listing(out / f"arcs_{corner}.txt", rows)
+        report, failed = corner_report(corner, rows, missing, uncompared, duplicates)
+        lines += report + [""]
+        if failed:
+            failures.append(f"channel Liberty at {corner} differs from the channel's own timing or misses arcs")
+
+    lines.append(f"tolerance {TOLERANCE:.3f} ns: every arc is compared at the model's own table points, so no "
+                 f"interpolation error enters, and this is the hold uncertainty, the least margin that the top keeps at a "
+                 f"partition port")
+    lines.append("note: the arcs are timed under the model's own conditions: the mode SDC with its sg13g2_buf_4 "
+                 "drivers, no derates or uncertainty, zero port delays and the table's load at each output")
+    lines.append("note: output transitions are not compared, and the GDS is not read")
+    lines += sorted(set(notes))
+    minutes = (time.monotonic() - started) / 60
+    verdict = (f"views check: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, "
+               f"{len(jobs)} sessions in {minutes:.1f} min")
+    text = "\n".join(lines + [f"FAIL: {failure}" for failure in failures] + [verdict]) + "\n"
+    (out / "summary.txt").write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
