@@ -129,6 +129,27 @@ the reason given.
 
 These stand as a listed miss in ``signoff/pending``.
 
+Synthesis warnings
+------------------
+
+Hierarchical synthesis of the channel reports 49 bits of the filter's
+coefficient table as used but without a driver (bits 11 to 1 of ``table_0`` and
+``table_3``, 14 to 1 of ``table_1`` and 13 to 1 of ``table_2``). The RTL drives
+every bit in every branch of the case. The slang front end turns the case into a
+16-word ROM, and the first of the two passes that ``SYNTH_HIERARCHICAL`` runs
+drops the seven bits that are constant over the table and merges the other 49
+bits of the ``coef_*`` registers into a clocked read port. The port then drives
+``coef_*`` itself, and the table wires feed only the left-over register bits,
+whose outputs have no load. The first pass ends before the cleanup that deletes
+those bits, so the checks at the start of the second pass report the wires, and
+its first ``opt_dff`` and ``opt_clean`` remove them. No undriven bit reaches a
+register or a port. The later checks and ``synth_check.txt`` report 0 problems,
+the netlist contains no table wire, and it holds exactly one flop for each of the
+41 distinct non-constant table columns. A flat synthesis gives no such warning.
+Mapping the ROM to logic in a ``SYNTH_CANONICALIZE_TCL`` hook removes the
+warnings without an RTL change, but it changes the netlist and widens the
+derived channel outline by 3.36 um, so it is left for the next full rebuild.
+
 Not checked
 -----------
 
