@@ -529,6 +529,52 @@ if {[catch {
     puts $table "  slowest  [lindex $slowest 0]"
   }
   puts $table ""
+
+  # stages of the sample tree: mux output, channel pins, channel registers
+  set sample ""
+  foreach clock {smp_w smp_n scan_clk} {
+    if {[dict exists $domains $clock] && ($sample eq "" ||
+        [llength [dict get $domains $clock]] > [llength [dict get $domains $sample]])} {
+      set sample $clock
+    }
+  }
+  set mux [sta::find_pin u_clocking/u_smp_scan_mux/u_cell/X]
+  if {$sample eq "" || $mux eq "NULL" || $mux eq ""} {
+    error "no sample tree or no scan mux output for the stage table"
+  }
+  proc stage_arrival {pin clock} {
+    set times [sink_arrivals $pin rise]
+    if {![dict exists $times $clock]} {
+      error "no $clock arrival at [sta::get_full_name $pin]"
+    }
+    lassign [dict get $times $clock] early late
+    return [list [expr {($early + $late) / 2}] $late]
+  }
+  lassign [stage_arrival $mux $sample] mux_mean mux_late
+  puts $table [format "stages of %s (mean / late, ns)" $sample]
+  puts $table [format "  %-28s %7s / %7s" "mux output" [ns $mux_mean] [ns $mux_late]]
+  foreach channel $channels {
+    # the pin is hierarchical in the flat netlist, so its arrival is read at the driver of its net
+    set driver {}
+    foreach candidate [get_pins -of_objects [get_nets -of_objects [get_pins $channel/smp_clk]]] {
+      if {![get_property $candidate is_hierarchical] && [get_property $candidate direction] eq "output"} {
+        lappend driver $candidate
+      }
+    }
+    if {[llength $driver] != 1} {
+      error "no single driver of $channel/smp_clk"
+    }
+    lassign [stage_arrival $driver $sample] pin_mean pin_late
+    set members [lsearch -all -inline -exact -index 1 [dict get $domains $sample] $channel]
+    set means [lsort -real [lmap member $members {lindex $member 2}]]
+    set lates [lsort -real [lmap member $members {lindex $member 3}]]
+    puts $table [format "  %-28s %7s / %7s  trunk %s, registers %s to %s, inside %s to %s" "$channel/smp_clk" \
+      [ns $pin_mean] [ns $pin_late] [ns [expr {$pin_mean - $mux_mean}]] [ns [lindex $means 0]] [ns [lindex $lates end]] \
+      [ns [expr {[lindex $means 0] - $pin_mean}]] [ns [expr {[lindex $lates end] - $pin_late}]]]
+    dict set figures trunk_$channel [ns [expr {$pin_mean - $mux_mean}]]
+  }
+  dict set figures mux_$sample [ns $mux_mean]
+  puts $table ""
   if {[dict size $limits]} {
     puts $table "clock-path slew limits: $limits, [llength $slew_misses] pin transitions over"
     foreach miss [lrange [lsort -real -decreasing -index 0 $slew_misses] 0 49] {
@@ -558,6 +604,7 @@ if {[catch {
   }
 } message]} {
   puts "error in $stage: $message"
+
   dict set figures stage $stage
   write_summary error
   exit 1
