@@ -44,7 +44,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views views-check
 
@@ -224,7 +224,7 @@ signoff: finish-channel
 	exit $$status
 
 # own checks, each with the bad input that it must reject
-own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check
 
 flat-timing:
 	mkdir -p $(TESTS_OUT)
@@ -256,6 +256,15 @@ scan-flush:
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
 	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_load $(TESTS_OUT)/scan_load.v
+
+# live rate switches on the routed top, then on a copy whose mux enables skip their synchronizers
+switchover:
+	$(PYTHON) scripts/switchover.py --out build/switchover
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON) tests/cases/switchover_unsync.py $(top_RESULTS)/6_final.v $(TESTS_OUT)/switchover_unsync.v
+	! $(PYTHON) scripts/switchover.py --corner slow --netlist $(TESTS_OUT)/switchover_unsync.v \
+	  --out $(TESTS_OUT)/switchover_unsync
+	grep -q "shorter than smp_w's own" $(TESTS_OUT)/switchover_unsync/switchover.txt
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v

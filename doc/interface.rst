@@ -844,4 +844,8 @@ The rate is switched only by an accepted apply, so captures and readouts
 are idle. Each side of the mux is gated by a latch clock gate whose enable
 changes only while its clock is low, and the selected side's enable rises
 only after the other side's enable has been seen low. No high or low phase
-at the mux output is shorter than half a period of ``smp_w``.
+at the mux output is shorter than the same phase of ``smp_w`` there. The
+gate and OR cells rise and fall at different speeds, so even without a
+switch the phases of ``smp_w`` at the mux output depart from half its period
+by a few tens of picoseconds (4.359 ns high and 4.321 ns low at the slow
+corner on the routed top of run top-route-3).
