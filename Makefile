@@ -212,7 +212,7 @@ signoff: finish-channel
 	signoff run signoff/dpdcap_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_channel \
 	  > $(SIGNOFF_OUT)/dpdcap_channel.log 2>&1 & channel=$$!; \
 	if $(MAKE) --no-print-directory finish-top; then \
-	  $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
+	  $(MAKE) --no-print-directory -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
 	  signoff run signoff/dpdcap_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
 	  wait $$own || status=1; \
 	  cat $(SIGNOFF_OUT)/own_checks.log; \
