@@ -552,7 +552,7 @@ the channel's converter window assumes, 2.0 to 2.45 ns at the slow corner
 (Timing constraints, Channel converter inputs): early taps get more delay,
 and a pin past the band stops the flow. With the mux beside the ports the
 placed top's pins stood at 2.00 to 2.10 ns, against 2.73 to 2.83 ns before
-(runs top-cts-trial-2 and top-cts-trial). A chain between the sample root and every
+(runs top-cts-trial-3 and top-cts-trial-2). A chain between the sample root and every
 other load then delays the whole top tree, registers, clock gates and FIFO
 SRAM clocks alike, until its mean latency equals a channel pin's plus the
 channel's own. In ``shift`` the link and APB trees are brought to the

@@ -80,8 +80,14 @@ must reject, and those runs stay in the targets.
      - what it checks
      - bad input that it rejects
    * - ``flat-timing``
-     - both final netlists linked as one design, the channel SPEF read for each instance, one session per mode and corner: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, every loaded net annotated
-     - an SDC that sets a clock-path transition limit of 0.3 ns; a channel SPEF cut short and a missing SPEF were rejected during development
+     - both final netlists linked as one design, the antenna diodes that the SPEF names placed again, the top's SPEF and the channel's read for each instance, one session per mode and corner: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, the stages of the sample tree (mux output, channel pins, channel registers), every loaded net annotated, every SPEF line applied and each net's wire capacitance equal to its SPEF total
+     - a channel SPEF with four planted faults (two nets removed, a resistor on a missing instance, a coupling capacitor between two other nets), each of which must be reported by name; an SDC that sets a clock-path transition limit of 0.2 ns, which must fail on clock slew
+   * - ``switchover``
+     - the top's final netlist with delays written from the routed database at the slow and the fast corner, the channels as RTL: 16 live rate switches at random relative phases of ``smp_w`` and ``smp_n``, every high and low phase at the mux output and at ``u_channel_0/smp_clk`` against the same phase of ``smp_w`` there, and each capture after a switch against the reference model, in Icarus
+     - the same netlist with the mux enables taken straight from their synchronizers' inputs
+   * - ``views-check``
+     - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, worst setup and hold per mode and corner, and the channel's Liberty arcs at its ports against its own timing of the same arcs at the table points, within 0.05 ns
+     - a fast Liberty that carries the slow corner's clock-to-output
    * - ``scan-flush``
      - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
      - a channel netlist with one scan flop's scan enable tied low, and one with a flop's data input moved onto ``scan_in[0]``
@@ -100,7 +106,10 @@ kit's flops and latches, so they show no hold or skew problem in
 ``shift``. Those are left to the timing checks. The scan flush checks the
 lockup latches by structure. The mode SDCs set no clock-path transition
 limit, so ``flat-timing`` reports clock slew without judging it, and the
-sign-off command's own limit on clock pins applies.
+sign-off command's own limit on clock pins applies. ``flat-timing`` and
+``switchover`` read the flow's one SPEF at both corners, where sign-off
+extracts each corner on its own, and ``switchover`` annotates no timing
+checks, which stay with the timing runs.
 
 Mutant survivors
 ----------------
