@@ -17,14 +17,14 @@ top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x
 channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
-  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl) flow/floorplan/outline.py
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
-  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl) flow/floorplan/outline.py
 
-channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl converter_padding.tcl)
-top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl \
+channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl converter_padding.tcl)
+top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl \
   top_clock_balance.tcl top_frame_padding.tcl)
-GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl)
+GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
 ROUTE_CORES := 8
@@ -99,7 +99,7 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/clock_latency.tcl)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/clock_latency.tcl)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -172,7 +172,7 @@ abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
 	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl)
+	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl flow/common/corner_spef.tcl)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views

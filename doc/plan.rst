@@ -524,11 +524,15 @@ figures of each pass, and the README the measured insertion and skew
 against their limits.
 
 In the channel the stock tree is built with clusters of at most eight
-sinks and a buffer every 500 um. A buffer every 100 um had put 2.7 ns into
+sinks and a buffer every 150 um. A buffer every 100 um had put 2.7 ns into
 the routed tree of run channel-route-3, most of it in chains of
-``sg13g2_buf_16`` along the channel. One such buffer drives 500 um of
-Metal5 with well under 0.1 ns of slew, and the placed channel's tree then
-estimated 1.32 to 1.84 ns against 1.68 to 2.22 ns. Its clock nets are estimated on Metal5 and
+``sg13g2_buf_16`` along the channel. Every 500 um estimated 1.32 to 1.84 ns
+against 1.68 to 2.22 ns on the placed channel, but the routed channel of
+run closure-1 then had twelve branch roots driving 16 to 32 buffers, over
+the kit's fanout limit of eight. Every 150 um keeps every root within it and
+estimated 1.59 to 2.20 ns (run channel-cts-probe-3). About 0.4 ns of the
+routed tree's 2.7 ns was the SDC's port driver, which the timing views now
+leave out (Clock trees as built, below). Its clock nets are estimated on Metal5 and
 routed on Metal4 and Metal5, because the platform's average clock wire is
 three times as resistive and gave a tree with 0.86 ns of skew on the placed
 channel, against 0.53 ns on Metal5. The ``cnv_*`` paths get

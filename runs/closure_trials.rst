@@ -32,8 +32,35 @@ read with ``report_clock_latency`` on the flow SDC.
      - 1.32 to 1.84
      - 0.52
 
-Every 500 um was taken. The converter padding after that tree needed 558
-cells against about 600 before. ``-balance_levels`` changed nothing.
+Every 500 um was taken for run closure-1. The converter padding after that
+tree needed 558 cells against about 600 before. ``-balance_levels``
+changed nothing. The routed channel of run closure-1 then failed the kit's
+fanout limit of eight at twelve branch roots (``clkbuf_0_u_control/result_clk``
+and ``clkbuf_0_u_correlator/accumulate_clk`` drive 32 buffers each), which
+none of these probes had been checked for. A second probe on the placed
+channel of run closure-1 (channel-cts-probe-3) counted clock buffers over
+fanout eight after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - latency (ns)
+     - buffers over fanout 8
+   * - every 500 um (run closure-1)
+     - 1.24 to 1.83
+     - 12
+   * - every 300 um
+     - 1.33 to 1.91
+     - 8
+   * - every 200 um
+     - 1.43 to 2.11
+     - 5
+   * - every 150 um
+     - 1.59 to 2.20
+     - 0
+
+Every 150 um was taken for run closure-2.
 
 Long wires and repair at global route (channel-grt-trial)
 ---------------------------------------------------------

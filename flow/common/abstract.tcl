@@ -1,7 +1,8 @@
 # timing views without the port drivers
 # The SDC's driving cells stand for what drives a port at the level's own sign-off. Left in, they put a
 # buf_4's delay into every arc of the model (0.3 ns at smp_clk at the slow corner), and the parent adds
-# its own driver again, so the views are written from a copy of the SDC without them.
+# its own driver again, so the views are written from a copy of the SDC without them. Each corner reads
+# the routed SPEF with the capacitance factor of sign-off's extraction at that corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
@@ -22,7 +23,10 @@ if {$dropped == 0} {
 puts "abstract: $dropped driving cells left out of the views' SDC"
 
 load_design 6_final.odb 6_final_views.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_DIR)/common/corner_spef.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef $corner]
+}
 set_propagated_clock [all_clocks]
 # write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/common/corner_rc.tcl
+
 # clock nets on the upper layers, as the tree was estimated
 set_routing_layers -clock Metal4-Metal5
 

@@ -3,7 +3,10 @@
 # measured from the pin without the port driver, as the timing views are
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final_views.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_DIR)/common/corner_spef.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [corner_spef $corner]
+}
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/common/corner_rc.tcl
+
 source $::env(FLOW_DIR)/common/top_antennas.tcl
 
 # clock nets on the thick and low-resistance layers, as the tree was estimated after the clock tree

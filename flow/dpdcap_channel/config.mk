@@ -63,10 +63,10 @@ export GPL_TIMING_DRIVEN = 0
 # clock tree
 # the kit's fanout limit of 8 binds the tree, so leaves take clusters of 8 at most
 export CTS_CLUSTER_SIZE = 8
-# Buffers every 100 um on the Metal4 and Metal5 clock wires put 2.7 ns into the routed channel's tree
-# (run channel-route-3). A buf_16 drives 500 um of Metal5 with under 0.1 ns of slew, and the placed
-# channel's tree then estimated 1.32 to 1.84 ns against 1.68 to 2.22 ns.
-export CTS_BUF_DISTANCE = 500
+# Repeaters every 500 um took 0.4 ns out of the tree but left the roots of twelve gated branches
+# driving 16 to 32 buffers, over the kit's fanout limit of 8 (run closure-1). Every 150 um keeps every
+# root within it (run channel-cts-probe-3).
+export CTS_BUF_DISTANCE = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_channel_flow.sdc
@@ -82,6 +82,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_WIRE_LENGTH = 500
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/repair_wires.tcl
+
+# Metal5 runs between the straps over the SRAMs, where the routed wire of run channel-route-3 carried
+# 0.188 fF/um nominal against the platform's 0.086, so the estimates take the routed figure
+export WIRE_CAPACITANCE = Metal5 1.88E-04
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/channel_pre_grt.tcl

@@ -69,8 +69,7 @@ export GPL_TIMING_DRIVEN = 0
 # clock tree
 # the kit's fanout limit of 8 binds the tree, so leaves take clusters of 8 at most
 export CTS_CLUSTER_SIZE = 8
-# repeaters every 500 um, as in the channel
-export CTS_BUF_DISTANCE = 500
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/top_cts_prepare.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
