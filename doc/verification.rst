@@ -138,6 +138,22 @@ the reason given.
 
 These stand as a listed miss in ``signoff/pending``.
 
+Flow and sign-off
+-----------------
+
+On the failing channel path of run channel-route-3 the flow read +3.91 ns
+after the clock tree and sign-off -1.332 ns. The two parted in three
+places (run record flow_correlation): antenna repair rerouted the net the
+long way round after the last repair (4.30 ns), sign-off extracts the slow
+corner with 12% more capacitance than the flow's SPEF (0.78 ns on that path,
+0.22 ns at the median critical endpoint of both levels), and the channel's
+Metal5 carries 0.188 fF/um nominal against the platform's 0.086, which put
+the flow's clock latencies 0.5 to 0.6 ns short. The flow now repairs again
+after antenna repair, scales its estimates and the timing views by sign-off's
+factor at each corner, and takes the channel's Metal5 at its routed figure.
+No layer RC alone brought the global-route estimate within 0.1 ns of
+sign-off on that path, since a single net's estimate scatters by about 20%.
+
 Synthesis warnings
 ------------------
 
