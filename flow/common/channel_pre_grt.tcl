@@ -10,3 +10,11 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# The finer clock tree and the repair against the slow corner's capacitance left 17 overflows after 30
+# rounds of the first global route (run closure-2, first attempt), in the 30 um of rows between the
+# last SRAM and the east edge, where the readout and control pins' buffers stand. The lower layers keep
+# more of their tracks here than the floorplan's adjustments give them, and the router gets more rounds.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.05
