@@ -182,7 +182,7 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	  rm -rf $$out && mkdir -p $$out && \
 	  cp $$results/6_final.gds $$out/dpdcap_$$level.gds && \
 	  VIEWS_DB=$$results/6_final.odb VIEWS_NETLIST=$$out/dpdcap_$$level.v openroad -no_init -exit flow/common/views_netlist.tcl && \
-	  cp $$results/6_final.spef $$out/dpdcap_$$level.spef && \
+	  for corner in slow typ fast; do cp $$results/6_final_$$corner.spef $$out/dpdcap_$${level}_$$corner.spef || exit 1; done && \
 	  cp $$results/dpdcap_$$level.lef $$out/ && \
 	  for corner in slow typ fast; do cp $$results/dpdcap_$${level}_$$corner.lib $$out/ || exit 1; done && \
 	  cp constraints/dpdcap_$${level}_wide.sdc constraints/dpdcap_$${level}_narrow.sdc \

@@ -573,6 +573,8 @@ def main():
     parser.add_argument("--switches", type=int, default=16)
     parser.add_argument("--timeout", type=int, default=1500, help="time-out of each simulation in seconds")
     options = parser.parse_args()
+    for name in ("out", "netlist", "odb", "spef", "channel_results"):
+        setattr(options, name, str(Path(getattr(options, name)).resolve()))
     corners = options.corner or ["slow", "fast"]
 
     out = Path(options.out)

@@ -293,7 +293,7 @@ def judge_load(result, views, level):
         if match:
             missing.add(match.group(1))
     if missing:
-        masters = spef_masters(Path(views) / f"dpdcap_{level}/dpdcap_{level}.spef", missing)
+        masters = spef_masters(Path(views) / f"dpdcap_{level}/dpdcap_{level}_slow.spef", missing)
         kinds = collections.Counter(masters.get(name, "unknown") for name in missing)
         listing = ", ".join(f"{master} {count}" for master, count in kinds.most_common())
         limit = " (at least: the message limit was reached)" if any("message limit" in line for line in spef_lines) else ""

@@ -33,8 +33,9 @@ proc write_summary {status figures} {
   puts $line
 }
 
-proc read_parasitics {views level} {
-  read_spef [need_file $views/dpdcap_$level/dpdcap_$level.spef]
+# each corner's SPEF carries sign-off's capacitance factor for that corner
+proc read_parasitics {views level corner} {
+  read_spef [need_file $views/dpdcap_$level/dpdcap_${level}_$corner.spef]
 }
 
 proc load_views {views level corner macros} {
@@ -88,7 +89,7 @@ proc load_views {views level corner macros} {
   }
 
   step parasitics
-  read_parasitics $views $level
+  read_parasitics $views $level $corner
 }
 
 proc read_mode_constraints {views level corner mode} {
@@ -156,7 +157,7 @@ proc check_timing {views level corner mode macros} {
   set ::clock_tree_built 1
   read_mode_constraints $views $level $corner $mode
   step parasitics
-  read_parasitics $views $level
+  read_parasitics $views $level $corner
 
   step annotation
   lassign [unannotated_drivers] unannotated unloaded
@@ -306,7 +307,7 @@ proc measure_arcs {views corner mode macros} {
         lappend loaded [list $port $load]
       }
     }
-    read_parasitics $views channel
+    read_parasitics $views channel $corner
     if {$point == 0} {
       measure_inputs $stream $inputs $clocks $edges
     }
