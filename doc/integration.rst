@@ -12,8 +12,9 @@ Interface specification, and the structure and budgets behind it in the
 Design plan.
 
 Figures marked with a run come from that layout and will change with the
-next one. Run top-route-3 is the top of the current layout and run
-channel-route-3 its channel.
+next one. Run closure-2 is the layout of release 1.0, at both levels. Figures
+marked top-route-3 or channel-route-3 come from the first full pass and
+were not read again on closure-2, where the outline and pins are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ channel-route-3 its channel.
      - 2,586.24 x 506.52 (run channel-route-3)
      - x = 10.08; y = 1,666.14, 1,119.72, 573.30 and 26.88 for channels 0 to 3 (run top-route-3)
    * - PLL keep-out
-     - 661.63 x 549.99 (run top-route-3)
-     - 2,646.528, 1,649.97 to the north-east corner
+     - 661.92 x 551.88 (run closure-2)
+     - 2,646.24, 1,648.08 to the north-east corner, on the site and row grid
 
 Hand-off views
 --------------
@@ -99,39 +100,39 @@ Clocks
      - 8.680
      - north, x = 2,638.1
      - 118
-     - 4.48 to 5.39 / 2.05 to 2.47
+     - 3.63 to 4.55 / 1.58 to 2.03 (run closure-2)
    * - ``smp_n``
      - clock generator PLL
      - 57.6 MHz
      - 17.360
      - north, x = 2,629.0
      - 166
-     - 4.56 to 5.46 / 2.09 to 2.51
+     - 3.62 to 4.54 / 1.57 to 2.03 (run closure-2)
    * - ``lnk_clk``
      - baseband interface block
      - 100 MHz
      - 10.000
      - east, y = 1,341.9
      - 61
-     - 1.35 to 1.48 / 0.60 to 0.68
+     - 1.29 to 1.53 / 0.54 to 0.67 (run closure-2)
    * - ``pclk``
      - APB
      - 50 MHz
      - 20.000
      - south, x = 3,159.4
      - 78
-     - 0.89 to 0.95 / 0.39 to 0.43
+     - 0.91 to 1.00 / 0.37 to 0.43 (run closure-2)
    * - ``scan_clk``
      - test pad
      - 25 MHz
      - 40.000
      - north, x = 2,619.8
      - 125
-     - 4.12 to 4.97 / 1.92 to 2.34, in ``shift``
+     - 3.94 to 4.97 / 1.68 to 2.22, in ``shift`` (run closure-2)
 
 The latencies run from the earliest register to the latest one with the late
 derate, over the channels and the top, from flat timing of both netlists
-(``make flat-timing``, run top-route-3). The pin capacitances are those of
+with each corner's capacitance factor (``make flat-timing``, run closure-2). The pin capacitances are those of
 the slow Liberty. The block has no clock output, and all five clocks are
 asynchronous to each other inside it.
 
@@ -146,24 +147,24 @@ whenever ``rst_smp_n`` is released and whenever an apply may change the rate.
 No phase relation between them is needed.
 
 The sample clock's latency builds up as follows at the slow corner in
-``wide`` (run top-route-3, with the flow's nominal SPEF).
+``wide`` (run closure-2, flat timing).
 
 .. list-table::
    :header-rows: 1
 
    * - point
      - arrival from the ``smp_w`` pin (ns)
-   * - scan mux output, after the glitch-free mux
-     - 1.15 to 1.27
+   * - scan mux output, after the glitch-free mux, beside the clock ports
+     - 0.78
    * - ``smp_clk`` pins of the four channels, at the end of the trunk
-     - 2.58 to 2.95
-   * - channel registers, mean from ``smp_clk`` (run channel-route-3)
-     - 2.31 more (1.05 at the fast corner)
+     - 1.84 to 1.94
+   * - channel registers from ``smp_clk``
+     - 1.75 to 2.41 more (0.85 to 1.17 at the fast corner)
 
 The top's own sample registers are balanced to the channels' registers. The
-specification's limits of 5.1 ns insertion and 0.6 ns skew are missed in
-this layout (5.39 ns and 0.65 ns at the slow corner), as listed under Not
-checked or not met.
+insertion limit of 5.1 ns is met (4.55 ns at the slow corner), and the skew
+limit of 0.6 ns is missed (0.70 ns), as listed under Not checked or not
+met.
 
 Resets
 ------
@@ -446,14 +447,13 @@ What the chip must guarantee
 Not checked or not met
 ----------------------
 
-* The block is not signed off. Run top-route-3 misses hold on the frame
-  strobe register (-0.444 ns in ``wide`` and -0.546 ns in ``narrow`` at the
-  slow corner, -0.124 ns at the fast corner) and by 0.005 ns on one FIFO SRAM
-  input in ``shift`` at the fast corner. Run channel-route-3 misses setup by
-  1.332 ns on one readout net. Flat timing reads 5.39 ns of insertion and
-  0.65 ns of skew at the slow corner against 5.1 ns and 0.6 ns. One antenna
-  violation and off-grid shapes along the keep-out edge remain. The next
-  layout is meant to clear these.
+* The block is not signed off. Run closure-2 misses hold on the frame
+  strobe register (-0.480 ns at the slow corner, -0.234 ns typical, -0.090
+  ns fast), its 260 converter ports have no port buffer, its channel's
+  ``scan_out[6]`` lost its port buffer, and two channel clock pins see
+  162.5 ps of slew at the typical corner against 150 ps. Flat timing reads
+  4.55 ns of insertion and 0.70 ns of skew at the slow corner against 5.1 ns
+  and 0.6 ns, and the frame strobe's hold miss.
 * The Liberty models are more optimistic than sign-off and flat timing at
   the converter ports. In run top-route-3 the slow model asks 0.39 ns of
   hold at ``cnv_frame``, which the 0.4 ns minimum meets, where sign-off reads
@@ -471,8 +471,7 @@ Not checked or not met
 * The typical converter window of the channel is scaled from the slow one,
   and the typical trunk in ``narrow`` was not read.
 * The mode SDCs set no clock-path slew limit. Flat timing reports the worst
-  clock-network slew (0.291 ns at the slow corner in ``wide``, run
-  top-route-3) without judging it.
+  clock-network slew without judging it.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
 * The top's nets into the channels' inputs have no antenna diode of their

@@ -516,12 +516,36 @@ placed top.
 Clock trees as built
 ^^^^^^^^^^^^^^^^^^^^
 
-The estimates above did not hold in layout. The placed top's mux cells take
-1.5 to 1.9 ns, the trunk down the vertical channel 1.0 to 1.4 ns more,
-and the routed channel's own tree 2.3 ns, so the sample registers stand at
-about 5 ns at the slow corner instead of 3.3 ns. The run records give the
-figures of each pass, and the README the measured insertion and skew
-against their limits.
+The estimates above did not hold in layout. In the first full pass the
+mux cells took 1.5 to 1.9 ns, the trunk 1.0 to 1.4 ns more and the routed
+channel's own tree 2.3 ns, about 5.4 ns in all at the slow corner. With the
+mux cells beside the clock ports and the trunk held in its band, flat timing
+measured these stages at the slow corner in ``wide`` (mean arrival, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run closure-1
+     - run closure-2
+   * - port to mux output
+     - 0.75
+     - 0.78
+   * - mux output to a channel pin (trunk)
+     - 1.07 to 1.20
+     - 1.06 to 1.16
+   * - channel pin to its registers
+     - 1.40 to 1.88
+     - 1.75 to 2.41
+   * - latest register, late-derated (insertion)
+     - 3.93
+     - 4.55
+
+At the fast corner the same stages took 0.32, 0.47 to 0.54 and 0.70 to 1.03
+ns in run closure-1, and 0.33, 0.46 to 0.53 and 0.85 to 1.17 ns in run
+closure-2. The channel's tree of run closure-2, with a repeater every 150 um
+for the fanout limit, spreads over 0.66 ns, which puts the flat skew at
+0.70 ns against 0.52 ns in run closure-1.
 
 In the channel the stock tree is built with clusters of at most eight
 sinks and a buffer every 150 um. A buffer every 100 um had put 2.7 ns into
@@ -532,7 +556,7 @@ run closure-1 then had twelve branch roots driving 16 to 32 buffers, over
 the kit's fanout limit of eight. Every 150 um keeps every root within it and
 estimated 1.59 to 2.20 ns (run channel-cts-probe-3). About 0.4 ns of the
 routed tree's 2.7 ns was the SDC's port driver, which the timing views now
-leave out (Clock trees as built, below). Its clock nets are estimated on Metal5 and
+leave out. Its clock nets are estimated on Metal5 and
 routed on Metal4 and Metal5, because the platform's average clock wire is
 three times as resistive and gave a tree with 0.86 ns of skew on the placed
 channel, against 0.53 ns on Metal5. The ``cnv_*`` paths get
