@@ -242,13 +242,17 @@ proc measure_arcs {views corner mode macros} {
   # port budgets without reference pins
   # with clock_tree_built unset every port delay of the SDC names only its clock, so the
   # delays below can replace them
+  # the views are written from the SDC without its driving cells, so they are left out here too
   step constraints
   set ::clock_tree_built 0
+  rename ::set_driving_cell ::views_check_set_driving_cell
+  proc ::set_driving_cell {args} {}
   read_mode_constraints $views channel $corner $mode
+  rename ::set_driving_cell {}
+  rename ::views_check_set_driving_cell ::set_driving_cell
 
   # the conditions under which write_timing_model characterizes the arcs
-  # it sets port delays, port loads and derates aside and counts no uncertainty. the SDC's
-  # driving cell stays, as it did for the model, so the slew at every input is the model's.
+  # it sets port delays, port loads and derates aside and counts no uncertainty
   step conditions
   unset_timing_derate
   set_clock_uncertainty 0 [all_clocks]
