@@ -164,3 +164,77 @@ They are listed with the same columns.
      - low
      - The gaps are 39.90 um (95 horizontal tracks), and the floorplan check now fails any gap over 40 um.
      - the floorplan check in CI
+
+Review of the closure changes
+-----------------------------
+
+Before the closure runs, a reviewer who had not worked on the design read
+the changed clock and floorplan plan and the flow hooks against the
+requirements, on the figures of runs channel-route-3 and top-route-3. No
+flow stage was run for the review. Its findings and what the design now
+does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - what the design does
+     - covered by
+   * - C1
+     - A repeater distance in the channel's tree alone cannot bring insertion to the 4.6 ns budget, since the mux cells and the trunk take 1.27 and 1.62 ns in the top.
+     - must fix
+     - The mux cells are fixed under the clock ports before placement. Flat insertion was 3.93 ns in run closure-1 and 4.55 ns in run closure-2.
+     - flat timing, stages of the sample tree
+   * - C2
+     - Nothing is aimed at skew, and each level alone already uses the 0.45 ns budget; a split per level and shallower gated branches would be needed.
+     - must fix
+     - Not done. Flat skew was 0.52 ns in run closure-1 and 0.70 ns in run closure-2, where the channel's tree spreads 0.66 ns.
+     - flat timing; listed as open in the README
+   * - C3
+     - The plan places the mux cells at the north end of the vertical channel, but no hook does.
+     - must fix
+     - ``top_clock_mux.tcl`` fixes them in the top row under the clock ports before global placement.
+     - the mux output at 0.75 to 0.79 ns in flat timing
+   * - C4
+     - The converter window is typed in from the present trunk, and nothing checks that the top lands inside it before the end of the pass.
+     - must fix
+     - The trunk is held in a band of 2.0 to 2.45 ns at the slow corner, the window is derived from the band, and the top's flow stops if a pin lands past it.
+     - the band check in the top's flow; the top's sign-off through the channel's views
+   * - C5
+     - Moving the mux needs a hook before placement and brings the window's risk of C4.
+     - should fix
+     - Done with C3 and C4.
+     - as C3 and C4
+   * - C6
+     - Rows for the converter port buffers need their own strap pair, since the stock pitch leaves only one strap in the strip.
+     - should fix
+     - Tried: the narrow strap pair left rails unconnected beside the channel corners (PDN-0179), so the strip was left out.
+     - run top-floorplan-trial; pending row of the top's electrical check
+   * - C7
+     - The wire length bound acts only at placement and on the Steiner estimate; only a repair after antenna repair catches a detour.
+     - should fix
+     - The plan now says so, and the repair after antenna repair runs at both levels.
+     - run channel-grt-trial; the channel's readout net meets in runs closure-1 and closure-2
+   * - C8
+     - Later repairs use the flow's converter row, whose minimum cannot see a slow-corner hold loss.
+     - should fix
+     - Not changed. The channel's converter paths passed hold at every corner in runs closure-1 and closure-2.
+     - the channel's sign-off
+   * - C9
+     - Several figures in the plan are stale.
+     - should fix
+     - The insertion stages, the clock tree section and the converter window derivation were brought to the closure runs. The estimate tables of the plan stay as the first estimate.
+     - reading
+   * - C10
+     - The frame strobe padding stops without failing at its limits, and its margin only equals the gap seen.
+     - note
+     - It now fails on a hold miss left after padding and keeps a margin per corner. The flow still read the strobe's hold 1.1 to 1.4 ns better than sign-off, so it added no cells.
+     - the top's sign-off (hold -0.480 ns in run closure-2)
+   * - C11
+     - The keep-out edge is right but computed twice.
+     - note
+     - Unchanged; both snap to the same grid.
+     - the top's DRC, clean in runs closure-1 and closure-2
