@@ -199,9 +199,20 @@ Known weaknesses
   check at the top cannot judge them, and the sign-off antenna check says
   it did not check them. Diodes beside those pins would stand in the
   channel beside the column that channel 0's nets need.
-* The channel's converter window rests on the trunk latency of a placed
-  top with estimated parasitics, with 0.15 ns allowed for the routed trunk,
-  and its typical row is scaled from the slow one rather than read.
+* The channel's converter window rests on a band of trunk latency that the
+  top's flow holds on its estimate, with 0.15 ns allowed for the routed
+  trunk. In run closure-1 the routed pins arrived up to 0.18 ns before the
+  band's lower edge, and the typical and fast rows are scaled from the slow
+  one by the ratios of an earlier layout.
+* The flow reads the frame strobe's hold 1.1 to 1.4 ns better than
+  sign-off (runs closure-1 and closure-2), so its padding after the tree
+  added nothing, and the cause was not traced.
+* The switchover simulation takes its delays from the flow's nominal SPEF
+  at both corners and checks no timing, and a seed other than the one run
+  may miss the mutant (about one switch in four gives a short phase).
+* The views check fails on the channel's clock-to-output arcs at the large
+  loads of the model's tables (up to 1.58 ns on ``scan_out`` at 2.4 pF),
+  while the arcs at the loads that the top gives agree within 0.021 ns.
 * Gate simulation of the synthesized channel had once failed from a random
   start, because the top's result registers, behind clock gates that
   stayed closed during reset, missed their reset in RTL simulation. The

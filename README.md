@@ -29,18 +29,18 @@ are listed side by side where they differ.
 
 | target | limit | closure-2 (release 1.0) | closure-1 |
 |---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.404 ns, top +0.304 ns (narrow, slow); flat +0.026 ns | channel -0.116 ns (one clock gate enable); top +0.304 ns; flat +0.392 ns |
+| setup, all modes and corners | no negative slack | channel +0.404 ns, top +0.490 ns (wide, slow); flat +0.026 ns | channel -0.116 ns (one clock gate enable); top +0.304 ns; flat +0.392 ns |
 | hold, all modes and corners | no negative slack | channel +0.069 ns (fast); top -0.480 ns slow, -0.234 ns typical, -0.090 ns fast (frame strobe); flat -0.480 ns | channel +0.033 ns; top -0.131 ns slow (frame strobe); flat -0.135 ns |
 | sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.547 ns `smp_w`, 4.973 ns `scan_clk` | flat 3.928 ns `smp_w`, 4.099 ns `scan_clk` |
 | skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.703 ns `smp_w` slow, 0.357 ns fast; `scan_clk` 0.792 ns | flat 0.523 ns `smp_w` slow; `scan_clk` 0.569 ns |
 | stages of the sample tree, slow / fast | | mux 0.78 / 0.33 ns, trunk 1.06 to 1.16 / 0.46 to 0.53 ns, channel 1.75 to 2.41 / 0.85 to 1.17 ns | mux 0.75 / 0.32 ns, trunk 1.07 to 1.20 / 0.47 to 0.54 ns, channel 1.40 to 1.88 / 0.70 to 1.03 ns |
 | electrical (slew, load, fanout, port buffers) | no violation | channel: `scan_out[6]` without its port buffer; top: 260 converter ports unbuffered | channel: fanout at 12 tree roots, 4 loads, 1 slew; top: fanout at 5 roots, 260 ports |
 | clock slew | 150 ps at the typical corner | channel 162.5 ps at 2 of 3,952 clock pins; top passes | channel 155.3 ps at 1 pin |
-| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.030%; top see run record | channel 0.030%; top 0.201% |
+| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.02% VDD, 0.03% VSS; top 0.17% VDD, 0.08% VSS | channel 0.030%; top 0.201% |
 | DRC, LVS, antenna | clean | channel clean; top see run record | both levels clean |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,982 and 7,277,820 um2 | same |
 | placed cells, all levels | about 79,000 | 4 x 36,128 + top, see run record | 4 x 35,791 + 10,342 = 153,506 |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | see run record closure-2 | shortest low 4.321 ns slow at the mux output (run top-route-3) |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.290 ns slow and 4.335 ns fast at the mux output, equal to `smp_w`'s own; 16 captures match the model at both corners | shortest low 4.321 ns slow at the mux output (run top-route-3) |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | 18 |
