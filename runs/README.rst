@@ -279,12 +279,123 @@ the last sign-off run of each level.
      - 414 (off-grid)
      - 214,847
      - top_route_3
+   * - channel-cts-probe-2
+     - channel
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_trials
+   * - channel-grt-trial
+     - channel
+     - global route
+     - +0.57 (flow)
+     -
+     -
+     - +0.10 (flow)
+     - 0
+     - not routed
+     -
+     - closure_trials
+   * - top-cts-trial-2
+     - top
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - closure_trials
+   * - top-cts-trial-3
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - closure_trials
+   * - top-floorplan-trial
+     - top
+     - floorplan, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_trials
+   * - closure-1
+     - channel
+     - GDS, sign-off recorded
+     - -0.116
+     - +1.125
+     -
+     - +0.033
+     - 0
+     - 0
+     - 576,936
+     - closure_1
+   * - closure-1
+     - top
+     - GDS, sign-off recorded
+     - +0.304
+     -
+     -
+     - -0.131
+     - 0
+     - 0
+     - 219,192
+     - closure_1
+   * - channel-cts-probe-3
+     - channel
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_trials
+   * - closure-2
+     - channel
+     - GDS, sign-off recorded
+     - +0.404
+     -
+     -
+     - +0.069
+     - 0
+     - 0
+     - 587,628
+     - closure_2
+   * - closure-2
+     - top
+     - GDS, sign-off recorded
+     - +0.304
+     -
+     -
+     - -0.480
+     - 0
+     - 0
+     - 224,028
+     - closure_2
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
 reset in the top. TNS counts every path group, the reset paths included.
 The cell area is the standard-cell area at placement,
-without the SRAMs.
+without the SRAMs, and sign-off's figure of the routed level for the closure
+runs.
 
 The floorplan scripts were first run on a temporary netlist before the RTL
 existed. Those runs are described in ``channel_floorplan_grid`` and have

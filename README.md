@@ -37,9 +37,9 @@ are listed side by side where they differ.
 | electrical (slew, load, fanout, port buffers) | no violation | channel: `scan_out[6]` without its port buffer; top: 260 converter ports unbuffered | channel: fanout at 12 tree roots, 4 loads, 1 slew; top: fanout at 5 roots, 260 ports |
 | clock slew | 150 ps at the typical corner | channel 162.5 ps at 2 of 3,952 clock pins; top passes | channel 155.3 ps at 1 pin |
 | static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.02% VDD, 0.03% VSS; top 0.17% VDD, 0.08% VSS | channel 0.030%; top 0.201% |
-| DRC, LVS, antenna | clean | channel clean; top see run record | both levels clean |
+| DRC, LVS, antenna | clean | both levels clean | both levels clean |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,982 and 7,277,820 um2 | same |
-| placed cells, all levels | about 79,000 | 4 x 36,128 + top, see run record | 4 x 35,791 + 10,342 = 153,506 |
+| placed cells, all levels | about 79,000 | 4 x 36,128 + 10,418 = 154,930 | 4 x 35,791 + 10,342 = 153,506 |
 | 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.290 ns slow and 4.335 ns fast at the mux output, equal to `smp_w`'s own; 16 captures match the model at both corners | shortest low 4.321 ns slow at the mux output (run top-route-3) |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
