@@ -106,8 +106,11 @@ report, a review or a failing test, written in its commit message.
 ## Release 1.0
 
 Release 1.0 is commit ecbc4e3, with the layout and sign-off of run
-closure-2 (`make signoff` from an empty build folder, with the channel's
-global route resumed once after a change of its layer adjustments, see the
-run record). Later commits change only documents, run records, the flat
-timing script's corner factor and the pending rows. The design is not
-signed off.
+closure-2 (`make signoff` from an empty build folder, started again once
+after a change of the channel's global-route settings, see the run record).
+Later commits change no flow stage: they bring the documents, run records
+and pending rows to that run, give flat timing sign-off's capacitance factor
+per corner, fix a relative path in the switchover script, put one SPEF per
+corner into the views, and make the views check time the channel's arcs
+without port drivers. Those own checks were run again on the release's
+databases after each change. The design is not signed off.
