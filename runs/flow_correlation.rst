@@ -177,6 +177,36 @@ The corrections, in order of effect:
 Items 2 and 3 are measured above. Item 1 is inferred from the replay and was not carried through
 detailed routing and extraction, so whether it brings this path within 0.1 ns is not shown.
 
+After the corrections
+---------------------
+
+Runs closure-1 and closure-2 carried correction 1, and closure-2 also
+corrections 2 and 3 in the flow's estimates and in the channel's timing
+views. The worst channel figures of the flow at the end of global route and
+of sign-off on the routed channel (slow corner, ``wide``, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow at global route, setup / hold
+     - sign-off, setup / hold
+   * - channel-route-3
+     - +0.48 / +0.05 after repair, -0.35 at the end
+     - -1.332 / +0.078
+   * - closure-1
+     - +0.57 / +0.10
+     - -0.116 / +0.243
+   * - closure-2
+     - +0.50 / +0.10
+     - +0.404 / +0.283
+
+The flow's setup figures are taken with its 0.5 ns repair margin, so a
+figure of +0.50 means that every path reached its margin. In closure-2 the
+sign-off slack sits 0.10 ns under the flow's, within the 0.5 ns margin. The
+top's frame strobe is the exception: the flow read +0.94 ns of hold on it
+after the tree where sign-off read -0.480 ns.
+
 Not run or weak
 ---------------
 
