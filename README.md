@@ -15,8 +15,9 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 Release 1.0 is the layout of run closure-2: both levels built from an empty
 build folder at commit ecbc4e3 through `make signoff`. The design is **not
-signed off**. Both levels fail `signoff`, on the items listed under Open
-items, and each of those is in `signoff/pending` with its figure.
+signed off**. Both levels fail `signoff`, on the items listed under What is
+closed and what is open, and each of those is in `signoff/pending` with its
+figure.
 
 ## Targets
 
@@ -24,7 +25,7 @@ Figures name the run that made them (see the table of runs in `runs/`).
 Timing is sign-off's, with extracted parasitics and 5% OCV, the top's read
 through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
-each corner. Runs closure-1 (commit 25f6772) and closure-2 (commit ecbc4e3)
+each corner. Runs closure-1 (commits 6d669d3 and 25f6772) and closure-2 (commit ecbc4e3)
 are listed side by side where they differ.
 
 | target | limit | closure-2 (release 1.0) | closure-1 |
