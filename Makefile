@@ -45,8 +45,8 @@ define run_stage
 endef
 
 .PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
-.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel finish-channel abstract-channel
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top views views-check
+.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top abstract-top views views-check
 
 all: finish-channel finish-top
 
@@ -62,6 +62,7 @@ place-channel: $(STAMPS)/channel.place
 cts-channel: $(STAMPS)/channel.cts
 grt-channel: $(STAMPS)/channel.grt
 route-channel: $(STAMPS)/channel.route
+eco-channel: $(STAMPS)/channel.eco
 finish-channel: $(STAMPS)/channel.finish
 abstract-channel: $(STAMPS)/channel.abstract
 
@@ -86,7 +87,15 @@ $(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
 $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
 
-$(STAMPS)/channel.finish: $(STAMPS)/channel.route FORCE
+# The ECO stage works on the routed database and writes 5_route.odb again, so it reruns with the route.
+ECO_FILES := $(addprefix flow/common/,eco.py eco.tcl eco_timing.tcl eco_extract.tcl)
+channel_MODE_SDC := $(wildcard constraints/dpdcap_channel_*.sdc constraints/dpdcap_channel_*.tcl)
+top_MODE_SDC := $(wildcard constraints/dpdcap_top_*.sdc constraints/dpdcap_top_*.tcl)
+
+$(STAMPS)/channel.eco: $(STAMPS)/channel.route FORCE
+	$(call run_stage,channel,eco,$(PYTHON) flow/common/eco.py --level channel --orfs "$(channel_ORFS)",$< $(channel_CONFIG) $(ECO_FILES) $(channel_MODE_SDC))
+
+$(STAMPS)/channel.finish: $(STAMPS)/channel.eco FORCE
 	$(call run_stage,channel,finish,$(channel_ORFS) do-finish && $(channel_ORFS) do-gds,$< $(channel_CONFIG))
 
 ABSTRACT = RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl run
@@ -108,6 +117,7 @@ place-top: $(STAMPS)/top.place
 cts-top: $(STAMPS)/top.cts
 grt-top: $(STAMPS)/top.grt
 route-top: $(STAMPS)/top.route
+eco-top: $(STAMPS)/top.eco
 finish-top: $(STAMPS)/top.finish
 
 $(STAMPS)/top.synth: $(STAMPS)/channel.abstract FORCE
@@ -128,7 +138,10 @@ $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
 	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))
 
-$(STAMPS)/top.finish: $(STAMPS)/top.route FORCE
+$(STAMPS)/top.eco: $(STAMPS)/top.route FORCE
+	$(call run_stage,top,eco,$(PYTHON) flow/common/eco.py --level top --orfs "$(top_ORFS)",$< $(top_CONFIG) $(ECO_FILES) $(top_MODE_SDC))
+
+$(STAMPS)/top.finish: $(STAMPS)/top.eco FORCE
 	$(call run_stage,top,finish,$(top_ORFS) do-finish && $(top_ORFS) do-gds,$< $(top_CONFIG))
 
 # checks

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""ECO stage of one level: measure the routed database as sign-off reads it, plan the edits, run them
+through the flow's incremental route, and measure again."""
+
+import argparse
+import concurrent.futures
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CORNERS = ("slow", "typ", "fast")
+CAP_FACTOR = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+MODES = ("wide", "narrow", "shift")
+
+# sign-off's clock pin slew limit at the typical corner is 0.150 ns
+SLEW_LIMIT = 0.150
+SLEW_TARGET = 0.140
+CLUSTER_UM = 200.0
+CLOCK_CELL = "sg13g2_buf_8"
+HOLD_CELL = "sg13g2_dlygate4sd3_1"
+FRAME_PIN = ("u_trigger/frame_port$_DFF_PN0_", "D")
+# hold kept on the frame strobe after the ECO, at each corner
+FRAME_MARGIN = {"slow": 0.15, "typ": 0.10, "fast": 0.08}
+FRAME_SETUP_FLOOR = 1.0
+
+
+def run(command, log, env):
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0:
+        tail = open(log).read()[-3000:]
+        sys.exit(f"eco: {' '.join(command[:3])} failed, see {log}\n{tail}")
+
+
+def extract(project, db, spef, work, env):
+    run(["openroad", "-no_init", "-threads", "4", "-exit", f"{project}/flow/common/eco_extract.tcl"],
+        f"{spef}.log", dict(env, ECO_DB=db, ECO_SPEF=spef))
+    text = open(spef).read()
+    scaled = {}
+    for corner in CORNERS:
+        copy, count = re.subn(r"\n\*C_UNIT 1 PF\n", f"\n*C_UNIT {CAP_FACTOR[corner]} PF\n", text, count=1)
+        if count != 1:
+            sys.exit(f"eco: no *C_UNIT 1 PF line in {spef}")
+        path = spef.replace(".spef", f"_{corner}.spef")
+        with open(path, "w") as out:
+            out.write(copy)
+        scaled[corner] = path
+    return scaled
+
+
+def measure(project, level, db, spefs, work, tag, env, watch):
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        for corner in CORNERS:
+            for mode in MODES:
+                out = f"{work}/{tag}_{mode}_{corner}.txt"
+                session = dict(env, ECO_LEVEL=level, ECO_CORNER=corner, ECO_MODE=mode, ECO_PROJECT=project,
+                               ECO_DB=db, ECO_SPEF=spefs[corner], ECO_OUT=out, ECO_HOLD_BOUND="0.05",
+                               ECO_SLEW_BOUND=str(SLEW_TARGET), ECO_WATCH=" ".join(watch))
+                command = ["openroad", "-no_init", "-threads", "1", "-exit",
+                           f"{project}/flow/common/eco_timing.tcl"]
+                jobs[(corner, mode)] = (pool.submit(run, command, out.replace(".txt", ".log"), session), out)
+        results = {}
+        for key, (job, out) in jobs.items():
+            job.result()
+            results[key] = parse(out)
+    return results
+
+
+def parse(path):
+    figures = {"hold_end": [], "slew_pin": [], "watch_setup": {}, "watch_hold": {}}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        key = fields[0]
+        if key in ("setup", "hold", "hold_cell_delay"):
+            figures[key] = float(fields[1])
+        elif key in ("clock_pins", "slew_over"):
+            figures[key] = int(fields[1])
+        elif key == "hold_end":
+            figures[key].append((fields[1], float(fields[2])))
+        elif key == "slew_pin":
+            figures[key].append((fields[1], float(fields[2]), fields[3], int(fields[4]), int(fields[5])))
+        elif key in ("watch_setup", "watch_hold"):
+            figures[key][fields[1]] = float(fields[2])
+        else:
+            sys.exit(f"eco: unparsed line '{line.strip()}' in {path}")
+    for key in ("setup", "hold", "clock_pins", "slew_over"):
+        if key not in figures:
+            sys.exit(f"eco: no {key} in {path}")
+    return figures
+
+
+def split_pin(name):
+    inst, pin = name.rsplit("/", 1)
+    return inst, pin
+
+
+def plan_clock_buffers(results):
+    # typical corner, wide mode: every mode runs the same tree
+    over = results[("typ", "wide")]["slew_pin"]
+    edits = []
+    by_net = {}
+    for pin, slew, net, x, y in over:
+        by_net.setdefault(net, []).append((pin, x, y))
+    for net, pins in sorted(by_net.items()):
+        groups = []
+        for pin, x, y in sorted(pins, key=lambda item: (item[1], item[2])):
+            for group in groups:
+                gx, gy = group[0][1], group[0][2]
+                if abs(x - gx) + abs(y - gy) <= CLUSTER_UM * 1000:
+                    group.append((pin, x, y))
+                    break
+            else:
+                groups.append([(pin, x, y)])
+        for group in groups:
+            x = sum(item[1] for item in group) // len(group)
+            y = sum(item[2] for item in group) // len(group)
+            pins = " ".join("{{%s} %s}" % split_pin(item[0]) for item in group)
+            edits.append(f"clock_buffer {{{net}}} [list {pins}] {CLOCK_CELL} {x} {y}")
+    return edits
+
+
+def plan_frame_cells(results):
+    key = "/".join(FRAME_PIN)
+    count = 0
+    for corner in CORNERS:
+        delay = results[(corner, "wide")].get("hold_cell_delay")
+        if not delay:
+            sys.exit(f"eco: no hold cell delay at {corner}")
+        for mode in MODES:
+            slack = results[(corner, mode)]["watch_hold"][key]
+            short = FRAME_MARGIN[corner] - slack
+            if short > 0:
+                count = max(count, math.ceil(short / delay))
+    setup = min(results[(corner, mode)]["watch_setup"][key] for corner in CORNERS for mode in MODES)
+    slow_delay = results[("slow", "wide")]["hold_cell_delay"]
+    if count and setup - count * slow_delay < FRAME_SETUP_FLOOR:
+        sys.exit(f"eco: {count} hold cells would leave the frame strobe {setup - count * slow_delay:.3f} ns of setup")
+    if count == 0:
+        return []
+    return ["hold_cells {%s} %s %s %d" % (FRAME_PIN[0], FRAME_PIN[1], HOLD_CELL, count)]
+
+
+def table(results, watch):
+    lines = ["corner  mode    setup    hold     clock pins over %.3f" % SLEW_TARGET]
+    for corner in CORNERS:
+        for mode in MODES:
+            figures = results[(corner, mode)]
+            lines.append("%-7s %-7s %+.3f   %+.3f   %d of %d" % (corner, mode, figures["setup"], figures["hold"],
+                                                              figures["slew_over"], figures["clock_pins"]))
+            for name in watch:
+                lines.append("        %s setup %+.3f hold %+.3f" % (name, figures["watch_setup"][name],
+                                                                  figures["watch_hold"][name]))
+    worst = [pin for pin in results[("typ", "wide")]["slew_pin"]]
+    for pin, slew, net, x, y in sorted(worst, key=lambda item: -item[1])[:10]:
+        lines.append("typical clock slew %.4f at %s (net %s)" % (slew, pin, net))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("channel", "top"), required=True)
+    parser.add_argument("--orfs", required=True, help="make command of the level's flow")
+    parser.add_argument("--plan-only", action="store_true", help="measure and plan, leave the database alone")
+    args = parser.parse_args()
+
+    project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    results = f"{project}/build/flow/results/ihp-sg13g2/dpdcap_{args.level}/base"
+    work = f"{project}/build/flow/eco/{args.level}"
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    env = dict(os.environ)
+    env.setdefault("RCX_RULES", f"{env['FLOW_HOME']}/platforms/ihp-sg13g2/rcx_patterns.rules")
+    watch = ["/".join(FRAME_PIN)] if args.level == "top" else []
+
+    before_db = f"{results}/5_3_fillcell.odb"
+    before = measure(project, args.level, before_db, extract(project, before_db, f"{work}/before.spef", work, env),
+                     work, "before", env, watch)
+
+    edits = plan_clock_buffers(before)
+    if args.level == "top":
+        edits += plan_frame_cells(before)
+    with open(f"{work}/edits.tcl", "w") as out:
+        out.write("".join(line + "\n" for line in edits))
+    if args.plan_only:
+        print("\n".join(["edits:"] + edits + [""] + table(before, watch)))
+        return
+
+    flow = dict(env, ECO_EDITS=f"{work}/edits.tcl", ECO_CORES="8", ECO_PORT_BUFFERS="OUTPUT")
+    run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"],
+        f"{work}/eco_flow.log", flow)
+
+    after_db = f"{results}/5_route.odb"
+    after = measure(project, args.level, after_db, extract(project, after_db, f"{work}/after.spef", work, env),
+                    work, "after", env, watch)
+
+    report = ["edits:"] + ["  " + line for line in edits] + ["", "before:"] + table(before, watch)
+    report += ["", "after:"] + table(after, watch)
+    problems = []
+    for (corner, mode), figures in sorted(after.items()):
+        if figures["setup"] < 0 or figures["hold"] < 0:
+            problems.append(f"{mode} {corner}: setup {figures['setup']:+.3f}, hold {figures['hold']:+.3f}")
+    slews = [item for item in after[("typ", "wide")]["slew_pin"] if item[1] > SLEW_LIMIT]
+    if slews:
+        problems.append(f"{len(slews)} clock pins over {SLEW_LIMIT} ns at the typical corner")
+    report += [""] + (["still failing:"] + ["  " + line for line in problems] if problems else ["no slack, hold or clock slew misses left"])
+    with open(f"{work}/eco_report.txt", "w") as out:
+        out.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()

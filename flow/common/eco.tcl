@@ -1,0 +1,216 @@
+# ECO on the routed database: port buffers, clock leaf buffers and hold cells, then an incremental route
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_thread_count $::env(ECO_CORES)
+
+set ::block [ord::get_db_block]
+set ::eco_nets {}
+set ::eco_insts {}
+set ::eco_count 0
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+proc new_net {name type} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType $type
+  lappend ::eco_nets $net
+  return $net
+}
+
+proc new_inst {cell name x y} {
+  set inst [odb::dbInst_create $::block [master_of $cell] $name]
+  set core [$::block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::eco_insts $inst
+  return $inst
+}
+
+# the database keeps the brackets of a bus bit escaped, as in the netlist
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_iterm {inst_name pin_name} {
+  set inst [$::block findInst [db_name $inst_name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin_name on $inst_name"
+  }
+  return $iterm
+}
+
+# A port whose net also reaches other pins, or is driven by something else than a buffer, gets a buffer
+# of its own. The port keeps its net, and everything else moves to a new one behind the buffer.
+proc port_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $name]} {
+      return 0
+    }
+    if {![string match sg13g2_antenna* $name]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1} {
+    return 1
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [expr {![string match sg13g2_buf_* [$master getName]]}]
+}
+
+proc port_buffer {bterm cell} {
+  set net [$bterm getNet]
+  set index [incr ::eco_count]
+  set inside [new_net eco_port_net_$index [$net getSigType]]
+  set moved [$net getITerms]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  set box [$bterm getBBox]
+  set buffer [new_inst $cell eco_port_buf_$index [$box xMin] [$box yMin]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $net
+  }
+  lappend ::eco_nets $net
+  puts "eco: port buffer [$buffer getName] on [$bterm getName], [llength $moved] pins moved"
+}
+
+# A buffer near a group of far clock pins, so that the long trunk wire drives one input instead of them.
+proc clock_buffer {net_name pins cell x y} {
+  set net [$::block findNet [db_name $net_name]]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  set index [incr ::eco_count]
+  set leaf [new_net eco_clock_net_$index CLOCK]
+  foreach pin $pins {
+    set iterm [find_iterm {*}$pin]
+    if {[$iterm getNet] ne $net} {
+      error "eco: [join $pin /] is not on $net_name"
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  set buffer [new_inst $cell eco_clock_buf_$index $x $y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  lappend ::eco_nets $net
+  puts "eco: clock buffer [$buffer getName] on $net_name for [llength $pins] pins"
+}
+
+# hold cells in a chain in front of one data pin
+proc hold_cells {inst_name pin_name cell count} {
+  set load [find_iterm $inst_name $pin_name]
+  set net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  lappend ::eco_nets $net
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::eco_count]
+    set padded [new_net eco_hold_net_$index SIGNAL]
+    set pad [new_inst $cell eco_hold_$index $x $y]
+    $load disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $padded
+    $load connect $padded
+    set net $padded
+  }
+  puts "eco: $count $cell in front of $inst_name/$pin_name"
+}
+
+# routing state and placement held
+source $::env(FASTROUTE_TCL)
+remove_fillers
+set held {}
+foreach inst [$::block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+
+# edits
+if {[info exists ::env(ECO_PORT_BUFFERS)]} {
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] in $::env(ECO_PORT_BUFFERS) && [port_needs_buffer $bterm]} {
+      port_buffer $bterm sg13g2_buf_4
+    }
+  }
+}
+source $::env(ECO_EDITS)
+puts "eco: [llength $::eco_insts] cells added"
+
+# new cells only are legalised
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::eco_insts {
+  lassign [$inst getLocation] x y
+  puts "eco: [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+check_placement -verbose
+
+# the touched nets are routed again
+foreach net [lsort -unique $::eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+
+# rerouted nets can break the antenna rule again
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain"
+}
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+  error "eco: $violations routing violations remain"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,95 @@
+# one corner and mode of a routed level, read as sign-off reads it, for the ECO stage
+# Each session loads a single corner, since with several loaded a clock's latency mixes them.
+set level $::env(ECO_LEVEL)
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set project $::env(ECO_PROJECT)
+set out [open $::env(ECO_OUT) w]
+
+set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner.lib]
+if {$level eq "channel"} {
+  lappend libs $sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+} else {
+  lappend libs $sram_dir/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+  lappend libs $project/build/flow/results/ihp-sg13g2/dpdcap_channel/base/dpdcap_channel_$corner.lib
+}
+
+suppress_message STA 1212
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB)
+read_spef $::env(ECO_SPEF)
+set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+set ::env(SIGNOFF_CORNER) $stdcell_corner
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $project/constraints/dpdcap_${level}_$mode.sdc
+
+proc emit {args} {
+  puts $::out [join $args \t]
+}
+
+proc slack_of {paths} {
+  if {[llength $paths] == 0} {
+    return inf
+  }
+  return [format %.4f [get_property [lindex $paths 0] slack]]
+}
+
+# worst slack of the mode
+emit setup [slack_of [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]
+emit hold [slack_of [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]]
+
+# hold paths below the bound, with their endpoints
+set bound $::env(ECO_HOLD_BOUND)
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $bound] {
+  set end [get_property $path endpoint]
+  emit hold_end [get_full_name $end] [format %.4f [get_property $path slack]]
+}
+
+# clock pins of registers and macros over the slew bound
+set slew_bound $::env(ECO_SLEW_BOUND)
+set over 0
+set count 0
+foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
+  incr count
+  set slew [get_property $pin slew_max]
+  if {$slew > $slew_bound} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] found x y
+    emit slew_pin [get_full_name $pin] [format %.4f $slew] [[$db_pin getNet] getName] $x $y
+    incr over
+  }
+}
+emit clock_pins $count
+emit slew_over $over
+
+# setup slack at each endpoint that the ECO may touch
+if {[info exists ::env(ECO_WATCH)]} {
+  foreach name $::env(ECO_WATCH) {
+    set pins [get_pins $name]
+    if {[llength $pins] != 1} {
+      error "eco timing: $name matches [llength $pins] pins"
+    }
+    emit watch_setup [get_full_name $pins] [slack_of [find_timing_paths -to $pins -path_delay max -group_path_count 1]]
+    emit watch_hold [get_full_name $pins] [slack_of [find_timing_paths -to $pins -path_delay min -group_path_count 1]]
+  }
+}
+
+# delay of one hold cell at this corner, from the padding already in the design
+set delays {}
+foreach cell [lrange [get_cells -quiet -hierarchical * -filter "ref_name==sg13g2_dlygate4sd3_1"] 0 39] {
+  set from [get_property [get_pins [get_full_name $cell]/A] arrival_min_rise]
+  set to [get_property [get_pins [get_full_name $cell]/X] arrival_min_rise]
+  if {[string is double -strict $from] && [string is double -strict $to] && $to > $from && $to < 1e6} {
+    lappend delays [expr {$to - $from}]
+  }
+}
+if {[llength $delays]} {
+  emit hold_cell_delay [format %.4f [lindex [lsort -real $delays] 0]]
+}
+close $out
