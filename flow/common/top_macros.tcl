@@ -38,10 +38,12 @@ if {[llength $channels] != 4} {
   error "top macros: expected 4 channels, found [llength $channels]"
 }
 set channel_width [[[lindex $channels 0] getMaster] getWidth]
+# the column stands east of a strip of rows that holds the converter port buffers, as the outline leaves it
+set column_west [expr {[$core xMin] + round(15.84 * $units)}]
 foreach inst $channels edges [channel_column $block] {
-  place_fixed $inst R0 [$core xMin] [lindex $edges 0]
+  place_fixed $inst R0 $column_west [lindex $edges 0]
 }
-set column_east [expr {[$core xMin] + $channel_width}]
+set column_east [expr {$column_west + $channel_width}]
 
 # Nothing crosses a channel below TopMetal2, so top logic in the horizontal channels could only reach
 # the rest along them. The placer keeps out of them, and repair may still use them.
@@ -49,17 +51,8 @@ set edges [channel_column $block]
 for {set index 0} {$index < 3} {incr index} {
   set lower [lindex $edges [expr {$index + 1}] 1]
   set upper [lindex $edges $index 0]
-  set blockage [odb::dbBlockage_create $block [$core xMin] $lower $column_east $upper]
+  set blockage [odb::dbBlockage_create $block $column_west $lower $column_east $upper]
   $blockage setSoft
-}
-
-# The converter inputs run 10 um from the die edge to the channel pins, so they are not buffered here.
-# A buffer on them could only stand outside the column, across a channel that blocks every routing layer.
-# The frame strobe runs 2.6 mm to the trigger instead, and needs repeaters and its hold delay.
-foreach bterm [$block getBTerms] {
-  if {[string match "cnv_*" [$bterm getName]] && [$bterm getName] ne "cnv_frame" && [$bterm getNet] ne "NULL"} {
-    [$bterm getNet] setDoNotTouch 1
-  }
 }
 
 # PLL keep-out at the north-east corner, a fifth of the width by a quarter of the height, on every layer

@@ -8,10 +8,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # topmetal2 across the die and topmetal1 down through the top's own rows; both stop at the keep-out obstructions
+# topmetal1 runs in VDD and VSS pairs, so that the narrow port strip west of the channels gets one of each
 # topmetal2 straps stay 4 um wide, below the 5 um width at which the wide-line spacing rule starts
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 6.0
+add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch 37.8 -offset 1.0
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 30.24 -offset 6.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

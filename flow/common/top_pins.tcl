@@ -29,7 +29,7 @@ foreach edges [channel_column $block] {
 place_edge_pins [matching_pins cnv_frame] west [expr {$strobe_y - 1.0}] [expr {$strobe_y + 1.0}]
 
 # sample clocks and their reset on the north edge, just west of the keep-out
-place_edge_pins [matching_pins {smp_w smp_n scan_clk rst_smp_n}] north [expr {$keepout_x - 40.0}] [expr {$keepout_x - 4.0}]
+place_edge_pins [matching_pins {smp_w smp_n scan_clk rst_smp_n}] north [expr {$keepout_x - 12.0}] [expr {$keepout_x - 2.0}]
 
 # stream on the east edge below the keep-out
 set link [concat [matching_pins {m_axis_*}] [matching_pins {lnk_clk rst_lnk_n}]]

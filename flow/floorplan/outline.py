@@ -36,6 +36,8 @@ PARTITION_GAP = 39.90
 TOP_MARGIN_X = 10.08
 TOP_MARGIN_Y = 26.46
 TOP_REGION_FRACTION = 0.2
+# rows between the west edge and the channels for the converter port buffers, halo included
+PORT_STRIP = 15.84
 KEEPOUT_WIDTH_FRACTION = 0.2
 KEEPOUT_HEIGHT_FRACTION = 0.25
 
@@ -118,7 +120,7 @@ def channel_geometry(cell_area, rows):
 def top_geometry(channel):
     channel_width, channel_height = channel["die"][2], channel["die"][3]
     die_width = snap_up((2 * TOP_MARGIN_X + channel_width + PARTITION_GAP)
-                        / (1 - TOP_REGION_FRACTION), SITE_WIDTH)
+                        / (1 - TOP_REGION_FRACTION) + PORT_STRIP, SITE_WIDTH)
     # the core is cut to whole rows, so the column is rounded up to a row
     column_height = snap_up(4 * channel_height + 3 * PARTITION_GAP, ROW_HEIGHT)
     die_height = snap_up(2 * TOP_MARGIN_Y + column_height, TRACK_Y)
@@ -126,11 +128,11 @@ def top_geometry(channel):
     channels = []
     for index in range(4):
         y = core[3] - (index + 1) * channel_height - index * PARTITION_GAP
-        channels.append((core[0], snap_down(y, TRACK_Y)))
+        channels.append((core[0] + PORT_STRIP, snap_down(y, TRACK_Y)))
     keepout = (snap_down(die_width * (1 - KEEPOUT_WIDTH_FRACTION), SITE_WIDTH),
                snap_down(die_height * (1 - KEEPOUT_HEIGHT_FRACTION), ROW_HEIGHT),
                die_width, die_height)
-    region_x = core[0] + channel_width + PARTITION_GAP
+    region_x = core[0] + PORT_STRIP + channel_width + PARTITION_GAP
     return {"die": (0.0, 0.0, die_width, die_height), "core": core,
             "channel_size": (channel_width, channel_height), "channels": channels,
             "keepout": keepout, "region": (region_x, core[1], core[2], keepout[1])}
