@@ -8,6 +8,7 @@ import math
 import os
 import re
 import shutil
+import statistics
 import subprocess
 import sys
 
@@ -60,6 +61,8 @@ def measure(project, level, db, spefs, work, tag, env, watch):
                 session = dict(env, ECO_LEVEL=level, ECO_CORNER=corner, ECO_MODE=mode, ECO_PROJECT=project,
                                ECO_DB=db, ECO_SPEF=spefs[corner], ECO_OUT=out, ECO_HOLD_BOUND="0.05",
                                ECO_SLEW_BOUND=str(SLEW_TARGET), ECO_WATCH=" ".join(watch))
+                if corner == "slow" and mode == "wide":
+                    session["ECO_CONES"] = "1"
                 command = ["openroad", "-no_init", "-threads", "1", "-exit",
                            f"{project}/flow/common/eco_timing.tcl"]
                 jobs[(corner, mode)] = (pool.submit(run, command, out.replace(".txt", ".log"), session), out)
@@ -71,7 +74,8 @@ def measure(project, level, db, spefs, work, tag, env, watch):
 
 
 def parse(path):
-    figures = {"hold_end": [], "slew_pin": [], "watch_setup": {}, "watch_hold": {}}
+    figures = {"hold_end": [], "slew_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
+               "delaybuf": {}, "cone": {}}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         key = fields[0]
@@ -83,8 +87,10 @@ def parse(path):
             figures[key].append((fields[1], float(fields[2])))
         elif key == "slew_pin":
             figures[key].append((fields[1], float(fields[2]), fields[3], int(fields[4]), int(fields[5])))
-        elif key in ("watch_setup", "watch_hold"):
+        elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf"):
             figures[key][fields[1]] = float(fields[2])
+        elif key == "cone":
+            figures[key].setdefault(fields[1], []).append(fields[2])
         else:
             sys.exit(f"eco: unparsed line '{line.strip()}' in {path}")
     for key in ("setup", "hold", "clock_pins", "slew_over"):
@@ -123,6 +129,32 @@ def plan_clock_buffers(results):
     return edits
 
 
+def plan_skew(results):
+    """Balancing buffers whose whole cone arrives late come out, as long as the cone stays at or above
+    the median arrival, so no register becomes early by it."""
+    figures = results[("slow", "wide")]
+    arrival = dict(figures["arrival"])
+    if not arrival or not figures["delaybuf"]:
+        sys.exit("eco: no clock arrivals or balancing buffers measured")
+    floor = statistics.median(arrival.values())
+    removed = []
+    changed = True
+    while changed:
+        changed = False
+        # the buffers nearest the root have the largest cones and go first
+        for name in sorted(figures["delaybuf"], key=lambda item: -len(figures["cone"].get(item, []))):
+            cone = figures["cone"].get(name, [])
+            if name in removed or not cone:
+                continue
+            delay = figures["delaybuf"][name]
+            if min(arrival[pin] for pin in cone) - delay >= floor:
+                removed.append(name)
+                for pin in cone:
+                    arrival[pin] -= delay
+                changed = True
+    return ["remove_buffer {%s}" % name for name in removed], floor
+
+
 def plan_frame_cells(results):
     key = "/".join(FRAME_PIN)
     count = 0
@@ -154,6 +186,11 @@ def table(results, watch):
             for name in watch:
                 lines.append("        %s setup %+.3f hold %+.3f" % (name, figures["watch_setup"][name],
                                                                   figures["watch_hold"][name]))
+    arrival = results[("slow", "wide")]["arrival"]
+    if arrival:
+        values = sorted(arrival.values())
+        lines.append("slow clock arrival at %d pins: %.3f to %.3f, median %.3f (spread %.3f)" % (
+            len(values), values[0], values[-1], statistics.median(values), values[-1] - values[0]))
     worst = [pin for pin in results[("typ", "wide")]["slew_pin"]]
     for pin, slew, net, x, y in sorted(worst, key=lambda item: -item[1])[:10]:
         lines.append("typical clock slew %.4f at %s (net %s)" % (slew, pin, net))
@@ -181,6 +218,9 @@ def main():
                      work, "before", env, watch)
 
     edits = plan_clock_buffers(before)
+    if args.level == "channel":
+        removals, floor = plan_skew(before)
+        edits += removals
     if args.level == "top":
         edits += plan_frame_cells(before)
     with open(f"{work}/edits.tcl", "w") as out:

@@ -120,6 +120,32 @@ proc clock_buffer {net_name pins cell x y} {
   puts "eco: clock buffer [$buffer getName] on $net_name for [llength $pins] pins"
 }
 
+# A balancing buffer comes out of the clock tree, and its loads move to its input net.
+proc remove_buffer {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set moved 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+    incr moved
+  }
+  if {[llength [$output getBTerms]]} {
+    error "eco: $name drives a port"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend ::eco_nets $input
+  puts "eco: removed $name, $moved pins moved to [$input getName]"
+}
+
 # hold cells in a chain in front of one data pin
 proc hold_cells {inst_name pin_name cell count} {
   set load [find_iterm $inst_name $pin_name]

@@ -68,6 +68,42 @@ foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
 emit clock_pins $count
 emit slew_over $over
 
+# clock arrival at every register and macro clock pin, and the cone of each balancing buffer of the tree
+if {[info exists ::env(ECO_CONES)]} {
+  foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
+    emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]]
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set from [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set to [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    emit delaybuf [$inst getName] [format %.4f [expr {$to - $from}]]
+    set queue [list [[$inst findITerm X] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match *lgcp* $master]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        } elseif {![string match sg13g2_antenna* $master]} {
+          emit cone [$inst getName] [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+}
+
 # setup slack at each endpoint that the ECO may touch
 if {[info exists ::env(ECO_WATCH)]} {
   foreach name $::env(ECO_WATCH) {
