@@ -232,6 +232,8 @@ def main():
     flow = dict(env, ECO_EDITS=f"{work}/edits.tcl", ECO_CORES="8", ECO_PORT_BUFFERS="OUTPUT")
     run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"],
         f"{work}/eco_flow.log", flow)
+    run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco_fill.tcl", "RUN_LOG_NAME_STEM=5_5_eco_fill", "run"],
+        f"{work}/eco_fill.log", flow)
 
     after_db = f"{results}/5_route.odb"
     after = measure(project, args.level, after_db, extract(project, after_db, f"{work}/after.spef", work, env),

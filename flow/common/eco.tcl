@@ -236,7 +236,6 @@ if {$violations > 0} {
   error "eco: $violations routing violations remain"
 }
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Fillers go in from a fresh session: after instances were destroyed here, the filler placer spent
+# over 15 minutes in the instance name table.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
