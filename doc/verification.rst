@@ -34,7 +34,7 @@ Runs
    * - ``test=switch``
      - 16 live rate switches with traffic, each following capture against the model; a second instance of ``top_clocking`` in the testbench, fed with the same ``smp_w`` and ``smp_n`` and switched 16 times at random times, has every high and low phase of its mux output measured against 4.34 ns
    * - ``test=reset_smp``, ``test=reset_lnk``, ``test=reset_apb``
-     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole
+     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole; ``test=reset_smp`` then stops ``lnk_clk`` across sample resets
    * - ``test=reset_all``
      - all resets together at their minimum lengths, then normal operation
    * - ``test=backpressure``
@@ -53,6 +53,22 @@ may not probe inside the design. It sees the same clocks and the same unit,
 but its switch times are the testbench's, not those of the apply handshake
 inside the design. A threshold set above 4.34 ns made the run fail, which
 shows that the measurement is live.
+
+Only ``smp_w`` and ``smp_n`` must run when ``rst_smp_n`` is released
+(Integration notes, Resets), so ``lnk_clk`` may stand still across a sample
+reset. The sample reset run ends with 16 rounds. In round N a sample reset is
+released, ``lnk_clk`` stops low after its Nth edge from that release, and a
+second sample reset, an apply and one capture set follow while it stands. When
+``lnk_clk`` runs again, the set must be the next four frames on the stream,
+checked whole. Over the rounds the clock stands still in each step of the FIFO
+clear handshake that the first reset starts, including the steps after the
+read side has acknowledged, where the second reset finds the write side
+waiting. The rounds add about 800 us of simulated time and 1 to 2 s to the
+run, and all twelve runs take 17 s together. A copy of the framer that lets
+the write side write in the cycle before it starts the clear that a sample
+reset asked for passed every run of the previous testbench. It lost the set in
+round 6 with the listed seed, and first in round 6 or 7 with seeds 1 to 7.
+The rounds stop at the first error, so a failing run ends early.
 
 The cycle in which an apply is accepted cannot be seen at the ports. In the
 contention run both settings count every strobe and ``cnv_valid`` is held low
@@ -115,10 +131,14 @@ Mutant survivors
 ----------------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The testbench catches 25 of the 30 (26 are required) and 17 of the 20 (14
-required). ``u_apb.res_word`` never reset is now set aside by the check and
-redrawn. Each survivor was examined, and no test at the ports can show it for
-the reason given.
+The testbench catches 26 of the 30 (26 are required) and 17 of the 20 (14
+required). The framer's ``!reset_pending`` stuck at 1 in its write permission
+survived the previous testbench and is caught by the rounds of
+``test=reset_smp`` in which ``lnk_clk`` stands still. ``u_apb.res_word`` never
+reset is set aside by the check and redrawn. Each remaining survivor was
+examined against the stimuli that the specification allows, with resets in
+mid-operation and stopped clocks among them, and no test at the ports can
+show it for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +146,13 @@ the reason given.
    * - mutant
      - why no port-level test shows it
    * - ``u_trigger.apply_broadcast``, ``u_channel_3.u_fracfilter.filtered_valid``, ``u_channel_1.u_control.read_request``, ``u_channel_3.u_control.read_credit`` never reset
-     - each copies a register that is reset. The sample clock restarts two edges before the retimed reset releases on the third, in the top and in the channels, so each copy holds 0 again before anything that reads it leaves reset
+     - each copies a register that is reset. The sample clock stops while ``rst_smp_n`` is low and restarts two edges before the retimed reset releases on the third, in the top and in the channels, so each copy holds 0 again before anything that reads it leaves reset, whatever it held when the reset came
    * - ``u_channel_1.u_delay.line`` never reset
-     - no capture can start after a sample reset without an apply, whose refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
+     - the line is read only at an integer delay above 0, which needs an apply after the sample reset. No capture can start without that apply either, and its refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
    * - ``smp_w`` side clock gate, CLK pin inverted
-     - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns) and holds the value that the rising edge would take. All other ports are asynchronous to the sample clock
-   * - ``!reset_pending`` stuck at 1 in the framer's write permission
-     - it allows writing in the one cycle before the clear handshake starts. The framer, cleared by the same reset, has nothing to write then, because a set needs an apply, a refill and a capture after the reset, while the handshake ends within a few cycles of both running clocks. Only a ``lnk_clk`` that stops for several microseconds in the middle of a clear handshake would show it
+     - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns, since the constraints give ``smp_w`` equal phases) and holds the value that the rising edge would take. A stop of ``smp_w`` outside a reset release and a rate change does not help, because the mutant still takes the same inputs in the same order and only takes its last edge before the stop sooner. All other ports are asynchronous to the sample clock, and the specification fixes no cycle in which a word crosses to them
    * - ``frame_state == FRAME_IDLE`` stuck at 1 in ``framer_empty``
      - the term is implied by an empty set queue, since the state leaves idle only with a queued set and returns to it on the edge that removes the set
-
-These stand as a listed miss in ``signoff/pending``.
 
 Flow and sign-off
 -----------------

@@ -155,6 +155,7 @@ module dpdcap_tb;
   int seed = 0;
   int errors = 0;
   bit clocks_running = 0;
+  bit lnk_hold = 0;
   real period_w = 8.68;
   real period_n = 0.0;
   real offset_n = 0.0;
@@ -415,7 +416,11 @@ module dpdcap_tb;
         #(offset_n);
         forever #(period_n / 2.0) smp_n = ~smp_n;
       end
-      forever #5.0 lnk_clk = ~lnk_clk;
+      forever begin
+        #5.0;
+        if (lnk_clk || !lnk_hold)
+          lnk_clk = ~lnk_clk;
+      end
       forever #10.0 pclk = ~pclk;
       forever #20.0 scan_clk = ~scan_clk;
     join_none
@@ -758,12 +763,12 @@ module dpdcap_tb;
     give_strobe(KIND_START, lead, -1, low_channel, 0, aligned);
   endtask
 
-  task automatic wait_set_received(int index);
+  task automatic wait_set_received(int index, real limit_ns = 400000.0);
     real start;
     start = now_ns();
     while (index >= 0 && strobes[index].settled_edge < 0 && strobes[index].state != STATE_DROPPED) begin
       @(posedge lnk_clk);
-      if (now_ns() - start > 400000.0) begin
+      if (now_ns() - start > limit_ns) begin
         fail($sformatf("set of strobe %0d never arrived", index));
         return;
       end
@@ -1789,6 +1794,27 @@ module dpdcap_tb;
       apply_settings(random_settings(0, MODE_CONTINUOUS));
   endtask
 
+  // only smp_w and smp_n must run when a sample reset ends, so lnk_clk may stand still across one.
+  // stopped after each count of its edges in turn, it halts in every step of the FIFO clear that the
+  // first reset starts, and a second reset and a whole capture follow while it stands.
+  task automatic link_stop_across_sample_reset(int edges);
+    wait_set_received(last_started_strobe());
+    pulse_sample_reset();
+    repeat (edges)
+      @(posedge lnk_clk);
+    lnk_hold = 1;
+    note($sformatf("lnk_clk stopped after %0d edges", edges));
+    #(real'(random_range(0, 200000)) / 1000.0);
+    pulse_sample_reset();
+    apply_settings(random_settings(0, MODE_CONTINUOUS));
+    strobe_when_safe();
+    wait_capture_done(last_strobe());
+    wait_sample_edges(random_range(40, 400));
+    lnk_hold = 0;
+    note("lnk_clk running again");
+    wait_set_received(last_started_strobe(), 100000.0);
+  endtask
+
   task automatic test_reset_smp();
     settings_t settings;
     real handshake;
@@ -1853,6 +1879,9 @@ module dpdcap_tb;
     pulse_sample_reset();
     finish_interrupted_apply(settings, delay < 0.5 * handshake);
     strobe_when_safe();
+
+    for (int edges = 1; edges <= 16 && errors == 0; edges++)
+      link_stop_across_sample_reset(edges);
   endtask
 
   task automatic test_reset_lnk();
