@@ -88,7 +88,7 @@ $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
 
 # The ECO stage works on the routed database and writes 5_route.odb again, so it reruns with the route.
-ECO_FILES := $(addprefix flow/common/,eco.py eco.tcl eco_fill.tcl eco_timing.tcl eco_extract.tcl)
+ECO_FILES := $(addprefix flow/common/,eco.py eco_remove.tcl eco.tcl eco_fill.tcl eco_timing.tcl eco_extract.tcl)
 channel_MODE_SDC := $(wildcard constraints/dpdcap_channel_*.sdc constraints/dpdcap_channel_*.tcl)
 top_MODE_SDC := $(wildcard constraints/dpdcap_top_*.sdc constraints/dpdcap_top_*.tcl)
 

@@ -223,13 +223,23 @@ def main():
         edits += removals
     if args.level == "top":
         edits += plan_frame_cells(before)
+    removals = [line for line in edits if line.startswith("remove_buffer")]
+    edits = [line for line in edits if not line.startswith("remove_buffer")]
     with open(f"{work}/edits.tcl", "w") as out:
         out.write("".join(line + "\n" for line in edits))
+    with open(f"{work}/removals.tcl", "w") as out:
+        out.write("".join(line + "\n" for line in removals))
     if args.plan_only:
-        print("\n".join(["edits:"] + edits + [""] + table(before, watch)))
+        print("\n".join(["edits:"] + removals + edits + [""] + table(before, watch)))
         return
 
-    flow = dict(env, ECO_EDITS=f"{work}/edits.tcl", ECO_CORES="8", ECO_PORT_BUFFERS="OUTPUT")
+    flow = dict(env, ECO_EDITS=f"{work}/edits.tcl", ECO_CORES="8", ECO_PORT_BUFFERS="OUTPUT",
+                ECO_INPUT="5_3_fillcell.odb")
+    if removals:
+        flow.update(ECO_REMOVALS=f"{work}/removals.tcl", ECO_REMOVED_NETS=f"{work}/removed_nets.txt",
+                    ECO_INPUT="5_4_eco_removed.odb")
+        run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco_remove.tcl",
+                                 "RUN_LOG_NAME_STEM=5_4_eco_remove", "run"], f"{work}/eco_remove.log", flow)
     run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"],
         f"{work}/eco_flow.log", flow)
     run(args.orfs.split() + [f"RUN_SCRIPT={project}/flow/common/eco_fill.tcl", "RUN_LOG_NAME_STEM=5_5_eco_fill", "run"],
@@ -239,7 +249,7 @@ def main():
     after = measure(project, args.level, after_db, extract(project, after_db, f"{work}/after.spef", work, env),
                     work, "after", env, watch)
 
-    report = ["edits:"] + ["  " + line for line in edits] + ["", "before:"] + table(before, watch)
+    report = ["edits:"] + ["  " + line for line in removals + edits] + ["", "before:"] + table(before, watch)
     report += ["", "after:"] + table(after, watch)
     problems = []
     for (corner, mode), figures in sorted(after.items()):

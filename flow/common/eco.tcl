@@ -1,6 +1,6 @@
 # ECO on the routed database: port buffers, clock leaf buffers and hold cells, then an incremental route
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_thread_count $::env(ECO_CORES)
 
 set ::block [ord::get_db_block]
@@ -120,32 +120,6 @@ proc clock_buffer {net_name pins cell x y} {
   puts "eco: clock buffer [$buffer getName] on $net_name for [llength $pins] pins"
 }
 
-# A balancing buffer comes out of the clock tree, and its loads move to its input net.
-proc remove_buffer {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set moved 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $input
-    incr moved
-  }
-  if {[llength [$output getBTerms]]} {
-    error "eco: $name drives a port"
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend ::eco_nets $input
-  puts "eco: removed $name, $moved pins moved to [$input getName]"
-}
-
 # hold cells in a chain in front of one data pin
 proc hold_cells {inst_name pin_name cell count} {
   set load [find_iterm $inst_name $pin_name]
@@ -176,6 +150,27 @@ foreach inst [$::block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Nets that lost a buffer in the removal session are touched here, so that the incremental route
+# takes them up. Buffers are removed in a session of their own, because cells destroyed while the
+# incremental route was active left the instance table unusable for the filler placer.
+if {[info exists ::env(ECO_REMOVED_NETS)]} {
+  set list [open $::env(ECO_REMOVED_NETS)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::eco_nets $net
+  }
+  close $list
+}
 
 # edits
 if {[info exists ::env(ECO_PORT_BUFFERS)]} {
