@@ -74,7 +74,7 @@ def measure(project, level, db, spefs, work, tag, env, watch):
 
 
 def parse(path):
-    figures = {"hold_end": [], "slew_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
+    figures = {"hold_end": [], "slew_pin": [], "limit_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
                "delaybuf": {}, "cone": {}}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
@@ -83,6 +83,8 @@ def parse(path):
             figures[key] = float(fields[1])
         elif key in ("clock_pins", "slew_over"):
             figures[key] = int(fields[1])
+        elif key == "limit_pin":
+            figures[key].append(fields[1])
         elif key == "hold_end":
             figures[key].append((fields[1], float(fields[2])))
         elif key == "slew_pin":
@@ -155,6 +157,12 @@ def plan_skew(results):
     return ["remove_buffer {%s}" % name for name in removed], floor
 
 
+def plan_limit_buffers(results):
+    """A net with a pin over Liberty's slew or capacitance limit gets a buffer beside its driver."""
+    pins = sorted({pin for figures in results.values() for pin in figures["limit_pin"]})
+    return ["drive_buffer {%s} %s" % split_pin(pin) for pin in pins]
+
+
 def plan_frame_cells(results):
     key = "/".join(FRAME_PIN)
     count = 0
@@ -217,7 +225,7 @@ def main():
     before = measure(project, args.level, before_db, extract(project, before_db, f"{work}/before.spef", work, env),
                      work, "before", env, watch)
 
-    edits = plan_clock_buffers(before)
+    edits = plan_clock_buffers(before) + plan_limit_buffers(before)
     if args.level == "channel":
         removals, floor = plan_skew(before)
         edits += removals
@@ -255,6 +263,9 @@ def main():
     for (corner, mode), figures in sorted(after.items()):
         if figures["setup"] < 0 or figures["hold"] < 0:
             problems.append(f"{mode} {corner}: setup {figures['setup']:+.3f}, hold {figures['hold']:+.3f}")
+    limits = sorted({pin for figures in after.values() for pin in figures["limit_pin"]})
+    if limits:
+        problems.append(f"{len(limits)} pins over a slew or capacitance limit: {' '.join(limits[:5])}")
     slews = [item for item in after[("typ", "wide")]["slew_pin"] if item[1] > SLEW_LIMIT]
     if slews:
         problems.append(f"{len(slews)} clock pins over {SLEW_LIMIT} ns at the typical corner")

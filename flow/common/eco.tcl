@@ -120,6 +120,39 @@ proc clock_buffer {net_name pins cell x y} {
   puts "eco: clock buffer [$buffer getName] on $net_name for [llength $pins] pins"
 }
 
+# A buffer beside the driver takes over a net whose far pins see too much slew or load.
+proc drive_buffer {inst_name pin_name} {
+  set net [[find_iterm $inst_name $pin_name] getNet]
+  if {[lsearch $::eco_nets $net] >= 0 || [$net getSigType] ne "SIGNAL"} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: no driver on [$net getName]"
+  }
+  set index [incr ::eco_count]
+  set far [new_net eco_drive_net_$index SIGNAL]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $far
+      incr moved
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [new_inst sg13g2_buf_8 eco_drive_buf_$index $x $y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far
+  lappend ::eco_nets $net
+  puts "eco: drive buffer [$buffer getName] on [$net getName], $moved pins moved"
+}
+
 # hold cells in a chain in front of one data pin
 proc hold_cells {inst_name pin_name cell count} {
   set load [find_iterm $inst_name $pin_name]

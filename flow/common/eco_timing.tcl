@@ -51,6 +51,16 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   emit hold_end [get_full_name $end] [format %.4f [get_property $path slack]]
 }
 
+# pins over Liberty's slew or capacitance limit
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+    emit limit_pin $pin
+  }
+}
+
 # clock pins of registers and macros over the slew bound
 set slew_bound $::env(ECO_SLEW_BOUND)
 set over 0
