@@ -120,9 +120,9 @@ reason = "no register field uses these write data bits (Interface specification,
 
 [[crossing]]
 scheme = "other"
-from = ["u_linkout*"]
+from = ["u_linkout*", "u_apb*"]
 to = ["scan_lockup_*"]
-reason = "scan data only: where a chain of the top ends on a link-domain flop, its lockup latch passes that bit into channel 0's scan input, which only shift uses, so in wide and narrow nothing captures it"
+reason = "scan data only: where a chain of the top ends on a link-domain or APB-domain flop, its lockup latch passes that bit into a channel's scan input, which only shift uses, so in wide and narrow nothing captures it"
 
 [[allow]]
 what = "latch"
