@@ -26,6 +26,10 @@ FRAME_PIN = ("u_trigger/frame_port$_DFF_PN0_", "D")
 # hold kept on the frame strobe after the ECO, at each corner
 FRAME_MARGIN = {"slow": 0.15, "typ": 0.10, "fast": 0.08}
 FRAME_SETUP_FLOOR = 1.0
+# top registers earlier than the median by more than this get a clock delay buffer
+EARLY_MARGIN = 0.10
+EARLY_CELL = "sg13g2_buf_2"
+SOURCE_GAP = 0.5
 
 
 def run(command, log, env):
@@ -91,6 +95,8 @@ def parse(path):
             figures[key].append((fields[1], float(fields[2]), fields[3], int(fields[4]), int(fields[5])))
         elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf"):
             figures[key][fields[1]] = float(fields[2])
+            if key == "arrival":
+                figures.setdefault("arrival_clocks", {})[fields[1]] = fields[3] if len(fields) > 3 else ""
         elif key == "cone":
             figures[key].setdefault(fields[1], []).append(fields[2])
         else:
@@ -163,6 +169,25 @@ def plan_limit_buffers(results):
     return ["drive_buffer {%s} %s" % split_pin(pin) for pin in pins]
 
 
+def plan_early_sinks(results):
+    """Registers of the sample clock that arrive well before the rest of the top's get a buffer in
+    front of their clock pin, since the earliest of them set the skew over the top and the channels."""
+    figures = results[("slow", "wide")]
+    sinks = {pin: time for pin, time in figures["arrival"].items()
+             if figures["arrival_clocks"].get(pin) == "smp_w" and (pin.endswith("/CLK") or "/u_macro/" in pin)}
+    if not sinks:
+        sys.exit("eco: no sample clock registers measured")
+    floor = statistics.median(sinks.values()) - EARLY_MARGIN
+    # the mux's own enable synchronizers run on smp_w ahead of the mux, a nanosecond or more earlier
+    source = statistics.median(sinks.values()) - SOURCE_GAP
+    edits = []
+    for pin, time in sorted(sinks.items()):
+        if source < time < floor:
+            inst, name = split_pin(pin)
+            edits.append("clock_delay {%s} %s %s" % (inst, name, EARLY_CELL))
+    return edits
+
+
 def plan_frame_cells(results):
     key = "/".join(FRAME_PIN)
     count = 0
@@ -230,7 +255,7 @@ def main():
         removals, floor = plan_skew(before)
         edits += removals
     if args.level == "top":
-        edits += plan_frame_cells(before)
+        edits += plan_frame_cells(before) + plan_early_sinks(before)
     removals = [line for line in edits if line.startswith("remove_buffer")]
     edits = [line for line in edits if not line.startswith("remove_buffer")]
     with open(f"{work}/edits.tcl", "w") as out:

@@ -153,6 +153,22 @@ proc drive_buffer {inst_name pin_name} {
   puts "eco: drive buffer [$buffer getName] on [$net getName], $moved pins moved"
 }
 
+# a buffer right in front of one clock pin, to make it later
+proc clock_delay {inst_name pin_name cell} {
+  set load [find_iterm $inst_name $pin_name]
+  set net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  set index [incr ::eco_count]
+  set delayed [new_net eco_clock_net_$index CLOCK]
+  set buffer [new_inst $cell eco_clock_delay_$index $x $y]
+  $load disconnect
+  $load connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  lappend ::eco_nets $net
+  puts "eco: clock delay [$buffer getName] in front of $inst_name/$pin_name"
+}
+
 # hold cells in a chain in front of one data pin
 proc hold_cells {inst_name pin_name cell count} {
   set load [find_iterm $inst_name $pin_name]

@@ -81,7 +81,8 @@ emit slew_over $over
 # clock arrival at every register and macro clock pin, and the cone of each balancing buffer of the tree
 if {[info exists ::env(ECO_CONES)]} {
   foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
-    emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]]
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]] [join $clocks ,]
   }
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
