@@ -587,6 +587,20 @@ channel's own. In ``shift`` the link and APB trees are brought to the
 sample tree by delay on the ``scan_clk`` inputs of their scan muxes, which
 leaves their functional latency unchanged.
 
+After routing, the ECO stage of each level (Verification, ECO stage) times
+the layout as sign-off does and edits it. In the channel it takes out the
+balancing buffers of the SRAM and readout branches whose whole cone still
+arrives at or above the median register arrival without them. In run
+closure-3 it removed three, which brought 195 clock pins 0.07 to 0.18 ns
+earlier, but the latest pins of that channel are capture registers on the
+main tree, so its spread stayed at 0.472 ns at the slow corner. At the top
+it puts one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register,
+whose hold the flow still reads about 1 ns better than sign-off, and a
+``sg13g2_buf_2`` in front of the clock pin of each sample register or FIFO
+SRAM that arrives more than 0.1 ns before the median of the top's sample
+registers. Four such pins, 0.11 to 0.13 ns before that median, had set the
+flat skew at 0.609 ns.
+
 The top's eight chains run through its own flops and then through channels
 0 to 3. A lockup latch (``sg13g2_dllrq_1``, reset tied high, open while the
 sample clock is low) stands on every link into, between and out of the
@@ -683,6 +697,16 @@ edge for its 65 inputs. A vertical channel of 40 um separates the column
 from the top region. Horizontal channels of 40 um separate the partitions.
 The 20 um of rows north of each SRAM row keep the SRAMs away from them.
 
+A strip of rows 15.84 um wide, the channels' 5 um halo included, runs
+between the core's west edge and the channel column. It holds one buffer on
+each of the 260 converter inputs, beside its pin, so that no top port runs
+straight into a channel pin. The strip widens the die by 14.4 um, to 3,300.00
+x 2,215.08 um (7,309,764 um² against the die-area goal of 7,315,000 um²).
+The top's TopMetal1 straps run in VDD and VSS pairs so that the strip, only
+10.56 um of rows wide, gets one strap of each net. With the stock spacing of
+half the pitch it got one strap, and a separate narrow pair left rails
+unconnected beside the channel corners.
+
 The PLL of the clock generator keeps out the north-east corner on all
 layers, including power. Channel 0 lies beside the keep-out, so its readout
 bus and its start route down the vertical channel to the top region.
@@ -702,9 +726,9 @@ has no overflow (design review I1).
 Clock placement
 ^^^^^^^^^^^^^^^
 
-The sample clock pins are on the north edge just west of the keep-out. The
-glitch-free mux and the sample scan mux stand at the north end of the
-vertical channel, and the trunk runs down the vertical channel to each
+The sample clock pins are on the north edge, in the 10 um just west of the
+keep-out. The glitch-free mux and the sample scan mux stand in the top two
+rows at the north end of the vertical channel, and the trunk runs down the vertical channel to each
 channel's ``smp_clk`` pin at mid-height of its east edge and into the top
 region.
 
@@ -797,7 +821,7 @@ Power grid
    * - top
      - TopMetal1
      - vertical
-     - straps in the top region and the vertical channel, joining the rails to TopMetal2 and crossing the two-port SRAMs' supply pins
+     - straps in VDD and VSS pairs (4 um wide, 2 um apart, 37.8 um pitch) in the port strip, the top region and the vertical channel, joining the rails to TopMetal2 and crossing the two-port SRAMs' supply pins
    * - top
      - TopMetal2
      - horizontal

@@ -170,6 +170,43 @@ factor at each corner, and takes the channel's Metal5 at its routed figure.
 No layer RC alone brought the global-route estimate within 0.1 ns of
 sign-off on that path, since a single net's estimate scatters by about 20%.
 
+ECO stage
+^^^^^^^^^
+
+Each level ends with an ECO stage on its routed database
+(``flow/common/eco.py``). It extracts the routed layout, scales the SPEF by
+sign-off's capacitance factor at each corner, and times every mode at every
+corner in a session of its own with the mode's constraints, as sign-off
+reads the layout. Its worst setup and hold equal sign-off's on the
+channel of run closure-2 to the picosecond (+0.404 and +0.283 ns, wide,
+slow). From those figures it plans its edits, makes them in the flow's
+session, routes the touched nets incrementally, and times the result again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - when
+   * - buffer on an output port
+     - the port's net reaches other pins, or is driven by anything but a buffer
+   * - buffer near far clock pins
+     - a register clock pin over 0.140 ns of slew at the typical corner
+   * - buffer beside a driver
+     - a pin of its net over Liberty's slew or capacitance limit
+   * - balancing buffer removed
+     - the whole clock cone behind it still arrives at or above the median register arrival without it (channel only)
+   * - hold cells in front of the frame strobe register
+     - hold short of 0.15, 0.10 or 0.08 ns at the slow, typical or fast corner (top only)
+   * - buffer in front of a sample clock pin
+     - a register or FIFO SRAM of the top that arrives more than 0.10 ns before the median of the top's sample registers, and less than 0.5 ns before it, which leaves out the mux's own synchronizers (top only)
+
+Buffers are removed in a session of their own, and fillers go in from a
+fresh session. Cells destroyed while the incremental route was active left
+the instance table so that the filler placer stalled in it for over 15
+minutes. The stage writes ``build/flow/eco/LEVEL/eco_report.txt`` with both
+timings and the edits. It stops only when the flow fails, since sign-off
+judges the result.
+
 Synthesis warnings
 ------------------
 
@@ -222,7 +259,19 @@ Known weaknesses
   one by the ratios of an earlier layout.
 * The flow reads the frame strobe's hold 1.1 to 1.4 ns better than
   sign-off (runs closure-1 and closure-2), so its padding after the tree
-  added nothing, and the cause was not traced.
+  adds nothing. The ECO stage pads the strobe against its own timing of the
+  routed layout, which reads as sign-off does, but the cause of the flow's
+  error was not traced.
+* The channel rebuilt from unchanged synthesis, configuration and hooks in
+  run closure-3 did not repeat the layout of run closure-2: its two slow
+  clock pins were gone, its clock spread was 0.472 ns against 0.574 ns, and
+  a net of the delay line was 0.03 ns over its slew limit. The flow's stages
+  at fixed thread counts are therefore not exactly repeatable here, and the
+  ECO stage plans from what it measures rather than from a fixed list.
+* The sample reset run's rounds with ``lnk_clk`` stopped rest on reading the
+  clock table of the Integration notes (Resets) as allowing ``lnk_clk`` to
+  stand still across a sample reset. The specification does not say so in
+  as many words.
 * The switchover simulation takes its delays from the flow's nominal SPEF
   at both corners and checks no timing, and a seed other than the one run
   may miss the mutant (about one switch in four gives a short phase).
