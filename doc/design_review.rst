@@ -211,8 +211,8 @@ does:
    * - C6
      - Rows for the converter port buffers need their own strap pair, since the stock pitch leaves only one strap in the strip.
      - should fix
-     - Tried: the narrow strap pair left rails unconnected beside the channel corners (PDN-0179), so the strip was left out.
-     - run top-floorplan-trial; pending row of the top's electrical check
+     - A 15.84 um strip west of the column, with the top's TopMetal1 straps in VDD and VSS pairs 2 um apart, so that one pair lands in it. A separate narrow pair had left rails unconnected (PDN-0179).
+     - the grid check at placement; the top's electrical check passes in run closure-3
    * - C7
      - The wire length bound acts only at placement and on the Steiner estimate; only a repair after antenna repair catches a detour.
      - should fix
@@ -231,8 +231,8 @@ does:
    * - C10
      - The frame strobe padding stops without failing at its limits, and its margin only equals the gap seen.
      - note
-     - It now fails on a hold miss left after padding and keeps a margin per corner. The flow still read the strobe's hold 1.1 to 1.4 ns better than sign-off, so it added no cells.
-     - the top's sign-off (hold -0.480 ns in run closure-2)
+     - It now fails on a hold miss left after padding and keeps a margin per corner. The flow still read the strobe's hold 1.1 to 1.4 ns better than sign-off, so it added no cells, and the ECO stage pads the strobe against its own timing of the routed layout.
+     - the top's sign-off (hold -0.480 ns in run closure-2, met in run closure-3)
    * - C11
      - The keep-out edge is right but computed twice.
      - note

@@ -12,9 +12,9 @@ Interface specification, and the structure and budgets behind it in the
 Design plan.
 
 Figures marked with a run come from that layout and will change with the
-next one. Run closure-2 is the layout of release 1.0, at both levels. Figures
+next one. Run closure-3 is the layout of release 1.1, at both levels. Figures
 marked top-route-3 or channel-route-3 come from the first full pass and
-were not read again on closure-2, where the outline and pins are unchanged.
+were not read again since.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +23,14 @@ were not read again on closure-2, where the outline and pins are unchanged.
      - size (um)
      - origin in the top (um)
    * - ``dpdcap_top`` outline
-     - 3,308.16 x 2,199.96 (run top-route-3)
+     - 3,300.00 x 2,215.08 (run closure-3)
      - 0, 0
    * - ``dpdcap_channel`` outline
-     - 2,586.24 x 506.52 (run channel-route-3)
-     - x = 10.08; y = 1,666.14, 1,119.72, 573.30 and 26.88 for channels 0 to 3 (run top-route-3)
+     - 2,567.04 x 510.30 (run closure-3)
+     - x = 25.92; y = 1,677.48, 1,127.28, 577.08 and 26.88 for channels 0 to 3 (run closure-3)
    * - PLL keep-out
-     - 661.92 x 551.88 (run closure-2)
-     - 2,646.24, 1,648.08 to the north-east corner, on the site and row grid
+     - 660.00 x 555.66 (run closure-3)
+     - 2,640.00, 1,659.42 to the north-east corner, on the site and row grid
 
 Hand-off views
 --------------
@@ -91,48 +91,48 @@ Clocks
      - source
      - frequency
      - SDC period (ns)
-     - pin (um, run top-route-3)
+     - pin (um, run closure-3)
      - pin capacitance, slow (fF)
      - latency to the registers, slow / fast (ns)
    * - ``smp_w``
      - clock generator PLL
      - 115.2 MHz
      - 8.680
-     - north, x = 2,638.1
+     - north, x = 2,636.6
      - 118
-     - 3.63 to 4.55 / 1.58 to 2.03 (run closure-2)
+     - 3.50 to 4.24 / 1.52 to 1.93 (run closure-3)
    * - ``smp_n``
      - clock generator PLL
      - 57.6 MHz
      - 17.360
-     - north, x = 2,629.0
+     - north, x = 2,634.2
      - 166
-     - 3.62 to 4.54 / 1.57 to 2.03 (run closure-2)
+     - 3.49 to 4.22 / 1.51 to 1.93 (run closure-3)
    * - ``lnk_clk``
      - baseband interface block
      - 100 MHz
      - 10.000
-     - east, y = 1,341.9
+     - east, y = 1,351.1
      - 61
-     - 1.29 to 1.53 / 0.54 to 0.67 (run closure-2)
+     - 1.35 to 1.59 / 0.57 to 0.68 (run closure-3)
    * - ``pclk``
      - APB
      - 50 MHz
      - 20.000
-     - south, x = 3,159.4
+     - south, x = 3,151.7
      - 78
-     - 0.91 to 1.00 / 0.37 to 0.43 (run closure-2)
+     - 0.90 to 0.98 / 0.38 to 0.43 (run closure-3)
    * - ``scan_clk``
      - test pad
      - 25 MHz
      - 40.000
-     - north, x = 2,619.8
+     - north, x = 2,631.8
      - 125
-     - 3.94 to 4.97 / 1.68 to 2.22, in ``shift`` (run closure-2)
+     - 3.89 to 4.66 / 1.66 to 2.11, in ``shift`` (run closure-3)
 
 The latencies run from the earliest register to the latest one with the late
 derate, over the channels and the top, from flat timing of both netlists
-with each corner's capacitance factor (``make flat-timing``, run closure-2). The pin capacitances are those of
+with each corner's capacitance factor (``make flat-timing``, run closure-3). The pin capacitances are those of
 the slow Liberty. The block has no clock output, and all five clocks are
 asynchronous to each other inside it.
 
@@ -147,7 +147,7 @@ whenever ``rst_smp_n`` is released and whenever an apply may change the rate.
 No phase relation between them is needed.
 
 The sample clock's latency builds up as follows at the slow corner in
-``wide`` (run closure-2, flat timing).
+``wide`` (run closure-3, flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +155,11 @@ The sample clock's latency builds up as follows at the slow corner in
    * - point
      - arrival from the ``smp_w`` pin (ns)
    * - scan mux output, after the glitch-free mux, beside the clock ports
-     - 0.78
+     - 0.76
    * - ``smp_clk`` pins of the four channels, at the end of the trunk
-     - 1.84 to 1.94
+     - 1.80 to 1.88
    * - channel registers from ``smp_clk``
-     - 1.75 to 2.41 more (0.85 to 1.17 at the fast corner)
+     - 1.73 to 2.27 more (0.82 to 1.07 at the fast corner)
 
 The top's own sample registers are balanced to the channels' registers. The
 insertion limit of 5.1 ns is met (4.55 ns at the slow corner), and the skew
@@ -420,7 +420,7 @@ the block's pin at the slow corner.
    * - ``scan_out``
      - ``sg13g2_dllrq_1``, no port buffer
    * - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K``
-     - 86 fF, 46 fF and 80 fF
+     - one ``sg13g2_buf_1`` each, in the port strip beside the pin (run closure-3)
    * - ``apb_paddr``, ``apb_pwdata``, ``scan_in``, ``rst_apb_n``
      - 96 fF, 78 fF, 99 fF and 80 fF
    * - every other input but the clocks
@@ -447,13 +447,11 @@ What the chip must guarantee
 Not checked or not met
 ----------------------
 
-* The block is not signed off. Run closure-2 misses hold on the frame
-  strobe register (-0.480 ns at the slow corner, -0.234 ns typical, -0.090
-  ns fast), its 260 converter ports have no port buffer, its channel's
-  ``scan_out[6]`` lost its port buffer, and two channel clock pins see
-  162.5 ps of slew at the typical corner against 150 ps. Flat timing reads
-  4.55 ns of insertion and 0.70 ns of skew at the slow corner against 5.1 ns
-  and 0.6 ns, and the frame strobe's hold miss.
+* Both levels pass sign-off in run closure-3, and flat timing meets
+  the insertion and skew targets (4.236 ns and 0.532 ns at the slow
+  corner against 5.1 ns and 0.6 ns). The closure budgets of 4.6 ns and
+  0.45 ns are not met, and the worst flat setup path, from ``cnv_tx_1[20]``
+  into channel 1, has 3 ps to spare.
 * The Liberty models are more optimistic than sign-off and flat timing at
   the converter ports. In run top-route-3 the slow model asks 0.39 ns of
   hold at ``cnv_frame``, which the 0.4 ns minimum meets, where sign-off reads

@@ -528,24 +528,32 @@ measured these stages at the slow corner in ``wide`` (mean arrival, ns):
    * - stage
      - run closure-1
      - run closure-2
+     - run closure-3
    * - port to mux output
      - 0.75
      - 0.78
+     - 0.76
    * - mux output to a channel pin (trunk)
      - 1.07 to 1.20
      - 1.06 to 1.16
+     - 1.04 to 1.11
    * - channel pin to its registers
      - 1.40 to 1.88
      - 1.75 to 2.41
+     - 1.73 to 2.27
    * - latest register, late-derated (insertion)
      - 3.93
      - 4.55
+     - 4.24
 
 At the fast corner the same stages took 0.32, 0.47 to 0.54 and 0.70 to 1.03
 ns in run closure-1, and 0.33, 0.46 to 0.53 and 0.85 to 1.17 ns in run
 closure-2. The channel's tree of run closure-2, with a repeater every 150 um
 for the fanout limit, spreads over 0.66 ns, which puts the flat skew at
-0.70 ns against 0.52 ns in run closure-1.
+0.70 ns against 0.52 ns in run closure-1. The channel rebuilt for run
+closure-3 with the same settings spread over 0.54 ns, and with the ECO
+edits below the flat skew is 0.53 ns (0.32, 0.46 to 0.49 and 0.82 to 1.07
+ns at the fast corner).
 
 In the channel the stock tree is built with clusters of at most eight
 sinks and a buffer every 150 um. A buffer every 100 um had put 2.7 ns into

@@ -276,8 +276,12 @@ Known weaknesses
   at both corners and checks no timing, and a seed other than the one run
   may miss the mutant (about one switch in four gives a short phase).
 * The views check fails on the channel's clock-to-output arcs at the large
-  loads of the model's tables (up to 1.58 ns on ``scan_out`` at 2.4 pF),
-  while the arcs at the loads that the top gives agree within 0.021 ns.
+  loads of the model's tables. In run closure-3, 99 of 1,064 arcs at the
+  slow corner are over the 0.05 ns tolerance, on ``res_data``,
+  ``res_ready`` and six ``scan_out`` bits, up to 2.03 ns optimistic on
+  ``scan_out[2]`` at 2.4 pF (1.58 ns in run closure-2). The views loaded as
+  an integrator loads them give the same worst slacks as sign-off at every
+  corner and mode.
 * Gate simulation of the synthesized channel had once failed from a random
   start, because the top's result registers, behind clock gates that
   stayed closed during reset, missed their reset in RTL simulation. The

@@ -389,6 +389,28 @@ the last sign-off run of each level.
      - 0
      - 224,028
      - closure_2
+   * - closure-3
+     - channel
+     - GDS, sign-off recorded
+     - +0.546
+     -
+     -
+     - +0.043
+     - 0
+     - 0
+     - 587,216
+     - closure_3
+   * - closure-3
+     - top
+     - GDS, sign-off recorded
+     - +0.457
+     -
+     -
+     - +0.067
+     - 0
+     - 0
+     - 226,662
+     - closure_3
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

@@ -1,30 +1,30 @@
 name,figure,value
 dpdcap_channel,bench_set_link_cycles,4118
 dpdcap_channel,bench_strobe_latency_cycles,6
-dpdcap_channel,cell_area_um2,587628
-dpdcap_channel,core_area_um2,1.28564e+06
-dpdcap_channel,die_area_um2,1.30998e+06
+dpdcap_channel,cell_area_um2,587216
+dpdcap_channel,core_area_um2,1.28573e+06
+dpdcap_channel,die_area_um2,1.30996e+06
 dpdcap_channel,excepted_endpoints,0
 dpdcap_channel,exceptions,6
-dpdcap_channel,hold_slack_ns,0.069348
+dpdcap_channel,hold_slack_ns,0.043382
 dpdcap_channel,period_ns,8.68
-dpdcap_channel,power_mw,54.8888
-dpdcap_channel,setup_slack_ns,0.403668
+dpdcap_channel,power_mw,55.3731
+dpdcap_channel,setup_slack_ns,0.545731
 dpdcap_channel,synth_cells,31426
 dpdcap_channel,timed_endpoints,32451
-dpdcap_channel,wire_length_um,1.55257e+06
+dpdcap_channel,wire_length_um,1.56282e+06
 dpdcap_top,bench_set_link_cycles,4118
 dpdcap_top,bench_strobe_latency_cycles,6
-dpdcap_top,cell_area_um2,224028
-dpdcap_top,core_area_um2,7.05947e+06
-dpdcap_top,die_area_um2,7.27782e+06
+dpdcap_top,cell_area_um2,226662
+dpdcap_top,core_area_um2,7.09154e+06
+dpdcap_top,die_area_um2,7.30976e+06
 dpdcap_top,excepted_endpoints,676
 dpdcap_top,exceptions,18
-dpdcap_top,hold_slack_ns,-0.479556
+dpdcap_top,hold_slack_ns,0.066626
 dpdcap_top,max_delays_ns,56.04
 dpdcap_top,period_ns,8.68
-dpdcap_top,power_mw,239.532
-dpdcap_top,setup_slack_ns,0.49
+dpdcap_top,power_mw,242.171
+dpdcap_top,setup_slack_ns,0.456775
 dpdcap_top,synth_cells,7006
 dpdcap_top,timed_endpoints,13235
-dpdcap_top,wire_length_um,1.02116e+06
+dpdcap_top,wire_length_um,1.0219e+06
