@@ -44,7 +44,8 @@ electrical 28 of 28, DRC (the latch-up deck included), LVS and antenna
 clean, IR drop 0.116% on VSS and 0.081% on VDD, mutants 26 of 30 and 17 of
 20, 10,676 placed cells, die 7,309,764 um2. The figures of both levels were
 then written with ``--only slack,size,power,routing,placement --record`` on
-the same layouts.
+the same layouts, and the top's full run was repeated: SIGNOFF PASS, 31
+passed (not applicable: frozen, rebuilt, faults).
 
 A first top run failed ``crossings`` as well: the new placement ended scan
 chain 6 on ``u_apb.align_delay[12]``, an APB-domain flop, ahead of the

@@ -13,14 +13,12 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.1 is the layout of run closure-3 (flow at commit a58ac88). The
-channel passes `signoff` (SIGNOFF PASS, 30 checks passed). The top passed 30
-checks and failed only `record`, because `runs/signoff.csv` still held
-release 1.0's figures (hold -0.480 ns); those figures were renewed with
-`--record` on the same layout, and the top's full run is being repeated
-against them. Nothing is pending. Flat timing across the top and the four
-channels meets the insertion and skew targets at every corner. The run was
-incremental, not from an empty build folder, as its run record says.
+Release 1.1 is the layout of run closure-3 (flow at commit a58ac88). Both
+levels pass `signoff`: SIGNOFF PASS for `dpdcap_channel` (30 checks passed)
+and for `dpdcap_top` (31 checks passed), with nothing pending. Flat timing
+across the top and the four channels meets the insertion and skew targets
+at every corner. The run was incremental, not from an empty build folder,
+as its run record says.
 
 ## Targets
 
