@@ -265,9 +265,11 @@ Known weaknesses
 * The channel rebuilt from unchanged synthesis, configuration and hooks in
   run closure-3 did not repeat the layout of run closure-2: its two slow
   clock pins were gone, its clock spread was 0.472 ns against 0.574 ns, and
-  a net of the delay line was 0.03 ns over its slew limit. The flow's stages
-  at fixed thread counts are therefore not exactly repeatable here, and the
-  ECO stage plans from what it measures rather than from a fixed list.
+  a net of the delay line was 0.03 ns over its slew limit. The cause was
+  not traced. ``make signoff`` from an empty build folder at commit 14e45b1
+  then gave final netlists of both levels identical to run closure-3's and
+  the same figures, so the present flow did repeat. The ECO stage plans
+  from what it measures rather than from a fixed list in either case.
 * The sample reset run's rounds with ``lnk_clk`` stopped rest on reading the
   clock table of the Integration notes (Resets) as allowing ``lnk_clk`` to
   stand still across a sample reset. The specification does not say so in

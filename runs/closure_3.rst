@@ -215,3 +215,14 @@ top's early-register edit the skew was 0.609 ns, set by
 The worst flat setup path is ``cnv_tx_1[20]`` through its port buffer to
 ``u_channel_1/u_input/tx_word[20]`` at +0.003 ns. It passes, with nothing to
 spare.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone at commit 14e45b1 with an empty build
+folder took 2 h 52 min. Its ECO stages planned the same edits, its final
+netlists of both levels are identical to this run's, flat timing gave the
+same table, and both levels said SIGNOFF PASS (channel 30 passed, top 31
+passed). The command exited with an error only because the views check
+failed, on the same clock-to-output arcs as above.
+

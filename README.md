@@ -17,8 +17,9 @@ Release 1.1 is the layout of run closure-3 (flow at commit a58ac88). Both
 levels pass `signoff`: SIGNOFF PASS for `dpdcap_channel` (30 checks passed)
 and for `dpdcap_top` (31 checks passed), with nothing pending. Flat timing
 across the top and the four channels meets the insertion and skew targets
-at every corner. The run was incremental, not from an empty build folder,
-as its run record says.
+at every corner. The run was incremental, but `make signoff` from an empty
+build folder at commit 14e45b1 (same flow) then gave identical final
+netlists at both levels, the same figures, and SIGNOFF PASS at both levels.
 
 ## Targets
 
@@ -62,8 +63,10 @@ each corner.
 
 Open:
 
-- `make signoff` from an empty build folder has not been run at this
-  commit; release 1.1 was built incrementally (run closure-3).
+- `make signoff` exits non-zero, because the own views check still fails
+  on the channel's clock-to-output arcs at the large loads of the model's
+  tables (99 of 1,064 arcs over 0.05 ns at the slow corner). Every other
+  own check passes.
 - The closure budgets of 4.6 ns insertion and 0.45 ns skew are not met
   (4.236 and 0.532 ns); the targets of 5.1 and 0.6 ns are.
 - Flat setup on the converter inputs has 3 ps to spare (`cnv_tx_1[20]`).
@@ -105,7 +108,8 @@ Release 1.1 is the layout of run closure-3: the channel built at commit
 dfc1a9c and the top's ECO stage, finish and views at commit a58ac88, both
 in the build folder of run closure-2 (runs/closure_3.rst lists every
 step). Later commits change no flow stage. `make signoff` from an empty
-build folder runs every stage again; it was not run for this release.
+build folder at commit 14e45b1 reproduced it: both final netlists are
+identical to run closure-3's, and both levels say SIGNOFF PASS.
 
 Release 1.0 was commit ecbc4e3 with the layout of run closure-2, which
 failed sign-off at both levels.
