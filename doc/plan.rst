@@ -506,12 +506,15 @@ Setup with that chain, at the slow corner in ``wide``:
      - 3.39
 
 The channel's ``cnv_*`` budget is derived for each corner from the top's
-budget and the top trunk latency at that corner, using the early trunk for
-the maximum and the late trunk for the minimum, so the partition is closed
-against the real arrival. With the 1.7 ns trunk of the table above this is
-a maximum of 2.68 ns and a minimum of -1.39 ns at the slow corner, counted
-from the channel's ``smp_clk`` pin. The numbers are recomputed from the
-placed top.
+budget, the top trunk latency at that corner and the delay of the top's
+port buffer and its wire, using the early trunk and the slowest port path
+for the maximum and the late trunk and the fastest port path for the
+minimum, so the partition is closed against the real arrival. Since release
+1.2 the figures are those of the routed top read as sign-off reads it, with
+an allowance for the next build, which gives a maximum of 2.78 ns and a
+minimum of -1.66 ns at the slow corner and -0.49 ns at the fast corner,
+counted from the channel's ``smp_clk`` pin (Timing constraints, Channel
+converter inputs). The top's ECO stage checks the routed top against them.
 
 Clock trees as built
 ^^^^^^^^^^^^^^^^^^^^
@@ -594,6 +597,17 @@ SRAM clocks alike, until its mean latency equals a channel pin's plus the
 channel's own. In ``shift`` the link and APB trees are brought to the
 sample tree by delay on the ``scan_clk`` inputs of their scan muxes, which
 leaves their functional latency unchanged.
+
+``scan_clk`` enters beside the sample mux, but the tree builder put the
+root of its net halfway to the link and APB scan muxes in the south, so in
+``shift`` the sample tree started 0.43 ns later than in ``wide`` (1.23 ns
+against 0.80 ns to the mux output, late-derated, run closure-3) and set the
+insertion delay at 4.66 ns. The sample scan mux is therefore taken off
+``scan_clk``'s net before the tree, and after it the port drives two
+``sg13g2_buf_16`` beside the mux, one into the mux and one into the tree
+that the builder made for the two other scan muxes. In run top-cts-trial-4
+the flow's estimate then put the sample tree 0.42 ns earlier in ``shift``
+against the link tree than in run closure-3.
 
 After routing, the ECO stage of each level (Verification, ECO stage) times
 the layout as sign-off does and edits it. In the channel it takes out the
@@ -770,6 +784,13 @@ the datapath runs from west to east: port registers and delay chains at the
 west edge, then the delay line, filter, magnitudes and correlators, and the
 capture writer and readout below the SRAM pins next to the east edge. Each
 macro has a halo of 5 um.
+
+Each converter input's port buffer is placed at the core's west edge beside
+its pin after global placement, so that the pin carries one buffer's input
+and the buffer drives the wire to the delay chain. Left to the placer, the
+buffers stood up to 250 um inside the channel, the pins carried 20 to 95 fF,
+and the top's port buffer took 0.10 to 0.54 ns to reach them at the slow
+corner (run closure-3).
 
 The two-port SRAMs do not fit the 566 um width of the top region unrotated.
 After rotation their Metal4 supply pins run horizontally. The APB registers

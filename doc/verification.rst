@@ -199,13 +199,28 @@ session, routes the touched nets incrementally, and times the result again.
      - hold short of 0.15, 0.10 or 0.08 ns at the slow, typical or fast corner (top only)
    * - buffer in front of a sample clock pin
      - a register or FIFO SRAM of the top that arrives more than 0.10 ns before the median of the top's sample registers, and less than 0.5 ns before it, which leaves out the mux's own synchronizers (top only)
+   * - one or two ``sg13g2_buf_2`` in front of a leaf buffer
+     - every register behind the leaf arrives more than 0.28 ns before the channel's latest clock pin, after the removals above, as long as no register behind it falls within 0.05 ns of a hold miss at any corner by the added delay, taken as 0.11, 0.07 and 0.05 ns at the slow, typical and fast corners (channel only)
 
 Buffers are removed in a session of their own, and fillers go in from a
 fresh session. Cells destroyed while the incremental route was active left
 the instance table so that the filler placer stalled in it for over 15
 minutes. The stage writes ``build/flow/eco/LEVEL/eco_report.txt`` with both
-timings and the edits. It stops only when the flow fails, since sign-off
-judges the result.
+timings and the edits. At the top the report also compares the routed
+trunk and port buffers with the basis of the channel's converter window
+(Timing constraints, Channel converter inputs) and lists a corner that
+falls outside it. The stage stops only when the flow fails, since sign-off
+and flat timing judge the result.
+
+The leaf rule follows from where the channel's spread lies. In run
+closure-3 the registers of every 320 x 128 um tile of the channel spread
+over up to 0.27 ns at the slow corner, so the spread is in the tree's lower
+levels and not a gradient along the channel. The latest 317 registers
+(above 2.5 ns, mostly capture, delay line and readout) sit behind
+branch buffers that drive up to 0.29 pF, while 3,150 of the 3,956 arrive
+between 2.23 and 2.40 ns. Planned on run closure-3's routed channel, the
+rule puts 431 buffers in front of 416 leaves and predicts a spread of
+0.28 ns against 0.47 ns.
 
 Synthesis warnings
 ------------------

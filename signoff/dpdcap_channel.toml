@@ -21,7 +21,7 @@ sdc = ["constraints/dpdcap_channel_shift.sdc"]
 [[timing.port]]
 name = "cnv_*"
 modes = ["wide", "narrow", "shift"]
-input_ns = [-0.88, 2.45]
+input_ns = [-0.49, 2.78]
 
 [[timing.port]]
 name = "*"

@@ -26,10 +26,20 @@ FRAME_PIN = ("u_trigger/frame_port$_DFF_PN0_", "D")
 # hold kept on the frame strobe after the ECO, at each corner
 FRAME_MARGIN = {"slow": 0.15, "typ": 0.10, "fast": 0.08}
 FRAME_SETUP_FLOOR = 1.0
+# the front end's converter window at the top's ports
+CONVERTER_MIN = 0.4
+CONVERTER_MAX = 4.3
 # top registers earlier than the median by more than this get a clock delay buffer
 EARLY_MARGIN = 0.10
 EARLY_CELL = "sg13g2_buf_2"
 SOURCE_GAP = 0.5
+# channel leaf buffers whose registers all arrive more than this before the latest sink get a buffer
+# in front, which takes the spread of the channel's tree to about this figure
+LEAF_SPREAD = 0.28
+LEAF_CELL = "sg13g2_buf_2"
+# delay of one such buffer in front of a leaf buffer, per corner, and the hold kept above it
+LEAF_DELAY = {"slow": 0.11, "typ": 0.07, "fast": 0.05}
+LEAF_HOLD_MARGIN = 0.05
 
 
 def run(command, log, env):
@@ -67,6 +77,8 @@ def measure(project, level, db, spefs, work, tag, env, watch):
                                ECO_SLEW_BOUND=str(SLEW_TARGET), ECO_WATCH=" ".join(watch))
                 if corner == "slow" and mode == "wide":
                     session["ECO_CONES"] = "1"
+                if level == "channel" and mode == "wide":
+                    session["ECO_HOLD_PINS"] = "1"
                 command = ["openroad", "-no_init", "-threads", "1", "-exit",
                            f"{project}/flow/common/eco_timing.tcl"]
                 jobs[(corner, mode)] = (pool.submit(run, command, out.replace(".txt", ".log"), session), out)
@@ -79,7 +91,7 @@ def measure(project, level, db, spefs, work, tag, env, watch):
 
 def parse(path):
     figures = {"hold_end": [], "slew_pin": [], "limit_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
-               "delaybuf": {}, "cone": {}}
+               "delaybuf": {}, "cone": {}, "leaf": {}, "hold_pin": {}}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         key = fields[0]
@@ -93,7 +105,11 @@ def parse(path):
             figures[key].append((fields[1], float(fields[2])))
         elif key == "slew_pin":
             figures[key].append((fields[1], float(fields[2]), fields[3], int(fields[4]), int(fields[5])))
-        elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf"):
+        elif key in ("channel_clock", "channel_data"):
+            figures.setdefault(key, {})[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif key == "leaf":
+            figures[key][fields[1]] = fields[2]
+        elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf", "hold_pin"):
             figures[key][fields[1]] = float(fields[2])
             if key == "arrival":
                 figures.setdefault("arrival_clocks", {})[fields[1]] = fields[3] if len(fields) > 3 else ""
@@ -160,7 +176,41 @@ def plan_skew(results):
                 for pin in cone:
                     arrival[pin] -= delay
                 changed = True
-    return ["remove_buffer {%s}" % name for name in removed], floor
+    return ["remove_buffer {%s}" % name for name in removed], arrival
+
+
+def plan_leaf_delays(results, arrival):
+    """Leaf buffers of the channel's register tree whose registers all arrive early get one or two
+    buffers in front, unless a register behind them has too little hold for the later clock."""
+    figures = results[("slow", "wide")]
+    ceiling = max(arrival.values())
+    floor = ceiling - LEAF_SPREAD
+    hold = {}
+    for corner in CORNERS:
+        for pin, slack in results[(corner, "wide")]["hold_pin"].items():
+            if "/" not in pin:
+                continue
+            inst = split_pin(pin)[0]
+            hold.setdefault(inst, {})[corner] = min(slack, hold.get(inst, {}).get(corner, slack))
+    leaves = {}
+    for pin, driver in figures["leaf"].items():
+        leaves.setdefault(driver, []).append(pin)
+    edits = []
+    for driver, pins in sorted(leaves.items()):
+        if not driver.startswith("clkbuf_") or not all(pin.endswith("/CLK") and pin in arrival for pin in pins):
+            continue
+        latest = max(arrival[pin] for pin in pins)
+        count = 0
+        while count < 2 and latest + count * LEAF_DELAY["slow"] < floor and \
+                latest + (count + 1) * LEAF_DELAY["slow"] <= ceiling - 0.02:
+            count += 1
+        for pin in pins:
+            slacks = hold.get(split_pin(pin)[0], {})
+            while count and any(slacks.get(corner, 1.0) < count * LEAF_DELAY[corner] + LEAF_HOLD_MARGIN
+                                for corner in CORNERS):
+                count -= 1
+        edits += ["clock_delay {%s} A %s" % (driver, LEAF_CELL)] * count
+    return edits
 
 
 def plan_limit_buffers(results):
@@ -209,6 +259,47 @@ def plan_frame_cells(results):
     return ["hold_cells {%s} %s %s %d" % (FRAME_PIN[0], FRAME_PIN[1], HOLD_CELL, count)]
 
 
+def converter_basis(project):
+    """The clock and port buffer figures from which the channel's converter window was derived."""
+    text = open(f"{project}/constraints/dpdcap_channel_converter.tcl").read()
+    block = re.search(r"set converter_basis \{(.*?)\n\}", text, re.S)
+    if not block:
+        sys.exit("eco: no converter_basis in dpdcap_channel_converter.tcl")
+    basis = {}
+    for line in block.group(1).strip().splitlines():
+        match = re.fullmatch(r"\s*(\w+)\s+\{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}\s*", line)
+        if not match:
+            sys.exit(f"eco: unparsed converter_basis line '{line}'")
+        basis[{"typical": "typ"}.get(match.group(1), match.group(1))] = [float(value) for value in match.groups()[1:]]
+    if sorted(basis) != sorted(CORNERS):
+        sys.exit(f"eco: converter_basis gives corners {sorted(basis)}")
+    return basis
+
+
+def check_converter(results, basis):
+    """The routed trunk and port buffers must stay inside the figures that the channel was closed against."""
+    lines, problems = [], []
+    for corner in CORNERS:
+        figures = results[(corner, "wide")]
+        clocks = figures.get("channel_clock", {})
+        data = figures.get("channel_data", {})
+        if len(clocks) != 4 or len(data) != 260:
+            sys.exit(f"eco: {len(clocks)} channel clock pins and {len(data)} converter pins measured at {corner}")
+        clock_early = min(low for low, high in clocks.values())
+        clock_late = max(high for low, high in clocks.values())
+        strip_early = min(low for low, high in data.values()) - CONVERTER_MIN
+        strip_late = max(high for low, high in data.values()) - CONVERTER_MAX
+        measured = (clock_early, clock_late, strip_early, strip_late)
+        lines.append("%-5s clock at channel pins %.3f to %.3f (basis %.3f to %.3f), port buffer and wire %.3f to %.3f "
+                     "(basis %.3f to %.3f)" % ((corner, clock_early, clock_late) + tuple(basis[corner][:2]) +
+                                               (strip_early, strip_late) + tuple(basis[corner][2:])))
+        expected = basis[corner]
+        if clock_early < expected[0] or clock_late > expected[1] or strip_early < expected[2] or strip_late > expected[3]:
+            problems.append(f"{corner}: converter basis exceeded, measured "
+                            + " ".join(f"{value:.3f}" for value in measured))
+    return lines, problems
+
+
 def table(results, watch):
     lines = ["corner  mode    setup    hold     clock pins over %.3f" % SLEW_TARGET]
     for corner in CORNERS:
@@ -252,8 +343,8 @@ def main():
 
     edits = plan_clock_buffers(before) + plan_limit_buffers(before)
     if args.level == "channel":
-        removals, floor = plan_skew(before)
-        edits += removals
+        removals, arrival = plan_skew(before)
+        edits += removals + plan_leaf_delays(before, arrival)
     if args.level == "top":
         edits += plan_frame_cells(before) + plan_early_sinks(before)
     removals = [line for line in edits if line.startswith("remove_buffer")]
@@ -264,6 +355,9 @@ def main():
         out.write("".join(line + "\n" for line in removals))
     if args.plan_only:
         print("\n".join(["edits:"] + removals + edits + [""] + table(before, watch)))
+        if args.level == "top":
+            lines, problems = check_converter(before, converter_basis(project))
+            print("\n".join(["", "converter basis:"] + lines + problems))
         return
 
     flow = dict(env, ECO_EDITS=f"{work}/edits.tcl", ECO_CORES="8", ECO_PORT_BUFFERS="OUTPUT",
@@ -291,6 +385,10 @@ def main():
     limits = sorted({pin for figures in after.values() for pin in figures["limit_pin"]})
     if limits:
         problems.append(f"{len(limits)} pins over a slew or capacitance limit: {' '.join(limits[:5])}")
+    if args.level == "top":
+        lines, converter_problems = check_converter(after, converter_basis(project))
+        report += ["", "converter basis:"] + ["  " + line for line in lines]
+        problems += converter_problems
     slews = [item for item in after[("typ", "wide")]["slew_pin"] if item[1] > SLEW_LIMIT]
     if slews:
         problems.append(f"{len(slews)} clock pins over {SLEW_LIMIT} ns at the typical corner")

@@ -51,6 +51,43 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   emit hold_end [get_full_name $end] [format %.4f [get_property $path slack]]
 }
 
+# clock at the channels' smp_clk pins and data at their converter pins, against the channel's window
+if {$level eq "top" && $mode eq "wide"} {
+  proc arrival_range {pin transitions} {
+    set vertex [lindex [$pin vertices] 0]
+    set range {}
+    foreach side {min max} {
+      set times {}
+      foreach transition $transitions {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          lappend times [expr {1e9 * [[$paths next] arrival]}]
+        }
+        $paths finish
+      }
+      if {![llength $times]} {
+        error "eco timing: no $side arrival at [get_full_name $pin]"
+      }
+      lappend range [format %.4f [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]]
+    }
+    return $range
+  }
+  sta::worst_slack_cmd max
+  foreach pin [get_pins u_channel_*/smp_clk] {
+    emit channel_clock [get_full_name $pin] {*}[arrival_range $pin rise]
+  }
+  foreach pin [get_pins u_channel_*/cnv_*] {
+    emit channel_data [get_full_name $pin] {*}[arrival_range $pin {rise fall}]
+  }
+}
+
+# hold slack at every endpoint below 0.2 ns, for the edits that move a capture clock later
+if {[info exists ::env(ECO_HOLD_PINS)]} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.2] {
+    emit hold_pin [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]]
+  }
+}
+
 # pins over Liberty's slew or capacitance limit
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -83,6 +120,10 @@ if {[info exists ::env(ECO_CONES)]} {
   foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
     set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
     emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]] [join $clocks ,]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] == 1} {
+      emit leaf [get_full_name $pin] [get_full_name [get_cells -of_objects $drivers]]
+    }
   }
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {

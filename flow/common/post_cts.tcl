@@ -10,6 +10,7 @@ if {[info exists ::env(CONVERTER_PADDING)] && $::env(CONVERTER_PADDING)} {
 }
 if {[info exists ::env(CHANNEL_LATENCY)]} {
   source $::env(FLOW_DIR)/common/clock_procs.tcl
+  source $::env(FLOW_DIR)/common/top_scan_root.tcl
   source $::env(FLOW_DIR)/common/top_channel_clock.tcl
   source $::env(FLOW_DIR)/common/top_clock_balance.tcl
 }

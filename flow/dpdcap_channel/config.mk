@@ -55,7 +55,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/cut_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/common/channel_pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/channel_post_place.tcl
 export PLACE_DENSITY = 0.62
 # timing-driven global placement stays off, as scan replacement on this kit requires
 export GPL_TIMING_DRIVEN = 0

@@ -74,8 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/top_cts_prepare.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
 export CHANNEL_LATENCY = $(CHANNEL_DIR)/clock_latency.txt
-# slow-corner arrival at the channels' smp_clk pins that their converter window assumes
-export CHANNEL_PIN_BAND = 2.0 2.45
+# Slow-corner arrival at the channels' smp_clk pins, by the flow's estimate at the placed top, that
+# keeps the routed trunk inside the channel's converter basis. The estimate read 0.22 to 0.28 ns
+# later than the routed trunk in run closure-3 (Timing constraints, Channel converter inputs).
+export CHANNEL_PIN_BAND = 2.0 2.25
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export FRAME_PADDING = 1
 # 0.05 ns left -0.021 ns at the channel's SRAM address and -0.005 ns at the top's FIFO input after routing
