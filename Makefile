@@ -14,8 +14,9 @@ top_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_top/base
 sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 channel_SOURCES := $(call sources,dpdcap_channel)
 top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(call sources,dpdcap_top))
-channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl)
-top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
+channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl \
+  constraints/dpdcap_slew.tcl)
+top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl constraints/dpdcap_slew.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
   scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl) flow/floorplan/outline.py
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
@@ -199,7 +200,7 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	  cp $$results/dpdcap_$$level.lef $$out/ && \
 	  for corner in slow typ fast; do cp $$results/dpdcap_$${level}_$$corner.lib $$out/ || exit 1; done && \
 	  cp constraints/dpdcap_$${level}_wide.sdc constraints/dpdcap_$${level}_narrow.sdc \
-	    constraints/dpdcap_$${level}_shift.sdc constraints/dpdcap_$${level}_ports.tcl $$out/ || exit 1; \
+	    constraints/dpdcap_$${level}_shift.sdc constraints/dpdcap_$${level}_ports.tcl constraints/dpdcap_slew.tcl $$out/ || exit 1; \
 	done
 	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
 	ls -l $(VIEWS)/*

@@ -8,6 +8,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# slew limits
+source [file join [file dirname [info script]] dpdcap_slew.tcl]
+
 # converter inputs
 source [file join [file dirname [info script]] dpdcap_channel_converter.tcl]
 

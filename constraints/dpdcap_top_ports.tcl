@@ -8,6 +8,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# slew limits
+source [file join [file dirname [info script]] dpdcap_slew.tcl]
+
 # converter inputs
 # the front end's window counts from the sample clock at this block's own port, so no reference pin
 # is used. in shift the tester drives these ports and its window counts from the mean arrival.

@@ -636,14 +636,115 @@ repair at global route runs before antenna repair and the incremental
 routes that follow it, so nothing saw the detour.
 
 Two rules now bound such nets. Every repair splits wires longer than
-500 um. The weakest gates on long nets are x1 AND-OR-inverts, whose
-output transition at the slow corner is 1.39 ns at 108 fF, and the routed
-signal wire of run channel-route-3 carries about 0.19 fF/um, so 500 um and
-two loads keep such a driver well inside the 2.0 ns that repair aims at
-(the 2.5 ns Liberty limit less its 20% margin). After antenna repair at
-global route, repair runs again on the final guides, slew and load first
-and then timing, and antenna repair follows with 30% of the ratio in hand
-so that detailed routing finds fewer nets to patch.
+500 um. After antenna repair at global route, repair runs again on the
+final guides, slew and load first and then timing, and antenna repair
+follows with 30% of the ratio in hand so that detailed routing finds fewer
+nets to patch.
+
+The length bound was chosen against the Liberty limit alone, when repair
+aimed at 2.0 ns (2.5 ns less its 20% margin). The weakest gates on long
+nets are x1 AND-OR-inverts, whose output transition at the slow corner is
+1.39 ns at 108 fF, and the routed signal wire of run channel-route-3
+carries about 0.19 fF/um. Under the SDC's data limit (Slew limits) repair
+aims at 0.69 ns, which such a gate reaches at about 50 fF, or about 240 um
+of wire with two loads. Repair therefore sizes or buffers these nets by
+their slew, and the length bound only splits the longest.
+
+Slew limits
+^^^^^^^^^^^
+
+The SDCs of both levels limit the transition of every data net to 0.86 ns
+and of every pin of a clock network to 0.150 ns, in every mode and at
+every corner. The flow SDCs carry the same figures, so repair works to
+them, with the 20% of ``SLEW_MARGIN`` on top (0.69 ns for data). Without
+an SDC figure only the kit's Liberty limits bound a net: 2.507 ns on every
+standard-cell pin, which is the last index of its tables, and 0.595 ns
+slow, 0.476 ns typical and 0.38 ns fast on the SRAM inputs. In run
+closure-3 ``u_delay/wire2246/A`` reached 2.539 ns at the slow corner,
+29% of the period. The SRAM limits stay in force under the SDC's, since
+the timer takes the lower of the two.
+
+The data figure is one tenth of the ``smp_w`` period, rounded down to
+10 ps. The kit's delay tables are indexed at 0.0186, 0.0966, 0.174,
+0.3294, 0.6408, 1.263 and 2.5074 ns of input transition and the flops'
+setup and hold tables at 0.0186, 0.516, 1.263 and 2.5074 ns, so above
+1.263 ns a delay or check rests on one straight step of 1.24 ns. The
+figure keeps every timed edge below that index. At the slow corner an
+edge at the figure costs the following values against the design's usual
+edge of 0.25 ns (kit tables, 23 fF of load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity at the slow corner
+     - 0.25 ns edge
+     - 0.86 ns edge
+   * - ``sg13g2_nand2_1`` delay
+     - 0.318 ns
+     - 0.523 ns
+   * - ``sg13g2_inv_1`` delay
+     - 0.239 ns
+     - 0.430 ns
+   * - ``sg13g2_sdfrbpq_1`` setup of ``D``, rising
+     - 0.398 ns
+     - 0.545 ns
+   * - ``sg13g2_sdfrbpq_1`` setup of ``D``, falling
+     - 0.420 ns
+     - 0.569 ns
+
+These costs are timed. Coupling and variation grow with the edge too, and
+the flow analyses neither, so the figure holds the slowest edge to about
+three and a half times the usual one. The figure is the same in every
+mode, because ``shift`` and the slower clocks time the same wires. It is
+the same at every corner, because every net has its largest transition at
+the slow corner, which therefore binds.
+
+The clock figure is sign-off's limit on register clock pins at the typical
+corner, 150 ps, and it applies to every pin of every tree: the clock ports,
+buffers, clock gates, muxes and the clock pins of registers, latches and
+SRAMs. A clock edge of transition ``s`` delays the clock-to-output of the
+sink flop, and the tree builder balances arrival but not this delay, so a
+spread of edges between sinks acts as skew. For ``sg13g2_sdfrbpq_1`` at
+23 fF the kit's tables give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock-to-output at 0.05 ns
+     - at 0.15 ns
+     - spread
+   * - slow
+     - 0.409 ns
+     - 0.459 ns
+     - 0.050 ns
+   * - typical
+     - 0.264 ns
+     - 0.303 ns
+     - 0.039 ns
+   * - fast
+     - 0.180 ns
+     - 0.211 ns
+     - 0.031 ns
+
+A spread of 0.05 ns is a twelfth of the 0.6 ns skew target. At 0.15 ns of
+clock transition the flop's minimum pulse width is 0.31 ns high and
+0.38 ns low at the slow corner, against the 4.34 ns half period of
+``smp_w``, and the SRAM clock pins allow 0.595 ns.
+
+The clock figure is held at every corner rather than scaled with the
+cells. Scaled by the kit's own ratios of buffer output transition it would
+be about 0.22 ns slow and 0.10 ns fast, but long clock wires lose less
+transition with the corner than cells do (the channel's leaf nets of run
+closure-3 read 0.24 ns slow, 0.20 ns typical and 0.17 ns fast), so the
+fast figure would bind on them, where no flow stage repairs. One figure
+binds at the slow corner on every pin, and the tree is built to meet it
+there. The timer's own slew check leaves clock-path limits out (on the
+channel of run closure-3 it reported no clock pin against a clock figure
+of 0.05 ns), so neither the repair nor sign-off's electrical check sees
+this figure. Flat timing measures it on every pin of the clock networks of
+both levels, at the slow, typical and fast corners in every mode, and
+fails where one is over.
 
 Skew
 ^^^^
