@@ -468,8 +468,9 @@ Not checked or not met
   have not been read by any other timer.
 * The typical converter window of the channel is scaled from the slow one,
   and the typical trunk in ``narrow`` was not read.
-* The mode SDCs set no clock-path slew limit. Flat timing reports the worst
-  clock-network slew without judging it.
+* The mode SDCs limit clock-network transitions to 0.150 ns, but OpenSTA's
+  slew check leaves clock-path limits out, so a chip-level sign-off in
+  OpenSTA will not see them. Flat timing measures them on the block.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
 * The top's nets into the channels' inputs have no antenna diode of their

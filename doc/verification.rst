@@ -96,8 +96,8 @@ must reject, and those runs stay in the targets.
      - what it checks
      - bad input that it rejects
    * - ``flat-timing``
-     - both final netlists linked as one design, the antenna diodes that the SPEF names placed again, the top's SPEF and the channel's read for each instance, one session per mode and corner: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, the stages of the sample tree (mux output, channel pins, channel registers), every loaded net annotated, every SPEF line applied and each net's wire capacitance equal to its SPEF total
-     - a channel SPEF with four planted faults (two nets removed, a resistor on a missing instance, a coupling capacitor between two other nets), each of which must be reported by name; an SDC that sets a clock-path transition limit of 0.2 ns, which must fail on clock slew
+     - both final netlists linked as one design, the antenna diodes that the SPEF names placed again, the top's SPEF and the channel's read for each instance, one session per mode at the slow, typical and fast corners: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, the stages of the sample tree (mux output, channel pins, channel registers), the rising and falling transition at every pin of every clock network against the SDC's clock-path limit, every loaded net annotated, every SPEF line applied and each net's wire capacitance equal to its SPEF total
+     - a channel SPEF with four planted faults (two nets removed, a resistor on a missing instance, a coupling capacitor between two other nets), each of which must be reported by name; an SDC that sets a clock-path transition limit of 0.05 ns, which must fail on clock slew
    * - ``switchover``
      - the top's final netlist with delays written from the routed database at the slow and the fast corner, the channels as RTL: 16 live rate switches at random relative phases of ``smp_w`` and ``smp_n``, every high and low phase at the mux output and at ``u_channel_0/smp_clk`` against the same phase of ``smp_w`` there, and each capture after a switch against the reference model, in Icarus
      - the same netlist with the mux enables taken straight from their synchronizers' inputs
@@ -120,12 +120,21 @@ must reject, and those runs stay in the targets.
 The simulations are zero-delay apart from a 0.1 ns output delay on the
 kit's flops and latches, so they show no hold or skew problem in
 ``shift``. Those are left to the timing checks. The scan flush checks the
-lockup latches by structure. The mode SDCs set no clock-path transition
-limit, so ``flat-timing`` reports clock slew without judging it, and the
-sign-off command's own limit on clock pins applies. ``flat-timing`` and
-``switchover`` read the flow's one SPEF at both corners, where sign-off
-extracts each corner on its own, and ``switchover`` annotates no timing
-checks, which stay with the timing runs.
+lockup latches by structure.
+
+The timer's slew check leaves out the SDC's clock-path limit, so sign-off's
+electrical check does not judge it. ``flat-timing`` reads the clock network
+of each mode from every clock source across live arcs (wires, buffers,
+clock gates, muxes) to the clock pins of registers, latches and SRAMs, and
+stops with an error when the timer places any pin in a clock network that
+this walk did not reach, unless case analysis holds that pin constant. It
+also stops on a clock-path limit line that it cannot parse, and on a clock
+without a limit while others have one. Every pin transition over the limit
+is listed in ``MODE_CORNER.clock_slew.rpt``.
+
+``flat-timing`` and ``switchover`` read the flow's one SPEF at every
+corner, where sign-off extracts each corner on its own, and ``switchover``
+annotates no timing checks, which stay with the timing runs.
 
 Mutant survivors
 ----------------

@@ -10,7 +10,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 RESULTS = PROJECT / "build/flow/results/ihp-sg13g2"
 MODES = ["wide", "narrow", "shift"]
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typ", "fast"]
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 5.1
 CELL_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
@@ -253,6 +253,8 @@ def judge(code, fields):
     misses = fields.get("clock_slew_misses")
     if misses not in ("0", "not_limited"):
         reasons.append(f"clock slew over the limit at {misses} pin transitions")
+    if not number(fields, "clock_pins"):
+        reasons.append("no clock network pin read")
     return reasons
 
 
@@ -273,7 +275,7 @@ def main():
         outcomes = {run_key: future.result() for run_key, future in futures.items()}
 
     header = (f"{'mode':7} {'corner':6} {'setup':>8} {'tns':>9} {'n':>5} {'hold':>8} {'tns':>9} {'n':>5} "
-              f"{'insertion':>9} {'domain':9} {'skew':>6} {'domain':9} verdict")
+              f"{'insertion':>9} {'domain':9} {'skew':>6} {'domain':9} {'clock pins':>10} {'slew':>6} {'over':>5} verdict")
     rows = [header]
     details = [f"{'mode':7} {'corner':6} {'domain':16} {'sinks':>6} {'insertion':>9} {'skew':>6}"]
     failures = 0
@@ -289,6 +291,8 @@ def main():
                     f"{fields.get('setup_violators', '-'):>5} {fields.get('hold_wns', '-'):>8} "
                     f"{fields.get('hold_tns', '-'):>9} {fields.get('hold_violators', '-'):>5} "
                     f"{insertion:9.3f} {insertion_domain:9} {skew:6.3f} {skew_domain:9} "
+                    f"{fields.get('clock_pins', '-'):>10} {fields.get('worst_clock_slew', '-'):>6} "
+                    f"{fields.get('clock_slew_misses', '-'):>5} "
                     + ("FAIL: " + "; ".join(reasons) if reasons else "pass"))
         for key in sorted(fields):
             if key.startswith("skew_"):
@@ -301,8 +305,8 @@ def main():
 
     verdict = (f"flat timing: {'FAIL' if failures else 'PASS'}, {failures} of {len(runs)} runs fail "
                f"(setup and hold slack at least 0, skew at most {SKEW_LIMIT} ns, insertion at most "
-               f"{INSERTION_LIMIT} ns, every loaded net annotated, every SPEF line applied and every net's wire "
-               f"capacitance equal to its SPEF total)")
+               f"{INSERTION_LIMIT} ns, every clock network pin within the SDC's clock-path slew limit, every "
+               f"loaded net annotated, every SPEF line applied and every net's wire capacitance equal to its SPEF total)")
     text = "\n".join(rows + [""] + details + [""] + sorted(notes) + [verdict]) + "\n"
     (out / "summary.txt").write_text(text)
     print(text, end="")

@@ -216,6 +216,10 @@ if {[catch {
       set stdcell sg13g2_stdcell_slow_1p08V_125C
       set sram_corner slow_1p08V_125C
     }
+    typ {
+      set stdcell sg13g2_stdcell_typ_1p20V_25C
+      set sram_corner typ_1p20V_25C
+    }
     fast {
       set stdcell sg13g2_stdcell_fast_1p32V_m40C
       set sram_corner fast_1p32V_m55C
@@ -279,7 +283,7 @@ if {[catch {
   set stage constraints
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $corner
-  set ::env(SIGNOFF_ROLE) $corner
+  set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
   set ::clock_tree_built 1
   read_sdc [need_file [setting FLAT_SDC $project/constraints/dpdcap_top_$mode.sdc]]
   set_propagated_clock [all_clocks]
@@ -432,17 +436,53 @@ if {[catch {
     }
   }
 
+  # every pin that the timer places in a clock network must be one that the walk reached, since the
+  # slew judgement below reads only those. a pin that case analysis holds constant carries no clock.
+  set missed {}
+  set iterators [list [[sta::top_instance] pin_iterator]]
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    lappend iterators [[$instances next] pin_iterator]
+  }
+  $instances finish
+  foreach pins $iterators {
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] ni {0 1}
+          && ![dict exists $network [sta::get_full_name $pin]]} {
+        lappend missed [sta::get_full_name $pin]
+      }
+    }
+    $pins finish
+  }
+  if {[llength $missed]} {
+    error "[llength $missed] clock network pins not reached from a clock source, such as [lrange $missed 0 3]"
+  }
+  dict set figures clock_pins [dict size $network]
+
   # clock-path slew limits as read
   set limits [dict create]
   set written [open $stem.sdc]
   set constraints_text [read $written]
   close $written
   foreach line [split $constraints_text \n] {
-    if {[regexp {^set_max_transition\s.*-clock_path.*?\s([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value names]} {
-      foreach name $names {
-        if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
-          dict set limits $name $value
-        }
+    if {![regexp {^set_max_transition\s.*-clock_path} $line]} {
+      continue
+    }
+    if {![regexp {^set_max_transition\s.*-clock_path.*?\s([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value names]} {
+      error "unparsed clock-path limit '$line'"
+    }
+    foreach name $names {
+      if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+        dict set limits $name $value
+      }
+    }
+  }
+  # with any clock limited, a clock without a figure would leave its pins unjudged
+  if {[dict size $limits]} {
+    foreach clock [sta::all_clocks] {
+      if {![dict exists $limits [sta::get_name $clock]]} {
+        error "clock [sta::get_name $clock] has no clock-path slew limit while others have one"
       }
     }
   }
@@ -462,7 +502,7 @@ if {[catch {
         }
         foreach clock [lsort -unique $clocks] {
           if {[dict exists $limits $clock] && $slew > [dict get $limits $clock]} {
-            lappend slew_misses [list $slew $name $edge [dict get $limits $clock]]
+            lappend slew_misses [list $slew $name $edge [dict get $limits $clock] $clock]
           }
         }
       }
@@ -589,6 +629,15 @@ if {[catch {
 
   if {[dict size $limits]} {
     dict set figures clock_slew_misses [llength $slew_misses]
+    set listing [open $stem.clock_slew.rpt w]
+    puts $listing [format "%-64s %-4s %8s %8s %-10s %s" pin edge "slew" limit clock cell]
+    foreach miss [lsort -real -decreasing -index 0 $slew_misses] {
+      lassign $miss slew name edge limit clock
+      set pin [sta::find_pin $name]
+      set cell [expr {[$pin is_top_level_port] ? "port" : [[[$pin instance] liberty_cell] name]}]
+      puts $listing [format "%-64s %-4s %8.3f %8s %-10s %s" $name $edge $slew $limit $clock $cell]
+    }
+    close $listing
     if {[llength $slew_misses]} {
       set failed 1
     }
