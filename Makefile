@@ -107,8 +107,13 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract
 # loaded every view gets the slow corner's clock-to-output.
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
+# antenna areas from the finished netlist, and for the top the keep-out and strap ends opened
+ABSTRACT_LEF = openroad -python -exit -no_splash scripts/abstract_lef.py
+
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/clock_latency.tcl)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY) && \
+	  $(ABSTRACT_LEF) channel $(channel_RESULTS)/6_final.odb $(channel_RESULTS)/dpdcap_channel.lef,$< flow/common/abstract.tcl \
+	  flow/common/corner_spef.tcl flow/common/clock_latency.tcl scripts/abstract_lef.py)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -185,7 +190,9 @@ abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
 	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl flow/common/corner_spef.tcl)
+	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
+	  $(ABSTRACT_LEF) top $(top_RESULTS)/6_final.odb $(top_RESULTS)/dpdcap_top.lef,$< flow/common/abstract.tcl \
+	  flow/common/corner_spef.tcl scripts/abstract_lef.py)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
