@@ -44,7 +44,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top abstract-top views views-check
 
@@ -221,6 +221,27 @@ views-check: views
 	  --out $(TESTS_OUT)/views_bad_check
 	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 
+# each abstract loaded by its parent: the top's in a chip floorplan with a PLL-sized cell in the keep-out,
+# the channel's under the top's routed DEF for the antenna check; abstracts in the style of
+# write_abstract_lef alone must fail
+ABSTRACT_CHECK = openroad -python -exit -no_splash -threads 4 scripts/abstract_check.py
+TOP_LEF_CHECK = --design $(top_RESULTS)/6_final.odb --libraries $(KIT_LEFS)
+CHANNEL_LEF_CHECK = --design $(top_RESULTS)/6_final.def --libraries $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+abstract-check: views
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON) tests/cases/abstract_present_style.py $(VIEWS)/dpdcap_top/dpdcap_top.lef $(TESTS_OUT)/abstract_present_top.lef
+	! $(ABSTRACT_CHECK) top $(TESTS_OUT)/abstract_present_top.lef $(TOP_LEF_CHECK) --out $(TESTS_OUT)/abstract_present_top
+	grep -q "reach into the keep-out" $(TESTS_OUT)/abstract_present_top/summary.txt
+	grep -q "rejects the PLL-sized cell" $(TESTS_OUT)/abstract_present_top/summary.txt
+	$(PYTHON) tests/cases/abstract_present_style.py $(VIEWS)/dpdcap_channel/dpdcap_channel.lef \
+	  $(TESTS_OUT)/abstract_present_channel.lef
+	! $(ABSTRACT_CHECK) channel $(TESTS_OUT)/abstract_present_channel.lef $(CHANNEL_LEF_CHECK) \
+	  --out $(TESTS_OUT)/abstract_present_channel
+	grep -q "can judge 0 of" $(TESTS_OUT)/abstract_present_channel/summary.txt
+	$(ABSTRACT_CHECK) top $(VIEWS)/dpdcap_top/dpdcap_top.lef $(TOP_LEF_CHECK) --out build/abstract_check/top
+	$(ABSTRACT_CHECK) channel $(VIEWS)/dpdcap_channel/dpdcap_channel.lef $(CHANNEL_LEF_CHECK) --out build/abstract_check/channel
+
 # sign-off of both levels and the project's own checks, from a clean checkout
 # The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off.
 SIGNOFF_OUT := build/signoff
@@ -244,7 +265,7 @@ signoff: finish-channel
 	exit $$status
 
 # own checks, each with the bad input that it must reject
-own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check abstract-check
 
 flat-timing:
 	mkdir -p $(TESTS_OUT)
