@@ -52,7 +52,7 @@ views are delivered for reference and for flat timing.
      - the flow's final stream-out, with the channels and the SRAMs merged in
    * - LEF
      - ``dpdcap_top.lef``
-     - the flow's abstract (``write_abstract_lef -bloat_occupied_layers``)
+     - the flow's abstract (``write_abstract_lef -bloat_occupied_layers``), then ``scripts/abstract_lef.py`` for the antenna areas, the open keep-out and the strap ends
    * - Liberty
      - ``dpdcap_top_slow.lib`` (1.08 V, 125 C), ``dpdcap_top_typ.lib`` (1.20 V, 25 C), ``dpdcap_top_fast.lib`` (1.32 V, -40 C)
      - the flow's abstract (``write_timing_model``), one session per corner
@@ -241,12 +241,34 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs'
 pins to ``VSS`` inside the block. The block has no core ring, because a ring
 would cross the keep-out.
 
-The supply pins are the block's horizontal TopMetal2 straps, whole, as the
-LEF gives them. Each is 4.0 um wide, and the straps of each net repeat every
-30.24 um with the two nets 15.12 um apart. Each net has 71 straps (run
-top-route-3). Most run from x = 10.08 um to x = 3,298.08 um, and the 17 or
-18 straps of each net beside the keep-out stop at its west edge (x =
-2,644.5 um), so they can be fed from the west end only.
+The supply pins are the block's horizontal TopMetal2 straps, whole and as
+drawn. Each is 4.0 um wide, and the straps of each net repeat every
+30.24 um with the two nets 15.12 um apart. The straps beside the keep-out
+stop 2.0 um short of its west edge and can be fed from their west ends
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - west end, x (um)
+     - east end, x (um)
+   * - ``VDD``
+     - 54 across the block, 17 beside the keep-out (run closure-3)
+     - 10.08
+     - 3,289.92, or 2,638.00 beside the keep-out
+   * - ``VSS``
+     - 54 across the block, 18 beside the keep-out (run closure-3)
+     - 9.08
+     - 3,289.92, or 2,638.00 beside the keep-out
+
+The chip's grid meets the block on TopMetal2 only, at these strap ends.
+The LEF leaves TopMetal2 unobstructed west of x = 10.08 um and east of
+x = 3,289.92 um, so a chip strap of the same width, in line with a block
+strap, can run in from the edge and overlap the strap's end. Every other
+part of the outline is obstructed on TopMetal2, the keep-out apart, so the
+chip cannot reach a strap from above or beside it.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +362,51 @@ Pin sides
 Pin shapes are 1.0 by 0.2 um on the west and east edges and 0.2 by 1.0 um on
 the north and south edges, 404 signal pins in all. The block routes signals
 on Metal2 to TopMetal1 and its power on TopMetal2, and the LEF obstructs
-every layer from Metal1 to TopMetal2 over the whole outline, so no chip
-wire crosses the block.
+every layer from Metal1 to TopMetal2 over the outline less the keep-out
+and the TopMetal2 strap ends, so no chip wire crosses the block.
+
+Antenna areas
+-------------
+
+Every signal pin of the LEF carries the antenna areas of what it reaches
+inside the block, read from the final netlist and the kit's cell LEF. An
+input carries the summed gate area (``ANTENNAGATEAREA``) of the cell inputs
+on its net, and the diffusion area (``ANTENNADIFFAREA``) of any diode on
+it. An output carries the diffusion area of its driver and of any diode on
+its net. OpenROAD's ``check_antennas`` reads these values as it reads a cell
+pin. It takes the largest entry of a pin, judges an input only if its gate
+area is above zero, and counts the diffusion of every pin on the metal
+connected at the layer being checked. A chip net into the block's input is
+therefore judged against that input's gate area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins (run closure-3)
+     - count
+     - gate area (um2)
+     - diffusion area (um2)
+   * - inputs
+     - 327
+     - 0.1092 to 2.9016
+     - 2.0154 on one input, none on the others
+   * - ``apb_pwdata[5:7]``, ``apb_pwdata[16:31]``, which reach no gate
+     - 19
+     - 0
+     - none
+   * - outputs
+     - 77
+     - none
+     - 0.7086 to 2.8272
+
+The channel's abstract carries the same areas for its own pins, and the
+top is built on it, so the top's antenna repair in the flow judges the
+top's nets into the channels. Each of the channel's 34
+inputs on its east edge has an ``sg13g2_antennanp`` beside its pin, because
+the top's nets to them cross from the top's region and can break the
+cumulative area rule before they reach a diode of the top. The converter
+inputs on its west edge get none, since their nets reach the diffusion of
+their driver in the top's port strip on Metal3.
 
 PLL keep-out
 ------------
@@ -351,6 +416,28 @@ of its height, contains no cell, wire or power strap on any layer. It holds
 a placement blockage and a routing obstruction on every routing layer in
 the block's database, and is meant for the PLL of the clock generator. The
 sample clock pins stand on the north edge just west of it.
+
+The LEF describes a rectilinear outline. Its ``OVERLAP`` shapes, which a
+placer takes as the block's footprint, and its obstructions on every
+routing layer consist of two rectangles that stop at the keep-out's edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rectangle
+     - from (um)
+     - to (um)
+   * - south of the keep-out
+     - 0, 0
+     - 3,300.00, 1,659.42
+   * - west of the keep-out
+     - 0, 1,659.42
+     - 2,640.00, 2,215.08
+
+On TopMetal2 both rectangles start at x = 10.08 um, and the first ends at
+x = 3,289.92 um, as given under Power. ``make abstract-check`` placed the
+block in a chip floorplan with a 660.00 x 555.66 um cell filling the
+keep-out, and ``check_placement`` accepted it (run closure-3).
 
 Port timing
 -----------
@@ -459,11 +546,9 @@ Not checked or not met
   timing leaves only 0.07 ns at 4.3 ns, which is about 4.05 ns of setup. The
   cause was not traced. Chip timing of the ``cnv_*`` ports should be run
   flat on the netlists and SPEF files.
-* The LEF obstructs the whole outline, the keep-out included, so the chip's
-  placement will see the PLL overlap the block's abstract. The TopMetal2
-  supply straps also end 10.08 um inside the west and east edges, within
-  that obstruction, so the chip's straps must run into the outline to reach
-  them. Neither has been tried in a chip-level flow.
+* The open keep-out and the TopMetal2 strap ends have been tried only in
+  the abstract check's small chip floorplan. No chip grid has been joined
+  to the straps, and no chip signal has been routed past the keep-out.
 * The delivered SDC files need ``/opt/signoff/sdc.tcl`` and OpenSTA, and
   have not been read by any other timer.
 * The typical converter window of the channel is scaled from the slow one,
@@ -472,6 +557,11 @@ Not checked or not met
   clock-network slew without judging it.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
-* The top's nets into the channels' inputs have no antenna diode of their
-  own, and the antenna check of the top cannot judge them.
+* The channel's east input diodes were placed and globally routed on a
+  copy of run closure-3's channel only. On run closure-3's views the
+  abstract check of the channel fails, because six of the top's nets into
+  the channels' control inputs break the cumulative area rule on Metal3 or
+  Metal4 once their gate area is known. With the areas of that copy the
+  check passes. The full rebuild of both levels with the diodes has not
+  been run.
 * No chip-level IR-drop or timing run has been made with these views.

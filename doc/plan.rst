@@ -645,6 +645,16 @@ global route, repair runs again on the final guides, slew and load first
 and then timing, and antenna repair follows with 30% of the ratio in hand
 so that detailed routing finds fewer nets to patch.
 
+The top judges its nets into a channel from the antenna areas in the
+channel's abstract, and it cannot place a diode on the channel's pin. Each
+channel input on the east edge therefore gets an ``sg13g2_antennanp``
+beside its pin before global routing, since the top's nets to those 34
+pins come from the top's region across the 40 um channel. Each diode
+starts at its pin and the legalizer moves only the diodes, at most 24 um on
+run closure-3's placement. Held at the pins instead, they pushed 22 port
+buffers more than 5 um aside. The converter inputs need no diode, because
+their nets reach the diffusion of the top's port buffers on Metal3.
+
 Skew
 ^^^^
 

@@ -113,6 +113,9 @@ must reject, and those runs stay in the targets.
    * - ``check-tm2``
      - TopMetal2 lines closer than 5 um where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR), in the top's GDS
      - a generated GDS with two such pairs
+   * - ``abstract-check``
+     - the top's LEF placed in a small chip floorplan with a cell of the keep-out's size filling the keep-out, which ``check_placement`` must accept while it rejects a cell in the middle of the block; obstructions on every routing layer covering the outline less the keep-out and, on TopMetal2, less the margins beyond the strap ends; supply pins equal to the TopMetal2 straps in the top's database; antenna areas on every signal pin of both LEFs; the channel's LEF read under the top's routed DEF, with every connected channel input judged by ``check_antennas`` and no top net into a channel breaking the rule
+     - both LEFs turned back into the style of ``write_abstract_lef`` alone, without antenna areas and with the whole outline obstructed
    * - ``check-utilization``
      - the channel's standard-cell area over its core less the SRAMs and their halos, at the floorplan, against 52% with 2 points either way
      - the channel's floorplan with 5,921 delay cells added
@@ -247,11 +250,12 @@ Known weaknesses
   one edge after the pointer is zeroed. No word is lost and the open frame
   is still completed, but the first write comes later than it needs to.
   This was found by reading the design and has no test.
-* The top's nets into channel inputs have no antenna diode of their own.
-  The channel's abstract gives no gate area for its inputs, so the router's
-  check at the top cannot judge them, and the sign-off antenna check says
-  it did not check them. Diodes beside those pins would stand in the
-  channel beside the column that channel 0's nets need.
+* The channel's east input diodes have been placed and globally routed on a
+  copy of run closure-3's channel only. The abstract check of the channel
+  fails on run closure-3's views, with six of the top's nets into the
+  channels' control inputs over the cumulative area rule, and passes with
+  the antenna areas of that copy. Whether the sign-off antenna check reads
+  the channel pins' areas has not been seen on a rebuilt top.
 * The channel's converter window rests on a band of trunk latency that the
   top's flow holds on its estimate, with 0.15 ns allowed for the routed
   trunk. In run closure-1 the routed pins arrived up to 0.18 ns before the

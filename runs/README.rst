@@ -411,6 +411,17 @@ the last sign-off run of each level.
      - 0
      - 226,662
      - closure_3
+   * - channel-diodes-trial
+     - channel
+     - global route
+     - +0.51 (flow)
+     -
+     -
+     - +0.10 (flow)
+     - 0
+     - not routed
+     -
+     - abstract_antennas
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
