@@ -88,7 +88,7 @@ counts.
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement with its checks; the floorplan check |
 | `make` | both levels from the RTL to GDS (each stage reruns when the content of its inputs changes) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level (the channel's beside the top's flow) and the project's own checks beside the top's |
-| `make own-checks` | flat timing, switchover on the layout, the views check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
+| `make own-checks` | flat timing, switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
