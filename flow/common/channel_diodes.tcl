@@ -1,6 +1,6 @@
 # A top net that ends on a channel input is judged at the top from the gate area in the channel's
 # abstract, but the top cannot put a diode on the pin. The east inputs come from the top's region
-# across the 40 um channel beside the column, so each gets an sg13g2_antennanp in the row at its pin.
+# across the 40 um channel beside the column, so each gets an sg13g2_antennanp beside its pin.
 # The converter inputs on the west edge are driven from the top's port strip a few um away.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

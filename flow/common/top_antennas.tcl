@@ -1,7 +1,7 @@
-# The channel's abstract carries no antenna figures, so a net across its edge can break the rule while
-# the router's check passes. A diode is placed beside every gate that a channel output drives. Diodes
-# beside the channel inputs would stand in the 40 um channel beside the column, whose tracks channel 0
-# needs, so those nets rely on the router's own repair at this level.
+# A diode is placed beside every gate that a channel output drives. These date from abstracts without
+# antenna areas, when the router could not judge those nets, and stay until a routed top shows them
+# unneeded. The channel's east inputs have diodes of their own inside the channel, so the 40 um
+# channel beside the column takes none.
 set block [ord::get_db_block]
 set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set units [$block getDbUnitsPerMicron]
