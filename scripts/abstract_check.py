@@ -156,6 +156,7 @@ def check_obstructions(master, tech, keepout, straps, width, height, scale):
     strap_west = max(box[0] for box in strap_boxes)
     strap_east = max(box[2] for box in strap_boxes)
     inside = 0
+    layer_faults = len(failures)
     for layer in tech.getLayers():
         if layer.getType() != "ROUTING":
             continue
@@ -173,7 +174,7 @@ def check_obstructions(master, tech, keepout, straps, width, height, scale):
             fail(f"{layer.getName()} obstructions reach into the keep-out or beyond the strap ends")
     if inside:
         fail(f"{inside} obstruction boxes reach into the keep-out")
-    else:
+    elif len(failures) == layer_faults:
         report(f"pass no obstruction box reaches into the keep-out ({microns(keepout[0], scale)}, "
                f"{microns(keepout[1], scale)} to the north-east corner), every routing layer is obstructed "
                f"elsewhere, TopMetal2 open beyond x = {microns(strap_west, scale)} and "
