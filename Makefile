@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all signoff own-checks flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top abstract-top views views-check
 
@@ -83,7 +83,7 @@ $(STAMPS)/channel.cts: $(STAMPS)/channel.place FORCE
 	$(call run_stage,channel,cts,$(channel_ORFS) do-cts,$< $(channel_CONFIG) $(channel_SDC) $(channel_CTS_HOOKS))
 
 $(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
-	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl $(GRT_HOOKS))
+	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl flow/common/channel_diodes.tcl $(GRT_HOOKS))
 
 $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))
@@ -108,8 +108,13 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract
 # loaded every view gets the slow corner's clock-to-output.
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
+# antenna areas from the finished netlist, and for the top the keep-out and strap ends opened
+ABSTRACT_LEF = openroad -python -exit -no_splash scripts/abstract_lef.py
+
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/clock_latency.tcl)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY) && \
+	  $(ABSTRACT_LEF) channel $(channel_RESULTS)/6_final.odb $(channel_RESULTS)/dpdcap_channel.lef,$< flow/common/abstract.tcl \
+	  flow/common/corner_spef.tcl flow/common/clock_latency.tcl scripts/abstract_lef.py)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -186,7 +191,9 @@ abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
 	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl flow/common/corner_spef.tcl)
+	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
+	  $(ABSTRACT_LEF) top $(top_RESULTS)/6_final.odb $(top_RESULTS)/dpdcap_top.lef,$< flow/common/abstract.tcl \
+	  flow/common/corner_spef.tcl scripts/abstract_lef.py)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
@@ -215,6 +222,27 @@ views-check: views
 	  --out $(TESTS_OUT)/views_bad_check
 	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 
+# each abstract loaded by its parent: the top's in a chip floorplan with a PLL-sized cell in the keep-out,
+# the channel's under the top's routed DEF for the antenna check; abstracts in the style of
+# write_abstract_lef alone must fail
+ABSTRACT_CHECK = openroad -python -exit -no_splash -threads 4 scripts/abstract_check.py
+TOP_LEF_CHECK = --design $(top_RESULTS)/6_final.odb --libraries $(KIT_LEFS)
+CHANNEL_LEF_CHECK = --design $(top_RESULTS)/6_final.def --libraries $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+abstract-check: views
+	mkdir -p $(TESTS_OUT)
+	$(PYTHON) tests/cases/abstract_present_style.py $(VIEWS)/dpdcap_top/dpdcap_top.lef $(TESTS_OUT)/abstract_present_top.lef
+	! $(ABSTRACT_CHECK) top $(TESTS_OUT)/abstract_present_top.lef $(TOP_LEF_CHECK) --out $(TESTS_OUT)/abstract_present_top
+	grep -q "reach into the keep-out" $(TESTS_OUT)/abstract_present_top/summary.txt
+	grep -q "rejects the PLL-sized cell" $(TESTS_OUT)/abstract_present_top/summary.txt
+	$(PYTHON) tests/cases/abstract_present_style.py $(VIEWS)/dpdcap_channel/dpdcap_channel.lef \
+	  $(TESTS_OUT)/abstract_present_channel.lef
+	! $(ABSTRACT_CHECK) channel $(TESTS_OUT)/abstract_present_channel.lef $(CHANNEL_LEF_CHECK) \
+	  --out $(TESTS_OUT)/abstract_present_channel
+	grep -q "can judge 0 of" $(TESTS_OUT)/abstract_present_channel/summary.txt
+	$(ABSTRACT_CHECK) top $(VIEWS)/dpdcap_top/dpdcap_top.lef $(TOP_LEF_CHECK) --out build/abstract_check/top
+	$(ABSTRACT_CHECK) channel $(VIEWS)/dpdcap_channel/dpdcap_channel.lef $(CHANNEL_LEF_CHECK) --out build/abstract_check/channel
+
 # sign-off of both levels and the project's own checks, from a clean checkout
 # The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off.
 SIGNOFF_OUT := build/signoff
@@ -238,7 +266,7 @@ signoff: finish-channel
 	exit $$status
 
 # own checks, each with the bad input that it must reject
-own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check abstract-check
 
 flat-timing:
 	mkdir -p $(TESTS_OUT)
