@@ -17,9 +17,9 @@ top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x
 channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
-  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl spare_cells.tcl) flow/floorplan/outline.py
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
-  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl spare_cells.tcl) flow/floorplan/outline.py
 
 channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl converter_padding.tcl)
 top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl \
@@ -163,9 +163,15 @@ mode-reports: place-channel place-top
 	    RUN_LOG_NAME_STEM=3_mode_$${mode}_$$corner run > /dev/null || exit 1; \
 	done; done; done
 
-# the checker must reject a channel configuration that routes up to TopMetal1
+# the checker must reject a channel configuration that routes up to TopMetal1, and a placement that
+# lost a spare cell and the dont_touch of another
 check-floorplan-fault: place-channel
 	! openroad -python -exit scripts/check_floorplan.py channel tests/cases/floorplan_wrong_layer.mk $(channel_RESULTS)
+	openroad -python -exit tests/cases/phys_spare_bad.py $(channel_RESULTS) $(TESTS_OUT)/spare_bad
+	! openroad -python -exit scripts/check_floorplan.py channel $(channel_CONFIG) $(TESTS_OUT)/spare_bad \
+	  > $(TESTS_OUT)/spare_bad/check.log
+	grep -q "FAIL spare cells" $(TESTS_OUT)/spare_bad/check.log
+	grep -q "FAIL spare ties" $(TESTS_OUT)/spare_bad/check.log
 
 # placement pictures for the run records
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -269,6 +275,9 @@ scan-flush:
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
 	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_load $(TESTS_OUT)/scan_load.v
+	$(PYTHON) tests/cases/sim_scan_break.py --kind spare $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_spare.v
+	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_spare $(TESTS_OUT)/scan_spare.v > $(TESTS_OUT)/scan_spare.log
+	grep -q "scan flops are on no chain, for example spare_" $(TESTS_OUT)/scan_spare.log
 
 # live rate switches on the routed top, then on a copy whose mux enables skip their synchronizers
 switchover:
@@ -285,7 +294,7 @@ reset-xcheck:
 	! $(PYTHON) scripts/reset_xcheck.py --work $(TESTS_OUT)/reset_skip --seeds 1 --skip-reset rst_lnk_n \
 	  $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
 
-# CI: the channel through global placement in a folder of its own
+# CI: the channel through global placement and the resizer, which adds the spare cells, in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci
 CI_CORES ?= 8
 CI_RESULTS := $(CI_WORK)/results/ihp-sg13g2/dpdcap_channel/base
@@ -295,7 +304,7 @@ ci-place:
 	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) synth
 	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) do-floorplan
 	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) \
-	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(ORFS) DESIGN_CONFIG=$(channel_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(CI_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
 	openroad -python -exit scripts/check_floorplan.py channel $(channel_CONFIG) $(CI_RESULTS)
@@ -318,7 +327,7 @@ ci-early-top:
 	signoff run signoff/dpdcap_top.toml --early $(CI_OUT)/dpdcap_top_early.v --out $(CI_OUT)/early_top
 
 ci-early-channel: ci-place
-	signoff run signoff/dpdcap_channel.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early_channel
+	signoff run signoff/dpdcap_channel.toml --early $(CI_RESULTS)/3_4_place_resized.odb --out $(CI_OUT)/early_channel
 
 ci-floorplan-fault: ci-place
 	! openroad -python -exit scripts/check_floorplan.py channel tests/cases/floorplan_wrong_layer.mk $(CI_RESULTS)
