@@ -27,6 +27,8 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 MUX = re.compile(r"sg13g2_mux2_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+SPARE_FLOP = re.compile(r"(^|/)spare_\d+_flop_\d+$")
 
 TOKEN = re.compile(
     r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)|(.)",
@@ -496,10 +498,33 @@ def write_chains(design, chains, path):
                 report.write(f"  {design.cells[index]['type']} {design.name(index)}\n")
 
 
+def tied(design, net):
+    drivers = design.drivers.get(net, [])
+    return net.startswith("const") or (drivers and all(TIE.match(design.cells[index]["type"]) for index, _ in drivers))
+
+
+def is_spare(design, cell):
+    """A spare flop for ECOs: every input tied off and no output loaded."""
+    if not SPARE_FLOP.search(cell["name"]):
+        return False
+    for pin, direction in design.pin_directions[cell["type"]].items():
+        net = cell["pins"].get(pin)
+        if direction == "input" and (net is None or not tied(design, net)):
+            return False
+        if direction == "output" and net is not None and design.loads.get(net):
+            return False
+    return True
+
+
 def unchained_flops(design, chains):
+    """Scan flops on no chain, and the spare flops among them."""
     chained = {index for chain in chains for index in chain.flops}
-    return [cell["name"] for index, cell in enumerate(design.cells)
-            if "SCE" in cell["pins"] and "SCD" in cell["pins"] and index not in chained]
+    loose = []
+    spares = []
+    for index, cell in enumerate(design.cells):
+        if "SCE" in cell["pins"] and "SCD" in cell["pins"] and index not in chained:
+            (spares if is_spare(design, cell) else loose).append(cell["name"])
+    return loose, spares
 
 
 def cell_models(work):
@@ -638,9 +663,10 @@ def main():
         resets = loose_latch_resets(design, chains)
         if resets:
             failures.append(f"{len(resets)} lockup latches have a reset that is not tied high: {', '.join(resets[:5])}")
-        loose = unchained_flops(design, chains)
+        loose, spares = unchained_flops(design, chains)
         if loose:
             failures.append(f"{len(loose)} scan flops are on no chain, for example {', '.join(loose[:5])}")
+        print(f"{len(spares)} spare flops with tied inputs and no load are left out of the chains")
 
         # Shift. A lockup latch passes its bit on the low phase of the clock, so a chain takes as many
         # cycles as it has flops.

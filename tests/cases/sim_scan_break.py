@@ -5,7 +5,8 @@ With --kind sce the flop's scan enable is tied low, so the chain still traces bu
 functional input in shift and the simulation must see the pattern broken. With --kind scd the flop's
 scan input is tied low, so the trace itself must find the chain cut. With --kind load the flop's
 functional input is moved to scan_in[0], which the trace must refuse as a functional load on a scan
-input.
+input. With --kind spare the first spare flop takes the functional input of the middle flop, as an ECO
+would use it, so it is no longer a spare and must be reported as a flop on no chain.
 """
 
 import argparse
@@ -20,7 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist")
     parser.add_argument("copy")
-    parser.add_argument("--kind", choices=["sce", "scd", "load"], default="sce")
+    parser.add_argument("--kind", choices=["sce", "scd", "load", "spare"], default="sce")
     parser.add_argument("--flop", help="instance name (default: the scan flop in the middle of the file)")
     arguments = parser.parse_args()
 
@@ -36,9 +37,16 @@ def main():
     else:
         match = flops[len(flops) // 2]
 
-    pin = "D" if arguments.kind == "load" else arguments.kind.upper()
+    pin = "D" if arguments.kind in ("load", "spare") else arguments.kind.upper()
     value = "scan_in[0]" if arguments.kind == "load" else "1'b0"
-    connections, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]*)\)", f".{pin}({value})", match.group(3))
+    if arguments.kind == "spare":
+        functional = re.search(r"\.D\((\\\S+ |[^()]*)\)", match.group(3))
+        spares = [found for found in flops if re.search(r"spare_\d+_flop_\d+$", found.group(2))]
+        if not functional or not spares:
+            sys.exit(f"no spare flop or functional input to take in {arguments.netlist}")
+        value = functional.group(1)
+        match = spares[0]
+    connections, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]*)\)", lambda _: f".{pin}({value})", match.group(3))
     if count != 1:
         sys.exit(f"{match.group(2)} has no {pin} connection to cut")
     Path(arguments.copy).write_text(text[:match.start(3)] + connections + text[match.end(3):])
