@@ -7,13 +7,17 @@ Run inside OpenROAD's Python:
 LEVEL is channel or top, CONFIG the level's config.mk and RESULTS_DIR the
 flow's results folder of that level. Utilization is read from
 2_floorplan.odb, everything else from the latest placed database
-(3_place.odb, else 3_3_place_gp.odb). Each item is printed, and the exit
-status is 1 on any miss or on anything that can't be read.
+(3_place.odb, else 3_4_place_resized.odb, else 3_3_place_gp.odb). Spare
+cells go in after the resizer, so 3_3_place_gp.odb has none and misses
+them. Each item is printed, and the exit status is 1 on any miss or on
+anything that can't be read.
 """
 
+import math
 import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
@@ -26,6 +30,7 @@ SRAM_EAST_SPAN = 1750.0
 KEEPOUT_WIDTH_FRACTION = 0.2
 KEEPOUT_HEIGHT_FRACTION = 0.25
 MID_HEIGHT_TOLERANCE = 0.02
+PORT_STRIP = 15.84
 
 SRAM_SP = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_TP = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -39,6 +44,12 @@ LEVELS = {
 # flops that stay plain: synchronizer first stages, the glitch-free mux enables and its reset synchronizers
 UNSCANNED = [re.compile(r"/stage1"), re.compile(r"^u_clocking/.*enable"), re.compile(r"^u_clocking/u_sync_select_"),
              re.compile(r"^u_clocking/u_reset_sync_(wide|narrow)/")]
+
+# cells of one spare group by kind, as flow/common/spare_cells.tcl makes them
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z]+)_(\d+)")
+SPARE_GROUP = {"flop": 1, "nand": 2, "inv": 2, "nor": 2, "buf": 2, "tielo": 2, "tiehi": 1}
+SPARE_GROUP_SPAN = 30.0
+MAX_FANOUT = 8
 
 failures = []
 
@@ -143,7 +154,7 @@ def check_layers(block, settings, level):
 
 
 def check_scan(block):
-    flops = scanned = 0
+    flops = scanned = spares = 0
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -152,13 +163,16 @@ def check_scan(block):
         name = master.getName()
         if "lgcp" in name or name.startswith("sg13g2_dl"):
             continue
+        if SPARE_NAME.fullmatch(inst.getName()):
+            spares += 1
+            continue
         flops += 1
         if name.startswith("sg13g2_sdf"):
             scanned += 1
         elif not any(pattern.search(inst.getName()) for pattern in UNSCANNED):
             plain.append(inst.getName())
     report(flops > 0 and not plain, "scan flops",
-           f"{scanned} of {flops} flops scanned, {flops - scanned - len(plain)} exempt"
+           f"{scanned} of {flops} flops scanned, {flops - scanned - len(plain)} exempt, {spares} spare apart"
            + (f", {len(plain)} plain such as {plain[:3]}" if plain else ""))
 
 
@@ -263,10 +277,12 @@ def check_top(block, pins):
               if inst.getMaster().isBlock() and inst.getMaster().getName() != CHANNEL]
     nearest = min((box[0] for box in others if box[0] >= column_east), default=die[2])
     beside = [box for box in others if box[0] < column_east]
+    strip = column_west - box_um(block, block.getCoreArea())[0]
     report(nearest - column_east >= PARTITION_GAP - GAP_TOLERANCE and not beside
-           and abs(column_west - box_um(block, block.getCoreArea())[0]) < 1.0,
+           and abs(strip - PORT_STRIP) < 1.0,
            "vertical channel", f"{nearest - column_east:.1f} um from the column to the next macro, "
-           f"{len(beside)} macros beside the horizontal channels")
+           f"{len(beside)} macros beside the horizontal channels, port strip {strip:.2f} um "
+           f"(wanted {PORT_STRIP})")
 
     srams = macros_of(block, SRAM_TP)
     region = (column_east + PARTITION_GAP, die[1], die[2], keepout[1])
@@ -292,6 +308,91 @@ def check_top(block, pins):
                            r"scan_in.*", r"scan_out.*"], "south", "pins APB and scan")
 
 
+def centre(block, inst):
+    box = inst.getBBox()
+    return (microns(block, box.xMin() + box.xMax()) / 2, microns(block, box.yMin() + box.yMax()) / 2)
+
+
+def spare_problems(group, kind, inst):
+    """What keeps one spare cell from serving an ECO."""
+    name = inst.getName()
+    problems = []
+    if not inst.isPlaced():
+        problems.append(f"{name} is not placed")
+    if inst.isDoNotTouch() != (kind != "flop"):
+        problems.append(f"{name} has dont_touch {'unset' if kind != 'flop' else 'set'}")
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            if iterm.getNet() is None:
+                problems.append(f"{name}/{iterm.getMTerm().getName()} has no supply")
+            continue
+        pin = f"{name}/{iterm.getMTerm().getName()}"
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if not kind.startswith("tie"):
+                if net is not None:
+                    problems.append(f"{pin} drives {net.getName()}")
+                continue
+            loads = [] if net is None else [other for other in net.getITerms() if other.getInst() != inst]
+            strangers = [other.getInst().getName() for other in loads
+                         if not other.getInst().getName().startswith(f"spare_{group}_")]
+            if not loads or strangers or len(loads) > MAX_FANOUT:
+                problems.append(f"{pin} has {len(loads)} loads" + (f", {strangers[0]} outside the group" if strangers else ""))
+            flop = any(other.getInst().getName().startswith(f"spare_{group}_flop") for other in loads)
+            if net is not None and net.isDoNotTouch() == flop:
+                problems.append(f"net {net.getName()} has dont_touch {'set' if flop else 'unset'}")
+            continue
+        drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getName().startswith(f"spare_{group}_tie"):
+            problems.append(f"{pin} is not tied within its group")
+    return problems
+
+
+def check_spares(block, settings):
+    groups = int(settings.get("SPARE_GROUPS", "0") or 0)
+    found = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match:
+            found.setdefault(int(match.group(1)), []).append((match.group(2), inst))
+    counts = Counter(kind for members in found.values() for kind, _ in members)
+    expected = Counter({kind: groups * count for kind, count in SPARE_GROUP.items()})
+    area = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+               for members in found.values() for _, inst in members)
+    report(groups > 0 and counts == expected and sorted(found) == list(range(groups)), "spare cells",
+           f"{len(found)} groups of SPARE_GROUPS {groups or 'unset'}, "
+           + ", ".join(f"{counts[kind]} {kind}" for kind in SPARE_GROUP) + f", {area:.0f} um2")
+
+    problems = [problem for group, members in found.items() for kind, inst in members
+                for problem in spare_problems(group, kind, inst)]
+    report(bool(found) and not problems, "spare ties",
+           "inputs tied within each group, outputs free, dont_touch on all but the flops"
+           + (f", missed {len(problems)} times, such as {problems[:3]}" if problems else ""))
+
+    # groups stay whole and apart, at about the lattice pitch of the spare hook
+    if not found:
+        report(False, "spare spread", "no spare group")
+        return
+    rows = sum(microns(block, row.getBBox().dx()) * microns(block, row.getBBox().dy()) for row in block.getRows())
+    pitch = math.sqrt(rows / max(groups, 1))
+    centres = {}
+    span = 0.0
+    for group, members in found.items():
+        points = [centre(block, inst) for _, inst in members]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        span = max([span] + [math.dist(point, centres[group]) for point in points])
+    apart = [min((math.dist(centres[group], centres[other]) for other in centres if other != group), default=0.0)
+             for group in centres]
+    reach = sorted(min(math.dist(centre(block, inst), point) for point in centres.values())
+                   for inst in block.getInsts()
+                   if inst.isPlaced() and not inst.getMaster().isBlock() and not SPARE_NAME.fullmatch(inst.getName()))
+    share = sum(distance <= pitch for distance in reach) / len(reach) if reach else 0.0
+    report(span <= SPARE_GROUP_SPAN and min(apart) >= pitch / 2, "spare spread",
+           f"cells within {span:.1f} um of their group centre (at most {SPARE_GROUP_SPAN:.0f}), groups "
+           f"{min(apart):.0f} to {max(apart):.0f} um apart (at least half of {pitch:.0f} um), "
+           f"{100 * share:.1f}% of the other cells within {pitch:.0f} um of a group")
+
+
 def main(argv):
     if len(argv) != 4 or argv[1] not in LEVELS:
         print(__doc__)
@@ -300,9 +401,10 @@ def main(argv):
     try:
         settings = read_settings(config)
         _, floorplan = read_block(os.path.join(results, "2_floorplan.odb"))
-        placed_path = os.path.join(results, "3_place.odb")
-        if not os.path.exists(placed_path):
-            placed_path = os.path.join(results, "3_3_place_gp.odb")
+        for stage in ("3_place", "3_4_place_resized", "3_3_place_gp"):
+            placed_path = os.path.join(results, f"{stage}.odb")
+            if os.path.exists(placed_path):
+                break
         _, block = read_block(placed_path)
         print(f"reading {placed_path}")
         if level == "channel":
@@ -314,6 +416,7 @@ def main(argv):
         else:
             check_top(block, pins)
         check_scan(block)
+        check_spares(block, settings)
     except Exception as error:
         report(False, "read", f"{type(error).__name__}: {error}")
     print(f"{'FAIL' if failures else 'PASS'} check_floorplan {level}: "
