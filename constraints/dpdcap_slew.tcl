@@ -5,7 +5,8 @@
 set_max_transition 0.86 [current_design]
 
 # clock networks
-# sign-off's clock pin figure at the typical corner, held at every pin of every tree and at every corner
-# so that a tree built to it at the slow corner meets it everywhere. the timer's own slew check leaves
-# clock-path limits out, so flat timing measures this one.
-set_max_transition -clock_path 0.150 [all_clocks]
+# the sinks' clock-to-output grows with the edge, and a tree's spread of edges acts as skew. at 0.25 ns
+# the slow corner's sg13g2_sdfrbpq_1 is 0.086 ns later than at a 0.05 ns edge, a seventh of the 0.6 ns
+# skew target. the figure binds at the slow corner, so it is held at every corner. the timer's own slew
+# check leaves clock-path limits out, so flat timing measures this one.
+set_max_transition -clock_path 0.25 [all_clocks]

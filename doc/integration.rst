@@ -551,9 +551,9 @@ Not checked or not met
   to the straps, and no chip signal has been routed past the keep-out.
 * The delivered SDC files need ``/opt/signoff/sdc.tcl`` and OpenSTA, and
   have not been read by any other timer.
-* The typical converter window of the channel is scaled from the slow one,
-  and the typical trunk in ``narrow`` was not read.
-* The mode SDCs limit clock-network transitions to 0.150 ns, but OpenSTA's
+* The typical trunk in ``narrow`` was not read for the channel's converter
+  window, which takes the ``wide`` figures.
+* The mode SDCs limit clock-network transitions to 0.25 ns, but OpenSTA's
   slew check leaves clock-path limits out, so a chip-level sign-off in
   OpenSTA will not see them. Flat timing measures them on the block.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are

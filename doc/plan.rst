@@ -668,7 +668,7 @@ Slew limits
 ^^^^^^^^^^^
 
 The SDCs of both levels limit the transition of every data net to 0.86 ns
-and of every pin of a clock network to 0.150 ns, in every mode and at
+and of every pin of a clock network to 0.25 ns, in every mode and at
 every corner. The flow SDCs carry the same figures, so repair works to
 them, with the 20% of ``SLEW_MARGIN`` on top (0.69 ns for data). Without
 an SDC figure only the kit's Liberty limits bound a net: 2.507 ns on every
@@ -713,8 +713,7 @@ mode, because ``shift`` and the slower clocks time the same wires. It is
 the same at every corner, because every net has its largest transition at
 the slow corner, which therefore binds.
 
-The clock figure is sign-off's limit on register clock pins at the typical
-corner, 150 ps, and it applies to every pin of every tree: the clock ports,
+The clock figure applies to every pin of every tree: the clock ports,
 buffers, clock gates, muxes and the clock pins of registers, latches and
 SRAMs. A clock edge of transition ``s`` delays the clock-to-output of the
 sink flop, and the tree builder balances arrival but not this delay, so a
@@ -727,38 +726,38 @@ spread of edges between sinks acts as skew. For ``sg13g2_sdfrbpq_1`` at
    * - corner
      - clock-to-output at 0.05 ns
      - at 0.15 ns
-     - spread
+     - at 0.25 ns
+     - spread at 0.25 ns
    * - slow
-     - 0.409 ns
-     - 0.459 ns
-     - 0.050 ns
+     - 0.407 ns
+     - 0.456 ns
+     - 0.493 ns
+     - 0.086 ns
    * - typical
-     - 0.264 ns
-     - 0.303 ns
-     - 0.039 ns
+     - 0.263 ns
+     - 0.302 ns
+     - 0.328 ns
+     - 0.065 ns
    * - fast
      - 0.180 ns
-     - 0.211 ns
-     - 0.031 ns
+     - 0.210 ns
+     - 0.228 ns
+     - 0.048 ns
 
-A spread of 0.05 ns is a twelfth of the 0.6 ns skew target. At 0.15 ns of
-clock transition the flop's minimum pulse width is 0.31 ns high and
-0.38 ns low at the slow corner, against the 4.34 ns half period of
-``smp_w``, and the SRAM clock pins allow 0.595 ns.
-
-The clock figure is held at every corner rather than scaled with the
-cells. Scaled by the kit's own ratios of buffer output transition it would
-be about 0.22 ns slow and 0.10 ns fast, but long clock wires lose less
-transition with the corner than cells do (the channel's leaf nets of run
-closure-3 read 0.24 ns slow, 0.20 ns typical and 0.17 ns fast), so the
-fast figure would bind on them, where no flow stage repairs. One figure
-binds at the slow corner on every pin, and the tree is built to meet it
-there. The timer's own slew check leaves clock-path limits out (on the
-channel of run closure-3 it reported no clock pin against a clock figure
-of 0.05 ns), so neither the repair nor sign-off's electrical check sees
-this figure. Flat timing measures it on every pin of the clock networks of
-both levels, at the slow, typical and fast corners in every mode, and
-fails where one is over.
+At 0.25 ns the spread is 0.086 ns at the slow corner, a seventh of the
+0.6 ns skew target, and the SRAM clock pins allow 0.595 ns. Every tree's
+transitions are largest at the slow corner, so one figure binds there and
+is held at every corner. Sign-off's own limit of 150 ps on the clock pins of
+registers at the typical corner stays in force beside it, and the ECO stage
+holds those pins to 0.140 ns. The timer's own slew check leaves clock-path
+limits out (on the channel of run closure-3 it reported no clock pin
+against a clock figure of 0.05 ns), so neither the repair nor sign-off's
+electrical check sees this figure. Flat timing measures it on every pin of
+the clock networks of both levels, at the slow, typical and fast corners in
+every mode, and fails where one is over. In run closure-3 the channel's
+leaf nets read 0.24 ns slow, 0.20 ns typical and 0.17 ns fast, and the
+port net of ``scan_clk`` 0.41 ns slow, which the root buffers at its pin
+now take out (Clock trees as built).
 
 The top judges its nets into a channel from the antenna areas in the
 channel's abstract, and it cannot place a diode on the channel's pin. Each
