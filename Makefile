@@ -22,8 +22,8 @@ channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
   scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl spare_cells.tcl) flow/floorplan/outline.py
 
-channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl converter_padding.tcl)
-top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_scan_root.tcl top_channel_clock.tcl \
+channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl converter_padding.tcl)
+top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_scan_root.tcl top_channel_clock.tcl \
   top_clock_balance.tcl top_frame_padding.tcl)
 GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

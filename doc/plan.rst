@@ -496,14 +496,14 @@ Setup with that chain, at the slow corner in ``wide``:
      - 3.14
    * - setup uncertainty
      - -0.26
-   * - register setup time, up to
-     - -0.30
+   * - register setup time, up to (``sg13g2_sdfrbpq_1``, 0.25 ns edge)
+     - -0.42
    * - maximum input delay
      - -4.30
    * - delay chain, 3.4 with the late derate
      - -3.57
    * - margin before the wire from the pin
-     - 3.39
+     - 3.27
 
 The channel's ``cnv_*`` budget is derived for each corner from the top's
 budget, the top trunk latency at that corner and the delay of the top's
@@ -586,17 +586,21 @@ the tree is built, because the tree builder would balance them with the
 top's own registers. After the tree a trunk of ``sg13g2_buf_16`` stages runs
 from the sample root down the vertical channel, with a tap beside each
 channel pin, and delay in front of the early taps brings the four pins
-within 0.16 ns of each other. The pins are then held inside the band that
-the channel's converter window assumes, 2.0 to 2.45 ns at the slow corner
-(Timing constraints, Channel converter inputs): early taps get more delay,
-and a pin past the band stops the flow. With the mux beside the ports the
+within 0.16 ns of each other. The pins are then held inside a band of the
+flow's own slow-corner estimate, 2.0 to 2.25 ns, which keeps the routed
+trunk inside the basis of the channel's converter window (Timing
+constraints, Channel converter inputs): early taps get more delay, and a pin
+past the band stops the flow. With the mux beside the ports the
 placed top's pins stood at 2.00 to 2.10 ns, against 2.73 to 2.83 ns before
 (runs top-cts-trial-3 and top-cts-trial-2). A chain between the sample root and every
 other load then delays the whole top tree, registers, clock gates and FIFO
 SRAM clocks alike, until its mean latency equals a channel pin's plus the
 channel's own. In ``shift`` the link and APB trees are brought to the
 sample tree by delay on the ``scan_clk`` inputs of their scan muxes, which
-leaves their functional latency unchanged.
+leaves their functional latency unchanged. That delay is sized by the flow
+after the ``scan_clk`` root below is in place, so it follows the earlier
+sample tree, and flat timing reports the skew of ``scan_clk`` in
+``shift``.
 
 ``scan_clk`` enters beside the sample mux, but the tree builder put the
 root of its net halfway to the link and APB scan muxes in the south, so in
@@ -609,13 +613,33 @@ that the builder made for the two other scan muxes. In run top-cts-trial-4
 the flow's estimate then put the sample tree 0.42 ns earlier in ``shift``
 against the link tree than in run closure-3.
 
+The tree builder leaves the wire from a clock port or a scan mux to its
+root buffers alone. In run closure-3 the channel's ``smp_clk`` pin drove a
+root buffer 1,130 um away, and the link scan mux, an ``sg13g2_mux2_2``,
+drove its tree's roots, at 0.265 and 0.285 ns of transition at the slow
+corner, over the clock figure of 0.25 ns (Slew limits). After the tree, a
+repeater (``sg13g2_buf_16``) now goes every 600 um on a channel's port
+wire, and an ``sg13g2_buf_16`` beside the link and APB scan muxes drives
+their trees.
+
 After routing, the ECO stage of each level (Verification, ECO stage) times
 the layout as sign-off does and edits it. In the channel it takes out the
 balancing buffers of the SRAM and readout branches whose whole cone still
 arrives at or above the median register arrival without them. In run
 closure-3 it removed three, which brought 195 clock pins 0.07 to 0.18 ns
 earlier, but the latest pins of that channel are capture registers on the
-main tree, so its spread stayed at 0.472 ns at the slow corner. At the top
+main tree, so its spread stayed at 0.472 ns at the slow corner. That spread
+lies in the tree's lower levels, not along the channel: within every
+320 x 128 um tile the registers spread over up to 0.27 ns, and the latest
+317 sit behind branch buffers that drive up to 0.29 pF. The ECO stage
+therefore also puts one or two ``sg13g2_buf_2`` in front of each leaf buffer
+whose registers all arrive more than 0.28 ns before the channel's latest
+clock pin. A leaf is left alone where a register behind it, the converter
+port registers included, would come within 0.05 ns of a hold miss at any
+corner by the added delay, so the padding's hold stays in hand. Feeding the
+channel's clock at the middle of a long edge would shorten the tree's top
+levels, but the spread lies below them, and the insertion delay of
+``smp_w`` already met 4.6 ns in run closure-3 (4.24 ns). At the top
 it puts one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register,
 whose hold the flow still reads about 1 ns better than sign-off, and a
 ``sg13g2_buf_2`` in front of the clock pin of each sample register or FIFO

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/clock_wires.tcl
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/clock_repeaters.tcl
 estimate_parasitics -placement
 
 if {[info exists ::env(CONVERTER_PADDING)] && $::env(CONVERTER_PADDING)} {
