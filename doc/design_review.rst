@@ -238,3 +238,57 @@ does:
      - note
      - Unchanged; both snap to the same grid.
      - the top's DRC, clean in runs closure-1 and closure-2
+
+Review of the changes for release 1.2
+-------------------------------------
+
+A reviewer who had no part in the plan read its changes for release 1.2
+against the requirements: the converter window taken from the routed top,
+the channel's port buffers at its pins, the ``scan_clk`` root, the leaf
+rule of the channel's ECO stage, the slew limits, the channel's input
+diodes and the spare cells. The rows give what the design does since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - what the design does
+     - covered by
+   * - D1
+     - Nothing builds the tree to the clock figure, since neither the tree builder nor the timer's slew check reads a clock-path limit. In run closure-3 the channel's leaf nets read 0.24 ns at the slow corner against 0.25 ns, and the ``scan_clk`` port net 0.41 ns.
+     - high
+     - The figure stays at 0.25 ns, derived from the sinks' clock-to-output (Design plan, Slew limits). The wires that were over it are now driven hard: the ``scan_clk`` root buffers at its pin, a repeater every 600 um on a channel's port wire and an ``sg13g2_buf_16`` behind the link and APB scan muxes. The ECO stage holds register clock pins to 0.140 ns at the typical corner, under sign-off's 150 ps. A leaf target for the tree builder was not set, since it has none for transition.
+     - flat timing's clock-path slew at every pin of every tree, slow, typical and fast
+   * - D2
+     - The port path figures of the window's basis are a projection, not a reading. A channel pin at about 28 fF would put the slow maximum out of the basis.
+     - medium
+     - The channel's port buffers are placed beside its pins after global placement, so a pin carries one buffer's input. The top's ECO stage reads the trunk and the port paths on the routed top and lists a corner outside the basis. The build does not stop on it, because flat timing and sign-off time those paths in full.
+     - the top's ECO report, flat timing of the ``cnv_*`` paths
+   * - D3
+     - The plan still gave the old band of 2.0 to 2.45 ns for the placed trunk. A placed pin at 2.45 ns would route about 0.1 ns past the basis.
+     - medium
+     - The band is 2.0 to 2.25 ns of the flow's estimate, which read 0.22 to 0.28 ns above the routed trunk, and the flow stops on a pin past it.
+     - the top's clock tree log
+   * - D4
+     - The sign-off entry for ``cnv_*`` holds one pair for all corners, rounded toward the rows.
+     - medium
+     - Not changed. The entry bounds how strict the SDC must be, so it takes the least strict minimum (fast) and maximum (slow) of the rows, rounded so that every row meets it. Each corner is timed with its own row.
+     - the channel's sign-off port check
+   * - D5
+     - With the ``scan_clk`` root moved, the link and APB trees could land 0.42 ns after the sample tree in ``shift``.
+     - medium
+     - The delay in front of their scan muxes is sized after the root split, against the new sample tree, and flat timing reports the skew of ``scan_clk`` in ``shift``.
+     - flat timing, ``shift``, slow and fast
+   * - D6
+     - The plan's converter setup table took 0.30 ns for the register's setup, below the kit's 0.40 to 0.42 ns at a 0.25 ns edge.
+     - low
+     - The table takes 0.42 ns.
+     - reading
+   * - D7
+     - The leaf rule and the spare cells were not in the plan, and a leaf delay in front of the converter port registers would eat their hold padding.
+     - low
+     - The plan now describes both. The leaf rule leaves a leaf alone where any register behind it would come within 0.05 ns of a hold miss at any corner.
+     - the channel's ECO report, the channel's sign-off hold

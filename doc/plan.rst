@@ -1022,6 +1022,20 @@ Each clock gate has its test enable tied to ``scan_en``, so gated
 registers shift. The scan ports are declared in the RTL of both levels, and
 the outputs are tied low until the chains are stitched.
 
+Spare cells
+-----------
+
+Each level carries groups of spare cells for metal-only changes after a
+release: 40 groups in the channel and 12 in the top, about 1.3% of each
+level's cells. A group holds one ``sg13g2_sdfrbpq_1``, two each of
+``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and
+``sg13g2_buf_2``, and the tie cells that hold their inputs. The groups are
+placed on a lattice over the rows after the placement resizer, outside the
+scan chains, and are named ``spare_G_KIND_N`` so that an ECO script finds
+them. The gates are kept from removal and resizing, and the flops, which the
+tree builder would refuse as untouchable sinks, stay off every clock net
+with their clock tied.
+
 Verification hooks
 ------------------
 
