@@ -279,6 +279,10 @@ Known weaknesses
   then gave final netlists of both levels identical to run closure-3's and
   the same figures, so the present flow did repeat. The ECO stage plans
   from what it measures rather than from a fixed list in either case.
+* The clock-network slew limit is measured only by flat timing, on the
+  flat design. No repair or ECO edit acts on it, and the channel's own
+  network behind the SDC's port driver, which reads 0.506 ns at its root
+  input at the slow corner in run slew-check-1, is judged by no check.
 * The sample reset run's rounds with ``lnk_clk`` stopped rest on reading the
   clock table of the Integration notes (Resets) as allowing ``lnk_clk`` to
   stand still across a sample reset. The specification does not say so in

@@ -411,6 +411,17 @@ the last sign-off run of each level.
      - 0
      - 226,662
      - closure_3
+   * - slew-check-1
+     - both
+     - none, the layout of closure-3 timed against the SDC slew limits
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - slew_check_1
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

@@ -21,6 +21,11 @@ at every corner. The run was incremental, but `make signoff` from an empty
 build folder at commit 14e45b1 (same flow) then gave identical final
 netlists at both levels, the same figures, and SIGNOFF PASS at both levels.
 
+The SDCs now limit the slew to 0.86 ns on data nets and 0.150 ns on clock
+networks at every corner (Design plan, Timing budgets, Slew limits).
+Release 1.1 predates these limits and does not meet them (run
+slew-check-1), so it is not signed off against the current constraints.
+
 ## Targets
 
 Figures name the run that made them (see the table of runs in `runs/`).
@@ -36,7 +41,9 @@ each corner.
 | sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.236 ns `smp_w`, 4.664 ns `scan_clk` | flat 4.547 ns, 4.973 ns |
 | skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.532 ns `smp_w` slow, 0.319 ns fast; `scan_clk` 0.548 ns | flat 0.703 ns; `scan_clk` 0.792 ns |
 | stages of the sample tree, slow / fast | | mux 0.76 / 0.32 ns, trunk 1.04 to 1.11 / 0.44 to 0.49 ns, channel 1.73 to 2.27 / 0.82 to 1.07 ns | mux 0.78 / 0.33 ns, trunk 1.06 to 1.16 / 0.46 to 0.53 ns, channel 1.75 to 2.41 / 0.85 to 1.17 ns |
-| electrical (slew, load, fanout, port buffers) | no violation | both levels pass | channel `scan_out[6]`; top 260 converter ports unbuffered |
+| electrical (slew, load, fanout, port buffers) | no violation | both levels pass against Liberty's limits | channel `scan_out[6]`; top 260 converter ports unbuffered |
+| data slew, SDC | 0.86 ns at every corner | slow: channel 103 nets, top 44 nets over; typical: 17 and 1 (slew-check-1) | not limited |
+| clock-network slew, SDC, flat | 0.150 ns at every pin and corner | 47 pins over at slow (worst 0.409 ns), 25 typical, 17 fast, none at a clock pin of a register, latch or SRAM (slew-check-1) | not limited |
 | clock slew | 150 ps at the typical corner | both levels pass | channel 162.5 ps at 2 pins |
 | static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.029% VSS, 0.027% VDD; top 0.116% VSS, 0.081% VDD | channel 0.03%; top 0.17% |
 | DRC, LVS, antenna | clean | both levels clean | both levels clean |
@@ -63,6 +70,11 @@ each corner.
 
 Open:
 
+- Release 1.1 fails the SDC slew limits set after it (run slew-check-1).
+  The data nets are left to the repair of the next build. The clock-network
+  misses lie between ports, scan muxes, balancing cells and the next
+  buffer, and on the root and long leaf nets of the channel. No repair sees
+  the clock figure, so the trees must be built to meet it.
 - `make signoff` exits non-zero, because the own views check still fails
   on the channel's clock-to-output arcs at the large loads of the model's
   tables (99 of 1,064 arcs over 0.05 ns at the slow corner). Every other
