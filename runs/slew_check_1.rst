@@ -25,7 +25,9 @@ the flat timing of commit fd61771:
   checks that its walk of the clock networks reaches every pin that the
   timer counts as clock.
 
-Sign-off's electrical check judged the data figure. It does not judge the
+``signoff run ... --only sdc,exceptions,constrained -j 2`` passed at both
+levels with the new lines (29 and 33 SDC items). Sign-off's electrical
+check judged the data figure. It does not judge the
 clock figure, because the timer's slew check leaves clock-path limits out,
 so flat timing is the only measurement of the clock networks against it.
 
@@ -186,8 +188,17 @@ repair, since repair and the ECO's list of limit pins rely on the timer's
 check, and the tree builder was not shown to read it. The next build must
 meet it through the tree: a first buffer beside each clock port and each
 scan mux output, no delay cell of the balancing chain on a long wire, and
-the long leaf nets of the channel split. The ECO stage's own clock list
-holds only register clock pins over 0.140 ns at the typical corner.
+the long leaf nets of the channel split. In the channel the ``smp_clk``
+pin and the root buffer stand 1,119 um apart, and one net
+(``clknet_3_1_1_smp_clk_regs``) feeds leaf buffers 20, 21, 24 and 38 over
+847 um. At the top the ``scan_clk`` and ``pclk`` ports are 806 um and
+618 um from their first loads. The ECO stage's own clock list holds only
+register clock pins over 0.140 ns at the typical corner.
+
+The top's 20 scan link nets are set by the channel's timing view, which
+gives the ``scan_in`` pins 0.16 to 0.41 pF (and ``smp_clk`` 0.28 pF), a
+load that the lockup latch (``sg13g2_dllrq_1``) cannot drive within the
+figure. A buffer beside each ``scan_in`` pin inside the channel removes it.
 
 Not checked: the effect of the repair on setup and hold, and the channel's
 clock network under sign-off's port driver, which no check judges against
