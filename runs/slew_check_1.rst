@@ -188,17 +188,18 @@ repair, since repair and the ECO's list of limit pins rely on the timer's
 check, and the tree builder was not shown to read it. The next build must
 meet it through the tree: a first buffer beside each clock port and each
 scan mux output, no delay cell of the balancing chain on a long wire, and
-the long leaf nets of the channel split. In the channel the ``smp_clk``
-pin and the root buffer stand 1,119 um apart, and one net
-(``clknet_3_1_1_smp_clk_regs``) feeds leaf buffers 20, 21, 24 and 38 over
-847 um. At the top the ``scan_clk`` and ``pclk`` ports are 806 um and
-618 um from their first loads. The ECO stage's own clock list holds only
+the long leaf nets of the channel split. In the channel the net from
+the ``smp_clk`` pin to the root buffer and ``delaybuf_44_smp_w`` spans
+1,119 by 53 um, and one net (``clknet_3_1_1_smp_clk_regs``) feeds leaf
+buffers 20, 21, 24 and 38 over a span of 847 by 68 um. At the top the
+``scan_clk`` and ``pclk`` port nets span 274 by 806 um and 276 by 618 um. The ECO stage's own clock list holds only
 register clock pins over 0.140 ns at the typical corner.
 
 The top's 20 scan link nets are set by the channel's timing view, which
 gives the ``scan_in`` pins 0.16 to 0.41 pF (and ``smp_clk`` 0.28 pF), a
 load that the lockup latch (``sg13g2_dllrq_1``) cannot drive within the
-figure. A buffer beside each ``scan_in`` pin inside the channel removes it.
+figure. A buffer beside each ``scan_in`` pin inside the channel would take
+that load off the latch. This was not tried.
 
 Not checked: the effect of the repair on setup and hold, and the channel's
 clock network under sign-off's port driver, which no check judges against
