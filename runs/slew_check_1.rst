@@ -27,9 +27,9 @@ the flat timing of commit fd61771:
 
 ``signoff run ... --only sdc,exceptions,constrained -j 2`` passed at both
 levels with the new lines (29 and 33 SDC items). Sign-off's electrical
-check judged the data figure. It does not judge the
-clock figure, because the timer's slew check leaves clock-path limits out,
-so flat timing is the only measurement of the clock networks against it.
+check judged the data figure. It does not judge the clock figure, because
+the timer's slew check leaves clock-path limits out, so flat timing is the
+only measurement of the clock networks against it.
 
 Results
 -------
@@ -42,17 +42,17 @@ Clock pins come from flat timing, all four channels included.
    :header-rows: 1
 
    * - item
-     - before (no SDC limit)
+     - before, Liberty limits only
      - slow
      - typical
      - fast
    * - channel data nets over 0.86 ns (pins)
-     - 0
+     - none over Liberty's
      - 103 (237)
      - 17 (31)
      - 0
    * - top data nets over 0.86 ns (pins)
-     - 0
+     - none over Liberty's
      - 44 (123)
      - 1 (4)
      - 0
@@ -62,7 +62,7 @@ Clock pins come from flat timing, all four channels included.
      - 25 (44)
      - 17 (34)
    * - worst flat clock-network transition
-     - 0.409 ns
+     - 0.409 ns at slow
      - 0.409 ns
      - 0.260 ns
      - 0.184 ns
@@ -192,8 +192,9 @@ the long leaf nets of the channel split. In the channel the net from
 the ``smp_clk`` pin to the root buffer and ``delaybuf_44_smp_w`` spans
 1,119 by 53 um, and one net (``clknet_3_1_1_smp_clk_regs``) feeds leaf
 buffers 20, 21, 24 and 38 over a span of 847 by 68 um. At the top the
-``scan_clk`` and ``pclk`` port nets span 274 by 806 um and 276 by 618 um. The ECO stage's own clock list holds only
-register clock pins over 0.140 ns at the typical corner.
+``scan_clk`` and ``pclk`` port nets span 274 by 806 um and 276 by
+618 um. The ECO stage's own clock list holds only register clock pins over
+0.140 ns at the typical corner.
 
 The top's 20 scan link nets are set by the channel's timing view, which
 gives the ``scan_in`` pins 0.16 to 0.41 pF (and ``smp_clk`` 0.28 pF), a
