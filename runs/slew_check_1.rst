@@ -205,3 +205,23 @@ that load off the latch. This was not tried.
 Not checked: the effect of the repair on setup and hold, and the channel's
 clock network under sign-off's port driver, which no check judges against
 the clock figure.
+
+Clock figure of 0.25 ns
+-----------------------
+
+The clock figure was then set to 0.25 ns (Design plan, Slew limits), and
+flat timing of the same layout was run again in ``wide`` and ``shift`` at
+the slow and typical corners. It found 15 pin transitions over 0.25 ns at
+the slow corner in each mode and one at the typical corner::
+
+   clkbuf_0_scan_clk/A rise 0.409 > 0.2500
+   scan_clk rise 0.383 > 0.2500
+   clkbuf_regs_3_lnk_clk/A rise 0.286 > 0.2500
+   u_clocking/u_lnk_scan_mux/u_cell/X rise 0.284 > 0.2500
+   u_channel_0/clkbuf_0_smp_clk/A rise 0.266 > 0.2500
+
+All of them are wires from a clock port or a scan mux to the tree's first
+buffers. The next build drives them with the ``scan_clk`` root buffers, a
+repeater every 600 um on the channel's port wire and a buffer behind the
+link and APB scan muxes (Design plan, Clock trees as built).
+
