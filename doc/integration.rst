@@ -557,8 +557,9 @@ Not checked or not met
   clock-network slew without judging it.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
-* The channel's east input diodes were placed and globally routed on a
-  copy of run closure-3's channel only. On run closure-3's views the
+* The channel's east input diodes were placed and routed on a copy of run
+  closure-3's channel only (run channel-diodes-trial, 0 DRC and 0 antenna
+  violations). On run closure-3's views the
   abstract check of the channel fails, because six of the top's nets into
   the channels' control inputs break the cumulative area rule on Metal3 or
   Metal4 once their gate area is known. With the areas of that copy the

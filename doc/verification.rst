@@ -250,8 +250,8 @@ Known weaknesses
   one edge after the pointer is zeroed. No word is lost and the open frame
   is still completed, but the first write comes later than it needs to.
   This was found by reading the design and has no test.
-* The channel's east input diodes have been placed and globally routed on a
-  copy of run closure-3's channel only. The abstract check of the channel
+* The channel's east input diodes have been placed and routed on a copy of
+  run closure-3's channel only. The abstract check of the channel
   fails on run closure-3's views, with six of the top's nets into the
   channels' control inputs over the cumulative area rule, and passes with
   the antenna areas of that copy. Whether the sign-off antenna check reads

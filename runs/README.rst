@@ -413,13 +413,13 @@ the last sign-off run of each level.
      - closure_3
    * - channel-diodes-trial
      - channel
-     - global route
+     - detailed route
      - +0.51 (flow)
      -
      -
      - +0.10 (flow)
      - 0
-     - not routed
+     - 0
      -
      - abstract_antennas
 

@@ -69,7 +69,7 @@ The last form was kept (run channel-diodes-trial). The west edge has no
 free site near the converter pins, and those nets need no diode.
 
 The channel's global route then ran on the copy with the hook, in the
-flow's own stage::
+flow's own stage and at four threads::
 
    channel diodes: 34 diodes at the east inputs
    total displacement        482.6 u
@@ -100,6 +100,35 @@ flow's own stage::
    * - worst setup / hold slack, flow (ns)
      - +0.51 / +0.10
      - +0.51 / +0.10
+
+Detailed routing of the copy, with the flow's antenna repair between its
+passes, then ended as run closure-3's channel had::
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1571789 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route of the channel
+     - closure-3
+     - channel-diodes-trial
+   * - DRC violations
+     - 0
+     - 0
+   * - antenna violations after the first pass / at the end
+     - 14 / 0
+     - 17 / 0
+   * - wire length (um)
+     - 1,564,924
+     - 1,571,789
+   * - vias
+     - 245,609
+     - 245,933
+   * - ``sg13g2_antennanp``
+     - 58
+     - 98, of which 34 at the east inputs
 
 ``check_placement`` passed on the routed copy, and all 34 east inputs
 reached their diodes.
@@ -149,8 +178,8 @@ from x = 10.08 um and 72 ``VSS`` straps from x = 9.08 um, ending at
 Not run
 -------
 
-The trial copy was not routed in detail, repaired by the ECO stage or
-signed off, and the top was not rebuilt on its abstract. Whether the
-sign-off antenna check of the top reads the channel pins' areas is
-therefore not known. The channel's areas in the last column come from the
-globally routed copy, whose netlist the ECO stage may still change.
+The trial copy was not repaired by the ECO stage, finished or signed off,
+and its timing after detailed routing was not read. The top was not rebuilt
+on its abstract, so whether the sign-off antenna check of the top reads the
+channel pins' areas is not known. The channel's areas in the last column
+come from the routed copy, whose netlist the ECO stage may still change.
