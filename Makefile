@@ -23,7 +23,7 @@ top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top
 
 channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl converter_padding.tcl)
 top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_channel_clock.tcl \
-  top_clock_balance.tcl top_frame_padding.tcl)
+  top_clock_balance.tcl top_frame_padding.tcl frame_hold.tcl)
 GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four

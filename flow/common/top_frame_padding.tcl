@@ -1,13 +1,10 @@
 # frame strobe hold at each corner
-# The strobe's port register is clocked at the channels' latency, about 5 ns after the port clock at
-# the slow corner, while the strobe may change 0.4 ns after it. The flow's repair met hold on it at
-# global route, and sign-off still read -0.546 ns at the slow corner and -0.124 ns at the fast one
-# (run top-route-3), so delay cells go in front of the register until each corner keeps its margin,
-# measured on that corner alone as the converter padding of the channel does.
+# The strobe's port register is clocked about 3.7 ns after the port clock at the slow corner, while the
+# strobe may change 0.4 ns after it. Delay cells go in front of the register until each corner keeps
+# the ECO stage's margin and 0.05 ns more for the estimate, so that the ECO stage finds nothing to add.
+source $::env(FLOW_DIR)/common/frame_hold.tcl
 set pad_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-# The flow read +1.01 ns at the slow corner where sign-off then read -0.13 ns, and -0.01 ns at the
-# typical corner, with the mux beside the ports (run closure-1), so each corner keeps its own margin.
-set pad_margins {slow 1.3 typ 0.6 fast 0.3}
+set pad_margins {slow 0.20 typ 0.15 fast 0.13}
 set pad_limit 12
 set block [ord::get_db_block]
 set added 0
@@ -20,23 +17,20 @@ if {[llength $endpoint] != 1} {
 }
 
 for {set round 1} {$round <= $pad_limit} {incr round} {
-  estimate_parasitics -placement
+  set slacks [frame_slacks $endpoint -placement]
   set worst_hold 1e9
   set short 0
-  foreach scene {slow typ fast} {
-    set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes $scene -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "frame padding: no hold path to [get_full_name $endpoint] at $scene"
-    }
-    set slack [get_property $path slack]
-    set worst_hold [expr {min($worst_hold, $slack)}]
-    if {$slack < [dict get $pad_margins $scene]} {
+  set figures {}
+  dict for {corner values} $slacks {
+    set hold [dict get $values hold]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    if {$hold < [dict get $pad_margins $corner]} {
       set short 1
     }
+    lappend figures [format "%s %.3f" $corner $hold]
   }
-  set setup_path [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1] 0]
-  set setup [get_property $setup_path slack]
-  puts [format "frame padding round %d: worst hold %.3f, slow setup %.3f" $round $worst_hold $setup]
+  set setup [dict get $slacks slow setup]
+  puts [format "frame padding round %d: hold %s, slow setup %.3f" $round [join $figures {, }] $setup]
   if {!$short || $setup < 1.5} {
     break
   }
