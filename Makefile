@@ -133,7 +133,8 @@ $(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
 	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
 
 $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
-	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl $(GRT_HOOKS))
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl \
+	  flow/common/top_post_grt.tcl flow/common/frame_hold.tcl $(GRT_HOOKS))
 
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
 	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))

@@ -91,6 +91,6 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/common/repair_wires.tcl
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/top_post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
