@@ -231,8 +231,8 @@ does:
    * - C10
      - The frame strobe padding stops without failing at its limits, and its margin only equals the gap seen.
      - note
-     - It now fails on a hold miss left after padding and keeps a margin per corner. The flow still read the strobe's hold 1.1 to 1.4 ns better than sign-off, so it added no cells, and the ECO stage pads the strobe against its own timing of the routed layout.
-     - the top's sign-off (hold -0.480 ns in run closure-2, met in run closure-3)
+     - It now fails on a hold miss left after padding and keeps a margin per corner. It had read the strobe's hold 1.1 to 1.4 ns better than sign-off, from the ``scan_clk`` path group and the platform's wire figures, and now times the worst path on the strobe's own wire figures, within 0.02 ns of sign-off on the release 1.1 databases (Verification, Frame strobe hold). The ECO stage still pads the strobe against its own timing of the routed layout.
+     - the top's sign-off (hold -0.480 ns in run closure-2, met in run closure-3); run record frame_strobe_correlation
    * - C11
      - The keep-out edge is right but computed twice.
      - note

@@ -602,8 +602,9 @@ arrives at or above the median register arrival without them. In run
 closure-3 it removed three, which brought 195 clock pins 0.07 to 0.18 ns
 earlier, but the latest pins of that channel are capture registers on the
 main tree, so its spread stayed at 0.472 ns at the slow corner. At the top
-it puts one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register,
-whose hold the flow still reads about 1 ns better than sign-off, and a
+it put one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register in
+run closure-3, where the padding after the tree had read the hold about 1 ns
+better than sign-off (Verification, Frame strobe hold), and it puts a
 ``sg13g2_buf_2`` in front of the clock pin of each sample register or FIFO
 SRAM that arrives more than 0.1 ns before the median of the top's sample
 registers. Four such pins, 0.11 to 0.13 ns before that median, had set the

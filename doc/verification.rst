@@ -207,6 +207,95 @@ minutes. The stage writes ``build/flow/eco/LEVEL/eco_report.txt`` with both
 timings and the edits. It stops only when the flow fails, since sign-off
 judges the result.
 
+Frame strobe hold
+^^^^^^^^^^^^^^^^^
+
+The frame strobe enters at ``cnv_frame`` between channels 1 and 2 and runs on
+Metal3 along the 40 um gap between them to its port register
+``u_trigger/frame_port`` on the east side of the top. The register is clocked
+through the sample clock mux and the top's tree, about 3.7 ns after the port
+clock at the slow corner, while the strobe may change 0.4 ns after it. Its
+hold is repaired after the clock tree by delay cells in front of the register
+(``flow/common/top_frame_padding.tcl``) until it keeps 0.20, 0.15 and 0.13 ns
+at the slow, typical and fast corner. These are the ECO stage's margins with
+0.05 ns added for the estimate. The top's global route prints the same figure
+on its routes (``frame strobe hold at global route`` in its log).
+
+Both time the strobe with ``frame_slacks`` (``flow/common/frame_hold.tcl``),
+which takes the worst path over every clock of the register at each corner and
+estimates the nets of the strobe's data path again at 0.079 fF/um and 0.44
+ohm/um. Those are the figures that the strobe's nets extract at in the gap.
+Every other net keeps the flow's estimate. After a rebuild, the last figure of
+the padding and the ECO stage's figure before its edits must agree within 0.05
+ns at each corner, unless a later stage changed the strobe's path.
+
+Until release 1.1 the flow read this hold 1.1 to 1.4 ns better than sign-off,
+and its padding added nothing. Two errors parted them (run record
+frame_strobe_correlation). First, the padding took the first path that
+``find_timing_paths -group_path_count 1`` returned. The flow SDC times
+``cnv_frame`` against ``scan_clk``, ``smp_n`` and ``smp_w``, one path group
+each, and the ``scan_clk`` group comes first. Its input delay counts from the
+mean scan clock arrival, so it holds 1.4 to 3.3 ns more than the sample clock
+paths, and the padding compared the ``scan_clk`` paths with its margins.
+Second, the strobe's nets extract at half the platform's wire capacitance
+(0.079 against 0.173 fF/um for signal wires and 0.183 fF/um for Metal3),
+because no other wire runs beside them in the gap. On the platform's figures
+the data path read 0.80 ns slower after the tree and 0.85 ns slower at global
+route than sign-off at the slow corner. Input delay, clock source latency,
+derates, uncertainty and CRPR are equal in both views. On the routed database
+the flow's three-corner session with the flow SDC gives sign-off's figures
+exactly, so the corner handling and the SDC do not part them. No generated or
+divided clock and no arc of the channel's timing model lies on the path.
+
+The table gives the strobe's hold on the release 1.1 databases, in ns. The
+rows before routing and the first sign-off row are for the netlist before the
+ECO stage's cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - slow
+     - typical
+     - fast
+   * - sign-off, before the ECO stage
+     - -0.261
+     - -0.095
+     - +0.003
+   * - after the tree, former reading (``scan_clk``)
+     - +3.881
+     - +2.554
+     - +1.807
+   * - after the tree, ``frame_slacks``
+     - -0.277
+     - -0.114
+     - -0.014
+   * - global route, stock repair's reading
+     - +0.521
+     - +0.406
+     - +0.346
+   * - global route, ``frame_slacks``
+     - -0.358
+     - -0.138
+     - -0.009
+   * - sign-off, routed release
+     - +0.285
+     - +0.250
+     - +0.239
+   * - routed release, flow session, worst path
+     - +0.285
+     - +0.250
+     - +0.239
+
+On the clock tree database the fixed padding adds one cell and then reads
++0.267, +0.230 and +0.221 ns, where the ECO stage's one cell gave +0.285,
++0.250 and +0.239 ns at sign-off. After the tree the capture clock agrees with
+sign-off only in total (3.722 ns at the slow corner). The trunk net into
+``wire2875`` is estimated as a signal wire, whose resistance makes that buffer
+0.06 ns late, while the tree buffers read up to 6 ps early each. At global
+route the platform's Metal2 and Metal3 figures put the clock 0.08 ns late at
+the slow corner, so that figure is 0.10 ns pessimistic there.
+
 Synthesis warnings
 ------------------
 
@@ -257,11 +346,11 @@ Known weaknesses
   trunk. In run closure-1 the routed pins arrived up to 0.18 ns before the
   band's lower edge, and the typical and fast rows are scaled from the slow
   one by the ratios of an earlier layout.
-* The flow reads the frame strobe's hold 1.1 to 1.4 ns better than
-  sign-off (runs closure-1 and closure-2), so its padding after the tree
-  adds nothing. The ECO stage pads the strobe against its own timing of the
-  routed layout, which reads as sign-off does, but the cause of the flow's
-  error was not traced.
+* The strobe's wire figures in ``frame_slacks`` were extracted from the
+  layout of run closure-3. A strobe that leaves the gap between channels 1
+  and 2, or gains neighbours there, extracts differently, and the agreement
+  within 0.05 ns rests on the clock tree's errors cancelling after the tree.
+  No rebuild has used the fixed padding yet.
 * The channel rebuilt from unchanged synthesis, configuration and hooks in
   run closure-3 did not repeat the layout of run closure-2: its two slow
   clock pins were gone, its clock spread was 0.472 ns against 0.574 ns, and
