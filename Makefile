@@ -24,7 +24,7 @@ top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top
 
 channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl converter_padding.tcl)
 top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_scan_root.tcl top_channel_clock.tcl \
-  top_clock_balance.tcl top_frame_padding.tcl)
+  top_clock_balance.tcl top_frame_padding.tcl frame_hold.tcl)
 GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
@@ -139,7 +139,8 @@ $(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
 	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
 
 $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
-	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl $(GRT_HOOKS))
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl \
+	  flow/common/top_post_grt.tcl flow/common/frame_hold.tcl $(GRT_HOOKS))
 
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
 	$(call run_stage,top,route,$(top_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(top_CONFIG))

@@ -640,8 +640,9 @@ corner by the added delay, so the padding's hold stays in hand. Feeding the
 channel's clock at the middle of a long edge would shorten the tree's top
 levels, but the spread lies below them, and the insertion delay of
 ``smp_w`` already met 4.6 ns in run closure-3 (4.24 ns). At the top
-it puts one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register,
-whose hold the flow still reads about 1 ns better than sign-off, and a
+it put one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register in
+run closure-3, where the padding after the tree had read the hold about 1 ns
+better than sign-off (Verification, Frame strobe hold), and it puts a
 ``sg13g2_buf_2`` in front of the clock pin of each sample register or FIFO
 SRAM that arrives more than 0.1 ns before the median of the top's sample
 registers. Four such pins, 0.11 to 0.13 ns before that median, had set the
