@@ -51,13 +51,22 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
+# Groups keep 30 um off the macros and the core's edges, whose rows carry the pin, diode and SRAM nets.
+# A group in the 25 um of rows between the channel's last SRAM and its east pins left the global route
+# there with overflow after repair (run closure-4, first channel pass).
+set keep_off [expr {30 * $units}]
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend obstacles [list [expr {[$box xMin] - $keep_off}] [expr {[$box yMin] - $keep_off}] \
+      [expr {[$box xMax] + $keep_off}] [expr {[$box yMax] + $keep_off}]]
   }
 }
+lappend obstacles [list [$core xMin] [$core yMin] [expr {[$core xMin] + $keep_off}] [$core yMax]]
+lappend obstacles [list [expr {[$core xMax] - $keep_off}] [$core yMin] [$core xMax] [$core yMax]]
+lappend obstacles [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $keep_off}]]
+lappend obstacles [list [$core xMin] [expr {[$core yMax] - $keep_off}] [$core xMax] [$core yMax]]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
