@@ -906,7 +906,7 @@ Macros
      - 4
      - 416.64 x 191.34
      - R0, pins facing south
-     - one row along the north side of the eastern part, 10 um apart, with at least 20 um of rows north and east of the row
+     - one row along the north side of the eastern part, 10 um apart, with 20 um of rows north of the row and 40 um east of it
    * - top
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 2
@@ -919,6 +919,12 @@ the datapath runs from west to east: port registers and delay chains at the
 west edge, then the delay line, filter, magnitudes and correlators, and the
 capture writer and readout below the SRAM pins next to the east edge. Each
 macro has a halo of 5 um.
+
+The 40 um of rows east of the SRAM row carry the nets of the 60 east pins
+above ``smp_clk`` down past the SRAMs, with their port buffers and input
+diodes. With 20 um there, the first channel pass of run closure-4 failed
+its global route after repair, with 46 gcells over capacity between the
+last SRAM and the pins.
 
 Each converter input's port buffer is placed at the core's west edge beside
 its pin after global placement, so that the pin carries one buffer's input
