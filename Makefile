@@ -107,8 +107,10 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract
 # loaded every view gets the slow corner's clock-to-output.
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
+VIEW_WRITERS := flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/view_tables.tcl flow/common/views_liberty.py
+
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
-	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/clock_latency.tcl)
+	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY),$< $(VIEW_WRITERS) flow/common/clock_latency.tcl)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -185,7 +187,7 @@ abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
 	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< flow/common/abstract.tcl flow/common/corner_spef.tcl)
+	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT),$< $(VIEW_WRITERS))
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
@@ -204,14 +206,20 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
 	ls -l $(VIEWS)/*
 
-# hand-off views loaded as an integrator loads them, and the channel's Liberty against its own timing
-# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass
-views-check: views
+# hand-off views loaded as an integrator loads them, the channel's clock-to-output against its own timing,
+# and the channel pins in the top against flat timing
+# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass, and
+# a slow Liberty whose converter pins ask 30 ps less setup and hold must fail against flat timing
+views-check: views flat-timing
 	mkdir -p $(TESTS_OUT)
 	$(PYTHON) tests/cases/views_bad_liberty.py $(VIEWS) $(TESTS_OUT)/views_bad
 	$(PYTHON) scripts/views_check.py $(VIEWS) --arcs-only --corners fast --pins 'rd_*' --out $(TESTS_OUT)/views_good_check
 	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_bad --arcs-only --corners fast --pins 'rd_*' \
 	  --out $(TESTS_OUT)/views_bad_check
+	$(PYTHON) tests/cases/views_optimistic_checks.py $(VIEWS) $(TESTS_OUT)/views_optimistic
+	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_optimistic --levels top --corners slow --modes wide \
+	  --out $(TESTS_OUT)/views_optimistic_check
+	grep -q "slow wide setup: the model differs from flat timing" $(TESTS_OUT)/views_optimistic_check/summary.txt
 	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 
 # sign-off of both levels and the project's own checks, from a clean checkout
