@@ -10,7 +10,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 RESULTS = PROJECT / "build/flow/results/ihp-sg13g2"
 MODES = ["wide", "narrow", "shift"]
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typ", "fast"]
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 5.1
 CELL_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"

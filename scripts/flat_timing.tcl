@@ -216,6 +216,10 @@ if {[catch {
       set stdcell sg13g2_stdcell_slow_1p08V_125C
       set sram_corner slow_1p08V_125C
     }
+    typ {
+      set stdcell sg13g2_stdcell_typ_1p20V_25C
+      set sram_corner typ_1p20V_25C
+    }
     fast {
       set stdcell sg13g2_stdcell_fast_1p32V_m40C
       set sram_corner fast_1p32V_m55C
@@ -406,6 +410,47 @@ if {[catch {
     report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 3 > $stem.$check.rpt
   }
+
+  # slack through each pin of the channels, read at the leaf pins inside on the pin's net (the loads of
+  # an input, the driver of an output), for the views check
+  set stage boundary
+  set listing [open $stem.boundary w]
+  foreach channel $channels {
+    foreach pin [get_pins $channel/*] {
+      set port [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {$direction ni {input output}} {
+        continue
+      }
+      set net [sta::find_net $port]
+      if {$net eq "NULL"} {
+        error "no net inside the channel at $port"
+      }
+      set loads {}
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] eq $direction
+            && [string first $channel/ [get_full_name $load]] == 0} {
+          lappend loads $load
+        }
+      }
+      if {![llength $loads]} {
+        error "no leaf pin inside the channel on $port"
+      }
+      if {[sta::is_clock [lindex $loads 0]]} {
+        continue
+      }
+      foreach side {max min} {
+        foreach rf {rise fall} {
+          set slack inf
+          foreach load $loads {
+            set slack [expr {min($slack, [get_property $load slack_${side}_$rf])}]
+          }
+          puts $listing "$side $port $rf $slack $direction"
+        }
+      }
+    }
+  }
+  close $listing
 
   # clock sinks of the mode
   # a domain is every sink behind the scan mux at a root, keyed by the clock that arrives there.

@@ -19,10 +19,11 @@ SESSION_TIMEOUT = 3600
 # every arc is compared at the model's own table points, so no interpolation error enters, and
 # 0.05 ns is the hold uncertainty, the least margin that the top keeps at a partition port
 TOLERANCE = 0.050
+# the channel's inputs in the top against flat timing, the whole of the model's error as sign-off sees
+# it; its outputs are held to the tolerance of the clock-to-output arcs
+BOUNDARY_TOLERANCE = 0.020
 
 CLASSES = {
-    "setup": "setup at inputs",
-    "hold": "hold at inputs",
     "late": "clock to output, late",
     "early": "clock to output, early",
 }
@@ -39,6 +40,8 @@ def arguments():
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
     parser.add_argument("--arcs-only", action="store_true", help="compare the channel's Liberty, and load nothing else")
     parser.add_argument("--pins", nargs="+", default=["*"], help="compare only the arcs of these channel ports")
+    parser.add_argument("--flat", default=str(PROJECT / "build/flat_timing"),
+                        help="flat timing folder with the slack at every channel pin (make flat-timing)")
     return parser.parse_args()
 
 
@@ -143,13 +146,21 @@ EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
 
 def liberty_arcs(path):
     """{(class, pin, data edge, clock edge): [(loads or None, values)]}, a list entry for each timing group,
-    and the arcs that this check does not compare."""
+    {pin: (capacitance, max capacitance)} of the outputs, and the arcs that this check does not compare.
+    The setup and hold arcs are left to the comparison of the top against flat timing."""
     cell, templates = read_liberty(path, "dpdcap_channel")
     arcs = collections.defaultdict(list)
+    ranges = {}
     uncompared = []
     pins = list(pins_of(cell))
     clocks = {name for name, pin in pins if pin["attributes"].get("clock") == "true"}
     for name, pin in pins:
+        if pin["attributes"].get("direction") == "output":
+            limit = pin["attributes"].get("max_capacitance")
+            if limit is None:
+                uncompared.append(f"{name} declares no max_capacitance")
+                continue
+            ranges[name] = (float(pin["attributes"].get("capacitance", "0")), float(limit))
         for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
             timing_type = timing["attributes"].get("timing_type", "combinational")
             related = timing["attributes"].get("related_pin")
@@ -158,14 +169,7 @@ def liberty_arcs(path):
                 continue
             tables = {group["kind"]: group for group in timing["groups"]}
             if timing_type in CHECK_TYPES:
-                kind, clock_edge = CHECK_TYPES[timing_type]
-                for table_name, data_edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
-                    if table_name in tables:
-                        index, values = table_of(tables[table_name], templates)
-                        if index is not None or len(values) != 1:
-                            uncompared.append(f"{name} {timing_type} {table_name} depends on a slew")
-                            continue
-                        arcs[(kind, name, data_edge, clock_edge)].append((None, values))
+                continue
             elif timing_type in EDGE_TYPES:
                 clock_edge = EDGE_TYPES[timing_type]
                 for table_name, data_edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
@@ -177,7 +181,16 @@ def liberty_arcs(path):
                             arcs[(kind, name, data_edge, clock_edge)].append((index, values))
             else:
                 uncompared.append(f"{name} {timing_type} from {related}")
-    return arcs, uncompared
+    return arcs, ranges, uncompared
+
+
+def in_range(load, pin_range):
+    """The external load at which a parent's total load is this table point, or None outside the range
+    that the pin's own capacitance and its driver's limit allow."""
+    capacitance, limit = pin_range
+    if load is None or load < capacitance - 1e-9 or load > limit + 1e-9:
+        return None
+    return max(load - capacitance, 0.0)
 
 
 # sessions
@@ -205,7 +218,7 @@ def run_session(options, task, level, corner, mode, macros, loads=None):
                        VIEWS_MACROS=" ".join(macros))
     if loads:
         environment["VIEWS_LOADS"] = str(loads)
-    for suffix in (".txt", ".arcs", ".unannotated.rpt", ".setup.rpt", ".hold.rpt"):
+    for suffix in (".txt", ".arcs", ".boundary", ".unannotated.rpt", ".setup.rpt", ".hold.rpt"):
         Path(f"{stem}{suffix}").unlink(missing_ok=True)
     started = time.monotonic()
     with open(f"{stem}.log", "w") as log:
@@ -315,6 +328,95 @@ def judge_load(result, views, level):
     return reasons, notes
 
 
+# the channel pins in the top against flat timing
+
+def read_boundary(path):
+    """{(side, pin, rf): (slack or None when untimed, direction)}."""
+    found = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if (len(words) != 5 or words[0] not in ("max", "min") or words[2] not in ("rise", "fall")
+                or words[4] not in ("input", "output")):
+            raise ValueError(f"{path} line {number}: unparsed '{line}'")
+        try:
+            slack = float(words[3])
+        except ValueError:
+            raise ValueError(f"{path} line {number}: unparsed slack '{words[3]}'")
+        found[(words[0], words[1], words[2])] = (slack if abs(slack) < 1e20 else None, words[4])
+    if not found:
+        raise ValueError(f"{path}: no pin")
+    return found
+
+
+def compare_boundary(model_path, flat_path):
+    model = read_boundary(model_path)
+    flat = read_boundary(flat_path)
+    rows = []
+    one_sided = []
+    for key in sorted(set(model) | set(flat)):
+        ours, direction = model.get(key, (None, None))
+        theirs, flat_direction = flat.get(key, (None, None))
+        direction = direction or flat_direction
+        if ours is None and theirs is None:
+            continue
+        if ours is None or theirs is None:
+            one_sided.append(f"{key[1]} {key[2]} {'setup' if key[0] == 'max' else 'hold'} "
+                             f"({'model' if theirs is None else 'flat'} only)")
+            continue
+        rows.append({"side": key[0], "pin": key[1], "edge": key[2], "model": ours, "flat": theirs,
+                     "difference": ours - theirs, "direction": direction,
+                     "tolerance": BOUNDARY_TOLERANCE if direction == "input" else TOLERANCE})
+    return rows, one_sided
+
+
+def boundary_report(compared):
+    lines = [f"channel pins in the top: slack through the channel's model under the top's conditions against "
+             f"flat timing, in ns",
+             f"{'corner':6} {'mode':6} {'check':5} {'pins':9} {'count':>5} {'max |d|':>8} {'at':26} {'model':>8} "
+             f"{'flat':>8} {'over':>5}  verdict"]
+    failures = []
+    converter = []
+    for (corner, mode), (rows, one_sided) in compared.items():
+        for side, check in (("max", "setup"), ("min", "hold")):
+            for direction in ("input", "output"):
+                chosen = [row for row in rows if row["side"] == side and row["direction"] == direction]
+                if not chosen:
+                    lines.append(f"{corner:6} {mode:6} {check:5} {direction + 's':9} {0:5d}  FAIL: nothing compared")
+                    failures.append(f"channel pins in the top, {corner} {mode} {check}: no {direction} compared")
+                    continue
+                tolerance = chosen[0]["tolerance"]
+                worst = max(chosen, key=lambda row: abs(row["difference"]))
+                over = [row for row in chosen if abs(row["difference"]) > tolerance]
+                verdict = f"FAIL: {len(over)} over {tolerance:.3f} ns" if over else f"pass ({tolerance:.3f})"
+                lines.append(f"{corner:6} {mode:6} {check:5} {direction + 's':9} "
+                             f"{len({row['pin'] for row in chosen}):5d} {abs(worst['difference']):8.3f} "
+                             f"{worst['pin'] + ' ' + worst['edge']:26} {worst['model']:8.3f} {worst['flat']:8.3f} "
+                             f"{len(over):5d}  {verdict}")
+                if over:
+                    ports = sorted({row["pin"].split("/", 1)[-1] for row in over}, key=port_order)
+                    channels = len({row["pin"].split("/", 1)[0] for row in over})
+                    failures.append(f"channel pins in the top, {corner} {mode} {check}: the model differs from flat "
+                                    f"timing by more than {tolerance:.3f} ns at {direction}s {bus_groups(ports)} "
+                                    f"of {channels} channels")
+            ends = [row for row in rows if row["side"] == side and "/cnv_" in row["pin"]]
+            if ends:
+                model_worst = min(ends, key=lambda row: row["model"])
+                flat_worst = min(ends, key=lambda row: row["flat"])
+                converter.append(f"{corner:6} {mode:6} {check:5} {model_worst['model']:8.3f} "
+                                 f"{model_worst['pin'] + ' ' + model_worst['edge']:26} {flat_worst['flat']:8.3f} "
+                                 f"{flat_worst['pin'] + ' ' + flat_worst['edge']:26} "
+                                 f"{model_worst['model'] - flat_worst['flat']:8.3f}")
+        if one_sided:
+            failures.append(f"channel pins in the top, {corner} {mode}: {len(one_sided)} pin checks timed on one side "
+                            f"only, such as {one_sided[0]}")
+    lines.append("d is the slack through the model less the flat slack through the same pin and edge")
+    if converter:
+        lines.append("worst converter path, the top's timing through the model against flat timing")
+        lines.append(f"{'corner':6} {'mode':6} {'check':5} {'model':>8} {'at':26} {'flat':>8} {'at':26} {'d':>8}")
+        lines += converter
+    return lines, failures
+
+
 # comparison
 
 def measured_arcs(results):
@@ -333,6 +435,8 @@ def measured_arcs(results):
             kind, port, data_edge, clock_edge, load, value = fields[:6]
             if kind == "through":
                 through.add(f"{port} to {fields[7]}")
+                continue
+            if kind in ("setup", "hold"):
                 continue
             if kind not in CLASSES:
                 raise ValueError(f"unknown arc kind '{kind}' in {path}")
@@ -354,7 +458,7 @@ def compare_corner(liberty, results, patterns):
     def wanted(pin):
         return any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)
 
-    arcs, uncompared = liberty_arcs(liberty)
+    arcs, ranges, uncompared = liberty_arcs(liberty)
     envelope, through = measured_arcs(results)
     arcs = {key: copies for key, copies in arcs.items() if wanted(key[1])}
     envelope = {key: value for key, value in envelope.items() if wanted(key[1])}
@@ -362,6 +466,7 @@ def compare_corner(liberty, results, patterns):
     rows = []
     missing = []
     duplicates = []
+    beyond = 0
     for key, copies in sorted(arcs.items()):
         kind, pin, data_edge, clock_edge = key
         index = copies[0][0]
@@ -373,19 +478,23 @@ def compare_corner(liberty, results, patterns):
         pick = min if kind == "early" else max
         values = [pick(column) for column in zip(*(copy[1] for copy in copies))]
         for load, model in zip(index or [None], values):
-            lookup = (kind, pin, data_edge, clock_edge, None if load is None else load_key(load))
+            external = in_range(load, ranges[pin]) if pin in ranges else None
+            if external is None:
+                beyond += 1
+                continue
+            lookup = (kind, pin, data_edge, clock_edge, load_key(external))
             if lookup not in envelope:
-                rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": load, "model": model,
+                rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": external, "model": model,
                              "netlist": None, "mode": None, "difference": None})
                 continue
             netlist, mode = envelope[lookup]
-            rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": load, "model": model,
+            rows.append({"kind": kind, "pin": pin, "edge": data_edge, "load": external, "model": model,
                          "netlist": netlist, "mode": mode, "difference": model - netlist})
     modelled = {key[:4] for key in arcs}
     for kind, port, data_edge, clock_edge in sorted({key[:4] for key in envelope} - modelled):
         missing.append(f"{CLASSES[kind]} {port} {data_edge} from the {clock_edge} clock edge")
     missing += [f"input to output path {path}" for path in sorted(through)]
-    return rows, missing, uncompared, duplicates
+    return rows, missing, uncompared, duplicates, beyond
 
 
 def port_order(name):
@@ -400,7 +509,7 @@ def bus_groups(names):
     return ", ".join(f"{group} ({len(members)})" if len(members) > 1 else group for group, members in groups.items())
 
 
-def corner_report(corner, rows, missing, uncompared, duplicates):
+def corner_report(corner, rows, missing, uncompared, duplicates, beyond):
     lines = [f"channel Liberty against the channel's own timing, corner {corner}",
              f"{'class':24} {'arcs':>5} {'max |d|':>8} {'mean |d|':>9} {'mean d':>8} {'over':>5}  verdict"]
     failed = bool(missing or uncompared)
@@ -425,6 +534,9 @@ def corner_report(corner, rows, missing, uncompared, duplicates):
                  + ("the model carries clock tree path arcs, which this check does not compare: FAIL"
                     if any("clock_tree_path" in entry for entry in uncompared) else "not carried by the model"))
     lines.append("d is the model's value less the netlist's, in ns; the netlist's value is the worst over the modes")
+    lines.append(f"the load is the external one, and the model is read at it plus the pin's own capacitance, as a "
+                 f"parent reads it; {beyond} table points below that capacitance or above the driver's "
+                 f"max_capacitance are not compared")
     lines += overs
 
     ranked = sorted((row for row in rows if row["difference"] is not None), key=lambda row: -abs(row["difference"]))
@@ -484,11 +596,12 @@ def main():
     if "channel" in options.levels:
         for corner in options.corners:
             try:
-                arcs, _ = liberty_arcs(liberty[corner])
+                arcs, ranges, _ = liberty_arcs(liberty[corner])
                 points = collections.defaultdict(set)
                 for (kind, pin, _, _), copies in arcs.items():
                     for index, _ in copies:
-                        points[pin].update(load for load in index or [] if load is not None)
+                        external = [in_range(load, ranges[pin]) if pin in ranges else None for load in index or []]
+                        points[pin].update(load for load in external if load is not None)
                 if not points:
                     raise ValueError("no clock-to-output table")
                 loads[corner] = out / f"loads_{corner}.txt"
@@ -534,6 +647,21 @@ def main():
         failures.append(f"{level}, {where}: {detail}")
     if not options.arcs_only:
         lines.append("")
+
+    # channel pins in the top against flat timing
+    compared = collections.OrderedDict()
+    for (task, level, corner, mode), result in results.items():
+        if task != "timing" or level != "top" or (result["fields"] or {}).get("status") != "done":
+            continue
+        flat = Path(options.flat) / f"{mode}_{corner}.boundary"
+        try:
+            compared[(corner, mode)] = compare_boundary(f"{result['stem']}.boundary", flat)
+        except (OSError, ValueError) as error:
+            failures.append(f"channel pins in the top, {corner} {mode}: {error}")
+    if compared:
+        report, boundary_failures = boundary_report(compared)
+        lines += report + [""]
+        failures += boundary_failures
     if options.pins != ["*"]:
         notes.append(f"note: only the arcs of the channel ports {' '.join(options.pins)} are compared")
 
@@ -548,21 +676,24 @@ def main():
                 failures.append(f"channel arcs {corner} {mode}: session failed in {stage} (exit {result['code']})")
             corner_results[mode] = result
         try:
-            rows, missing, uncompared, duplicates = compare_corner(liberty[corner], corner_results, options.pins)
+            rows, missing, uncompared, duplicates, beyond = compare_corner(liberty[corner], corner_results, options.pins)
         except (OSError, ValueError) as error:
             failures.append(f"channel arcs {corner}: {error}")
             continue
         write_arc_listing(out / f"arcs_{corner}.txt", rows)
-        report, failed = corner_report(corner, rows, missing, uncompared, duplicates)
+        report, failed = corner_report(corner, rows, missing, uncompared, duplicates, beyond)
         lines += report + [""]
         if failed:
             failures.append(f"channel Liberty at {corner} differs from the channel's own timing or misses arcs")
 
-    lines.append(f"tolerance {TOLERANCE:.3f} ns: every arc is compared at the model's own table points, so no "
-                 f"interpolation error enters, and this is the hold uncertainty, the least margin that the top keeps at a "
-                 f"partition port")
-    lines.append("note: the arcs are timed under the model's own conditions: the mode SDC with its sg13g2_buf_4 "
-                 "drivers, no derates or uncertainty, zero port delays and the table's load at each output")
+    lines.append(f"tolerance {TOLERANCE:.3f} ns for the clock-to-output arcs: each is compared at the model's own "
+                 f"table points, so no interpolation error enters, and this is the hold uncertainty, the least margin "
+                 f"that the top keeps at a partition port")
+    lines.append("note: the clock-to-output arcs are timed in the mode SDC without its driving cells, with no derates "
+                 "or uncertainty, zero port delays and the table point's load less the pin's own capacitance")
+    lines.append(f"tolerance {BOUNDARY_TOLERANCE:.3f} ns for the channel pins in the top: the top's sign-off reads "
+                 f"the setup and hold arcs at the slews and loads of the top, with its derates, and flat timing must "
+                 f"see the same slack")
     lines.append("note: output transitions are not compared, and the GDS is not read")
     lines += sorted(set(notes))
     minutes = (time.monotonic() - started) / 60

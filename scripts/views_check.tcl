@@ -173,6 +173,24 @@ proc check_timing {views level corner mode macros} {
     report_checks -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 3 > $::stem.$check.rpt
   }
 
+  # slack at each channel pin, the model's arcs as the top's conditions present them, for the
+  # comparison with flat timing
+  if {$level eq "top"} {
+    step boundary
+    set listing [open $::stem.boundary w]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dpdcap_channel" *]] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      foreach side {max min} {
+        foreach rf {rise fall} {
+          puts $listing "$side [get_full_name $pin] $rf [get_property $pin slack_${side}_$rf] [get_property $pin direction]"
+        }
+      }
+    }
+    close $listing
+  }
+
   # the level's own views, as the next integrator reads them
   step own_views
   read_lef [need_file $views/dpdcap_$level/dpdcap_$level.lef]
