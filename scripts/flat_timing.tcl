@@ -205,6 +205,30 @@ proc sink_arrivals {pin edge} {
   return $found
 }
 
+# arrival at each converter port of the top, the budget's own reference included
+proc converter_port_arrivals {listing} {
+  foreach port [get_ports cnv_*] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set arrival {}
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set value [sta::time_sta_ui [[$paths next] arrival]]
+          if {$arrival eq "" || ($side eq "max" && $value > $arrival) || ($side eq "min" && $value < $arrival)} {
+            set arrival $value
+          }
+        }
+        $paths finish
+        if {$arrival ne ""} {
+          puts $listing "$side $name $rf $arrival port"
+        }
+      }
+    }
+  }
+}
+
 set failed 0
 if {[catch {
   # libraries of the corner
@@ -450,6 +474,7 @@ if {[catch {
       }
     }
   }
+  converter_port_arrivals $listing
   close $listing
 
   # clock sinks of the mode

@@ -147,6 +147,30 @@ proc unannotated_drivers {} {
   return [list $found $unloaded]
 }
 
+# arrival at each converter port of the top, the budget's own reference included
+proc converter_port_arrivals {listing} {
+  foreach port [get_ports cnv_*] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set arrival {}
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set value [sta::time_sta_ui [[$paths next] arrival]]
+          if {$arrival eq "" || ($side eq "max" && $value > $arrival) || ($side eq "min" && $value < $arrival)} {
+            set arrival $value
+          }
+        }
+        $paths finish
+        if {$arrival ne ""} {
+          puts $listing "$side $name $rf $arrival port"
+        }
+      }
+    }
+  }
+}
+
 proc check_timing {views level corner mode macros} {
   load_views $views $level $corner $macros
 
@@ -182,12 +206,21 @@ proc check_timing {views level corner mode macros} {
       if {[sta::is_clock $pin]} {
         continue
       }
+      set driver -
+      if {[get_property $pin direction] eq "input"} {
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+          if {[get_property $other direction] eq "output"} {
+            set driver [get_property [get_cells -of_objects $other] ref_name]
+          }
+        }
+      }
       foreach side {max min} {
         foreach rf {rise fall} {
-          puts $listing "$side [get_full_name $pin] $rf [get_property $pin slack_${side}_$rf] [get_property $pin direction]"
+          puts $listing "$side [get_full_name $pin] $rf [get_property $pin slack_${side}_$rf] [get_property $pin direction] $driver"
         }
       }
     }
+    converter_port_arrivals $listing
     close $listing
   }
 
