@@ -109,6 +109,7 @@ def read_checks(path):
         else:
             raise ValueError(f"{path} line {number}: unparsed '{line}'")
     tables = {}
+    unshifted = set()
     for key, values in points.items():
         pin, related, edge, side, rf = key
         if len(values) != len(slews) ** 2:
@@ -116,7 +117,8 @@ def read_checks(path):
         clock = lumped.get(("derated", related, edge))
         data = lumped.get(("derated", pin, rf))
         if key not in driven or not clock or not data:
-            raise ValueError(f"{path}: {' '.join(key)} is not measured behind the drivers")
+            unshifted.add(key)
+            continue
         table = [[values[(clock_slew, data_slew)] for data_slew in slews] for clock_slew in slews]
         # the parent adds each driver's delay into its lumped pin, the clock's early for setup and late
         # for hold, the data's the other way round
@@ -126,10 +128,10 @@ def read_checks(path):
         else:
             target = driven[key] + data[0] - clock[1]
         tables[key] = [[value + target - ideal for value in line] for line in table]
-    odd = set(plain) ^ set(tables)
+    odd = set(plain) ^ set(tables) ^ unshifted
     if odd:
         raise ValueError(f"{path}: {len(odd)} arcs measured plain or tabled only, such as {sorted(odd)[0]}")
-    return slews, plain, tables, lumped
+    return slews, plain, tables, lumped, unshifted
 
 
 def read_outputs(path, loads, lumped):
@@ -297,7 +299,7 @@ def write_loads(options):
 def write_view(options):
     text = Path(options.model).read_text()
     loads = model_loads(text)
-    slews, plain, tables, lumped = read_checks(options.checks)
+    slews, plain, tables, lumped, unshifted = read_checks(options.checks)
     outputs = read_outputs(options.outputs, loads, lumped)
     drivers = {}
     for line in Path(options.drivers).read_text().splitlines():
@@ -315,6 +317,9 @@ def write_view(options):
             kept.append(key)
             tables.pop(key, None)
     kept_ports = sorted({key[0] for key in kept})
+    lost = sorted(unshifted - set(kept))
+    if lost:
+        raise ValueError(f"{len(lost)} check arcs are not measured behind the drivers, such as {' '.join(lost[0])}")
 
     # check template beside the model's own
     first = re.search(r"\n([ \t]*)lu_table_template\(", text)
