@@ -167,7 +167,7 @@ def read_limits(paths, cells):
     found = {}
     for path in paths:
         defaults = {}
-        pins = collections.defaultdict(dict)
+        pins = {}
         cell = pin = None
         depth = 0
         for line in Path(path).read_text(errors="replace").splitlines():
@@ -177,7 +177,7 @@ def read_limits(paths, cells):
                 cell = group.group(2) if group.group(2) in cells else None
             elif group and group.group(1) == "pin" and depth == 2 and cell:
                 pin = group.group(2)
-                pins[(cell, pin)]
+                pins.setdefault((cell, pin), {})
             attribute = re.match(r"(default_)?(max_capacitance|max_transition)\s*:\s*([-0-9.eE+]+)\s*;", stripped)
             if attribute and attribute.group(1) and depth == 1:
                 defaults[attribute.group(2)] = float(attribute.group(3))
