@@ -55,7 +55,7 @@ views are delivered for reference and for flat timing.
      - the flow's abstract (``write_abstract_lef -bloat_occupied_layers``)
    * - Liberty
      - ``dpdcap_top_slow.lib`` (1.08 V, 125 C), ``dpdcap_top_typ.lib`` (1.20 V, 25 C), ``dpdcap_top_fast.lib`` (1.32 V, -40 C)
-     - the flow's abstract (``write_timing_model``), one session per corner
+     - the flow's abstract (``write_timing_model``) with measured check and output tables, one session per corner
    * - netlist
      - ``dpdcap_top.v``
      - the flow's final Verilog, with the channels as instances of ``dpdcap_channel``
@@ -68,13 +68,33 @@ views are delivered for reference and for flat timing.
 
 Each Liberty file is written in a session that holds only its corner, so
 that the clock-to-output of one corner does not leak into another. The
-session reads the flow's final SDC and SPEF, and the SDC drives every input,
-the clock ports included, through ``sg13g2_buf_4``, so each arc includes
-that buffer's delay. The models cover the block's boundary only. A path
-inside the block that does not touch a port is not in them. The sign-off
-command extracts its own parasitics at each corner (about 12% above nominal
-capacitance at the slow corner), while the delivered SPEF is the flow's
-nominal one.
+session reads the flow's final SDC without its port driving cells, and the
+routed SPEF with the capacitance factor of sign-off's extraction at that
+corner. OpenSTA's ``write_timing_model`` writes the model, and three parts
+of it are then replaced by what the same session measures.
+
+* Setup and hold of every input are tables over the slew at the related
+  clock pin (``index_1``) and at the input (``index_2``), each from 0.0186
+  to 0.6408 ns. They include the 5% OCV derates of the SDC, because a
+  parent's derates reach only its own paths and never a macro's timing
+  checks. They also include the resistive shielding of the pin's net
+  inside the block, worked out for an ``sg13g2_buf_16`` at each clock pin
+  and an ``sg13g2_buf_8`` at each input, each with 0.05 ns of input slew.
+* Clock-to-output is measured at the port with the route from the driver in
+  place. The load index of each output is its pin capacitance plus the
+  external load, because the parent's timer adds the two.
+* Each output declares the ``max_capacitance`` and ``max_transition`` of the
+  cell pin that drives it, so a parent's timer flags a load beyond them.
+  The pin capacitance counts against the limit.
+
+The check arcs of the top's three reset ports stay as ``write_timing_model``
+wrote them, without derates, because their paths are bounded by
+``set_max_delay``. A timer without OCV derates reads the setup and hold
+arcs pessimistic by 5% of the block's internal path delays. The models
+cover the block's boundary only. A path inside the block that does
+not touch a port is not in them. The sign-off command extracts its own
+parasitics at each corner (about 12% above nominal capacitance at the slow
+corner), while the delivered SPEF is the flow's nominal one.
 
 The SDC files are written for OpenSTA and OpenROAD. They source
 ``/opt/signoff/sdc.tcl`` of the installed sign-off command, whose
@@ -452,13 +472,18 @@ Not checked or not met
   corner against 5.1 ns and 0.6 ns). The closure budgets of 4.6 ns and
   0.45 ns are not met, and the worst flat setup path, from ``cnv_tx_1[20]``
   into channel 1, has 3 ps to spare.
-* The Liberty models are more optimistic than sign-off and flat timing at
-  the converter ports. In run top-route-3 the slow model asks 0.39 ns of
-  hold at ``cnv_frame``, which the 0.4 ns minimum meets, where sign-off reads
-  -0.444 ns. It asks at most 3.09 ns of setup at ``cnv_tx_K``, where flat
-  timing leaves only 0.07 ns at 4.3 ns, which is about 4.05 ns of setup. The
-  cause was not traced. Chip timing of the ``cnv_*`` ports should be run
-  flat on the netlists and SPEF files.
+* Through the channel's timing views the top's sign-off reads every
+  converter input within 0.011 ns of flat timing, the other inputs within
+  0.014 ns and every output within 0.025 ns, in every mode and corner (run
+  views-ocv). The exception is the five scan inputs of each channel that a
+  lockup latch drives without a buffer, 0.056 ns in ``shift`` at the slow
+  corner. On the worst converter path it reads -0.004 ns at the slow corner
+  in ``wide``, where flat timing leaves +0.003 ns, so the top's sign-off
+  misses setup there by 0.004 ns.
+* The views assume drivers like the top's at every pin (Hand-off views), and
+  the top's own views assume the same at the block's ports. The top's own
+  Liberty was compared with flat timing only at ``cnv_tx_1[20]``, where it
+  agrees within 0.005 ns at the slow and fast corners.
 * The LEF obstructs the whole outline, the keep-out included, so the chip's
   placement will see the PLL overlap the block's abstract. The TopMetal2
   supply straps also end 10.08 um inside the west and east edges, within

@@ -411,6 +411,17 @@ the last sign-off run of each level.
      - 0
      - 226,662
      - closure_3
+   * - views-ocv
+     - top
+     - timing views of closure-3 written again, sign-off timing only
+     - -0.004
+     -
+     -
+     - +0.067
+     -
+     -
+     -
+     - views_ocv
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

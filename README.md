@@ -48,6 +48,13 @@ each corner.
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | 18 |
 
+The timing views were written again on the same layout in run views-ocv,
+with the OCV derates, slews and pin drivers that the first views left out.
+Through them the top's sign-off reads setup -0.004 ns at `cnv_tx_1[20]`
+(wide, slow), where flat timing leaves +0.003 ns, and so the top's
+sign-off timing fails there by 0.004 ns. The release's views had shown
++0.457 ns.
+
 ## What changed in closure-3 and what is open
 
 - An ECO stage on each routed level times the layout one corner at a time
@@ -63,15 +70,12 @@ each corner.
 
 Open:
 
-- `make signoff` exits non-zero, because the own views check still fails
-  on the channel's clock-to-output arcs at the large loads of the model's
-  tables (99 of 1,064 arcs over 0.05 ns at the slow corner). Every other
-  own check passes.
+- The top's sign-off timing through the views of run views-ocv misses
+  setup by 0.004 ns at `cnv_tx_1[20]` (wide, slow). Flat timing leaves
+  0.003 ns there, and the views read it 0.007 ns pessimistic.
 - The closure budgets of 4.6 ns insertion and 0.45 ns skew are not met
   (4.236 and 0.532 ns); the targets of 5.1 and 0.6 ns are.
 - Flat setup on the converter inputs has 3 ps to spare (`cnv_tx_1[20]`).
-- The views check still fails on the channel's clock-to-output arcs at the
-  large loads of the model's tables (Verification, Known weaknesses).
 - The channel does not rebuild to the same layout from the same inputs.
 - The design is about 1.9 times the estimate of 79,000 placed cells.
 
