@@ -436,9 +436,9 @@ the block's pin at the slow corner.
    * - ports
      - driver or largest pin capacitance (slow Liberty, run top-route-3)
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
-     - ``sg13g2_buf_1`` (the kit allows 300 fF, but the budgets hold at 20 fF)
+     - ``sg13g2_buf_1``, and ``sg13g2_buf_4`` or ``sg13g2_buf_8`` on eleven ``apb_prdata`` bits (run closure-3). The Liberty declares each driver's ``max_capacitance``, but the budgets hold at 20 fF
    * - ``scan_out``
-     - ``sg13g2_dllrq_1``, no port buffer
+     - ``sg13g2_buf_8`` (run closure-3)
    * - ``cnv_tx_K``, ``cnv_obs_K``, ``cnv_valid_K``
      - one ``sg13g2_buf_1`` each, in the port strip beside the pin (run closure-3)
    * - ``apb_paddr``, ``apb_pwdata``, ``scan_in``, ``rst_apb_n``
