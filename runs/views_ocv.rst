@@ -67,9 +67,10 @@ Liberty.
   that put the parent's total load on the model's table points, and shifted
   for the clock pin's driver in the same way.
 * Every output declares the ``max_capacitance`` and ``max_transition`` of
-  its driving cell pin (``sg13g2_buf_8`` 2.4 pF on ``scan_out[0]`` to
-  ``[5]``, ``sg13g2_buf_1`` 0.3 pF on most others, 2.5074 ns from the
-  library default).
+  its driving cell pin. In the channel these are ``sg13g2_buf_8`` with 2.4 pF
+  on ``scan_out[0]`` to ``[5]``, ``sg13g2_buf_4`` with 1.2 pF on
+  ``scan_out[6]`` and ``[7]`` and ``sg13g2_buf_1`` with 0.3 pF on the others,
+  each with the library's 2.5074 ns.
 
 Reports
 -------
@@ -141,7 +142,8 @@ through the channel's views against flat timing of both netlists.
      - +0.925 (+0.137)
      - +0.798 (+0.010)
 
-``narrow`` and ``shift`` give the same differences. Over every channel pin,
+``narrow`` gives the same differences, and ``shift`` too once the reference
+of its converter budget is moved back (below). Over every channel pin,
 mode and corner the views check reads the new views against flat timing as
 follows (ns), where the views of release 1.1 were up to 0.530 ns apart at
 the inputs and 0.220 ns at the outputs.
@@ -174,9 +176,10 @@ The channel's clock-to-output arcs agree with its own timing within 0.010
 ns at every table point inside the declared loads (2.03 ns before, at a
 load beyond them).
 
-The top's own slow Liberty was read once behind ``sg13g2_buf_4`` cells at
-``cnv_tx_1[20]``, ``cnv_frame`` and ``smp_w``: setup at ``cnv_tx_1[20]``
-+0.002 ns (flat +0.003 ns, release 1.1's Liberty +0.520 ns).
+The top's own Liberty was read once behind ``sg13g2_buf_4`` cells at
+``cnv_tx_1[20]``, ``cnv_frame`` and ``smp_w``. Setup at ``cnv_tx_1[20]``
+reads +0.002 ns at the slow corner (flat +0.003 ns, release 1.1's Liberty
++0.520 ns) and +2.640 ns at the fast corner (flat +2.645 ns).
 
 What failed or was not checked
 ------------------------------
