@@ -108,13 +108,14 @@ ABSTRACT_SLOW = $(channel_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract
 # loaded every view gets the slow corner's clock-to-output.
 CHANNEL_LATENCY = $(channel_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency run
 
+VIEW_WRITERS := flow/common/abstract.tcl flow/common/corner_spef.tcl flow/common/view_tables.tcl flow/common/views_liberty.py
 # antenna areas from the finished netlist, and for the top the keep-out and strap ends opened
 ABSTRACT_LEF = openroad -python -exit -no_splash scripts/abstract_lef.py
 
 $(STAMPS)/channel.abstract: $(STAMPS)/channel.finish FORCE
 	$(call run_stage,channel,abstract,$(ABSTRACT_FAST) && $(ABSTRACT_TYP) && $(ABSTRACT_SLOW) && $(CHANNEL_LATENCY) && \
-	  $(ABSTRACT_LEF) channel $(channel_RESULTS)/6_final.odb $(channel_RESULTS)/dpdcap_channel.lef,$< flow/common/abstract.tcl \
-	  flow/common/corner_spef.tcl flow/common/clock_latency.tcl scripts/abstract_lef.py)
+	  $(ABSTRACT_LEF) channel $(channel_RESULTS)/6_final.odb $(channel_RESULTS)/dpdcap_channel.lef,$< $(VIEW_WRITERS) \
+	  flow/common/clock_latency.tcl scripts/abstract_lef.py)
 
 # top
 synth-top: $(STAMPS)/top.synth
@@ -199,8 +200,7 @@ $(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
 	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
 	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
-	  $(ABSTRACT_LEF) top $(top_RESULTS)/6_final.odb $(top_RESULTS)/dpdcap_top.lef,$< flow/common/abstract.tcl \
-	  flow/common/corner_spef.tcl scripts/abstract_lef.py)
+	  $(ABSTRACT_LEF) top $(top_RESULTS)/6_final.odb $(top_RESULTS)/dpdcap_top.lef,$< $(VIEW_WRITERS) scripts/abstract_lef.py)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
@@ -219,14 +219,20 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	cp constraints/dpdcap_channel_converter.tcl $(VIEWS)/dpdcap_channel/
 	ls -l $(VIEWS)/*
 
-# hand-off views loaded as an integrator loads them, and the channel's Liberty against its own timing
-# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass
-views-check: views
+# hand-off views loaded as an integrator loads them, the channel's clock-to-output against its own timing,
+# and the channel pins in the top against flat timing
+# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass, and
+# a slow Liberty whose converter pins ask 30 ps less setup and hold must fail against flat timing
+views-check: views flat-timing
 	mkdir -p $(TESTS_OUT)
 	$(PYTHON) tests/cases/views_bad_liberty.py $(VIEWS) $(TESTS_OUT)/views_bad
 	$(PYTHON) scripts/views_check.py $(VIEWS) --arcs-only --corners fast --pins 'rd_*' --out $(TESTS_OUT)/views_good_check
 	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_bad --arcs-only --corners fast --pins 'rd_*' \
 	  --out $(TESTS_OUT)/views_bad_check
+	$(PYTHON) tests/cases/views_optimistic_checks.py $(VIEWS) $(TESTS_OUT)/views_optimistic
+	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_optimistic --levels top --corners slow --modes wide \
+	  --out $(TESTS_OUT)/views_optimistic_check
+	grep -q "slow wide setup: the model differs from flat timing" $(TESTS_OUT)/views_optimistic_check/summary.txt
 	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 
 # each abstract loaded by its parent: the top's in a chip floorplan with a PLL-sized cell in the keep-out,

@@ -433,6 +433,17 @@ the last sign-off run of each level.
      -
      -
      - slew_check_1
+   * - views-ocv
+     - top
+     - timing views of closure-3 written again, sign-off timing only
+     - -0.004
+     -
+     -
+     - +0.067
+     -
+     -
+     -
+     - views_ocv
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
