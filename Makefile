@@ -83,7 +83,7 @@ $(STAMPS)/channel.cts: $(STAMPS)/channel.place FORCE
 	$(call run_stage,channel,cts,$(channel_ORFS) do-cts,$< $(channel_CONFIG) $(channel_SDC) $(channel_CTS_HOOKS))
 
 $(STAMPS)/channel.grt: $(STAMPS)/channel.cts FORCE
-	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl flow/common/channel_diodes.tcl $(GRT_HOOKS))
+	$(call run_stage,channel,grt,$(channel_ORFS) do-grt,$< $(channel_CONFIG) flow/common/channel_pre_grt.tcl $(GRT_HOOKS))
 
 $(STAMPS)/channel.route: $(STAMPS)/channel.grt FORCE
 	$(call run_stage,channel,route,$(channel_ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_STEPS),$< $(channel_CONFIG))

@@ -1,4 +1,3 @@
-source $::env(FLOW_DIR)/common/channel_diodes.tcl
 source $::env(FLOW_DIR)/common/corner_rc.tcl
 
 # clock nets on the upper layers, as the tree was estimated
