@@ -237,7 +237,8 @@ signoff: finish-channel
 	exit $$status
 
 # own checks, each with the bad input that it must reject
-own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover views-check
+# The top's abstract writes the corner SPEF that switchover reads, so it is listed ahead of it.
+own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck abstract-top switchover views-check
 
 flat-timing:
 	mkdir -p $(TESTS_OUT)
@@ -270,14 +271,27 @@ scan-flush:
 	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_load $(TESTS_OUT)/scan_load.v
 
-# live rate switches on the routed top, then on a copy whose mux enables skip their synchronizers
+# live rate switches on the routed top and on a copy whose mux enables skip their synchronizers
+# The mutant runs at each corner beside the good netlist's run, with the same seed and number of switches,
+# and every one of them must fail on a short phase at the mux output.
+SWITCHOVER_SEED ?= 1
+SWITCHOVER_UNSYNC = $(PYTHON) scripts/switchover.py --seed $(SWITCHOVER_SEED) --netlist $(TESTS_OUT)/switchover_unsync.v
 switchover:
-	$(PYTHON) scripts/switchover.py --out build/switchover
 	mkdir -p $(TESTS_OUT)
 	$(PYTHON) tests/cases/switchover_unsync.py $(top_RESULTS)/6_final.v $(TESTS_OUT)/switchover_unsync.v
-	! $(PYTHON) scripts/switchover.py --corner slow --netlist $(TESTS_OUT)/switchover_unsync.v \
-	  --out $(TESTS_OUT)/switchover_unsync
-	grep -q "shorter than smp_w's own" $(TESTS_OUT)/switchover_unsync/switchover.txt
+	status=0; \
+	$(SWITCHOVER_UNSYNC) --corner slow --out $(TESTS_OUT)/switchover_unsync_slow \
+	  > $(TESTS_OUT)/switchover_unsync_slow.log 2>&1 & slow=$$!; \
+	$(SWITCHOVER_UNSYNC) --corner fast --out $(TESTS_OUT)/switchover_unsync_fast \
+	  > $(TESTS_OUT)/switchover_unsync_fast.log 2>&1 & fast=$$!; \
+	$(PYTHON) scripts/switchover.py --seed $(SWITCHOVER_SEED) --out build/switchover || status=1; \
+	wait $$slow && status=1; \
+	wait $$fast && status=1; \
+	for corner in slow fast; do \
+	  cat $(TESTS_OUT)/switchover_unsync_$$corner.log; \
+	  grep -q "mux_output: .* shorter than smp_w's own" $(TESTS_OUT)/switchover_unsync_$$corner/switchover.txt || status=1; \
+	done; \
+	exit $$status
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v

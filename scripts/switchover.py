@@ -467,16 +467,28 @@ def run_corner(corner, options, core, ports):
         shutil.rmtree(out)
     out.mkdir(parents=True)
     started = time.time()
-    result = {"corner": corner, "failures": [], "probes": {}, "captures": [], "seconds": 0.0}
+    result = {"corner": corner, "failures": [], "probes": {}, "captures": [], "short_switches": [],
+              "spef": "not read", "seconds": 0.0}
     try:
         libraries = [need(STDCELL_LIB_DIR / CORNERS[corner]["stdcell"]),
                      need(Path(options.channel_results) / f"{CHANNEL}_{corner}.lib")]
         netlist, instances, assigned_pins, srams = netlist_copy(options.netlist, out)
         libraries += [need(SRAM_DIR / f"lib/{name}_{CORNERS[corner]['sram']}.lib") for name in srams]
 
+        spef = need(options.spef.format(corner=corner))
+        nominal = spef.with_name("6_final.spef")
+        if spef != nominal and nominal.is_file() and nominal.stat().st_mtime > spef.stat().st_mtime:
+            raise RunError(f"{spef} is older than {nominal}, so it belongs to an earlier route "
+                           "(make abstract-top writes it again)")
+        with open(spef) as handle:
+            unit = next((line.split(None, 1)[1].strip() for line in handle if line.startswith("*C_UNIT")), None)
+        if unit is None:
+            raise RunError(f"no *C_UNIT line in {spef}")
+        result["spef"] = f"{spef} (C_UNIT {unit})"
+
         sdf = out / "dpdcap_top.sdf"
         environment = dict(os.environ, SWITCHOVER_LIBS=" ".join(str(path) for path in libraries),
-                           SWITCHOVER_ODB=str(need(options.odb)), SWITCHOVER_SPEF=str(need(options.spef)),
+                           SWITCHOVER_ODB=str(need(options.odb)), SWITCHOVER_SPEF=str(spef),
                            SWITCHOVER_SDF=str(sdf))
         run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", PROJECT / "scripts/switchover_sdf.tcl"],
             out / "sdf.log", environment=environment)
@@ -517,10 +529,27 @@ def run_corner(corner, options, core, ports):
                   re.findall(r"^SWITCH (\d+) to\s+\w+ at [\d.]+ ns, smp_n ([\d.]+) ns after smp_w", output, re.M)}
         result["captures"], failures = check_captures(dump, options.switches, phases)
         result["failures"] += failures
+        result["short_switches"] = short_switches(output, options.switches, result["probes"].get("mux_output"))
     except RunError as error:
         result["failures"].append(str(error))
     result["seconds"] = time.time() - started
     return result
+
+
+def short_switches(output, switches, figures):
+    """Switches after which the mux output showed a phase shorter than smp_w's own, with their direction."""
+    spans = {int(number): (float(high), float(low)) for number, high, low in
+             re.findall(r"^MUX_PHASES (\d+) shortest_high ([\d.]+) shortest_low ([\d.]+)", output, re.M)}
+    missing = [number for number in range(switches) if number not in spans]
+    if missing:
+        raise RunError(f"no phase figures of the mux output for switch {missing[0]}")
+    if figures is None:
+        return []
+    short = []
+    for number, (high, low) in sorted(spans.items()):
+        if high < figures["steady_high"] - TOLERANCE or low < figures["steady_low"] - TOLERANCE:
+            short.append((number, "narrow" if number % 2 == 0 else "wide"))
+    return short
 
 
 def passes(figures):
@@ -544,6 +573,18 @@ def write_summary(options, results, path):
             lines.append(f"{result['corner']:8}{probe:16}{figures['shortest_high']:14.4f}{figures['shortest_low']:14.4f}"
                          f"{figures['steady_high']:12.4f}{figures['steady_low']:11.4f}{figures['latency']:9.3f}  "
                          f"{'pass' if passes(figures) else 'FAIL'}")
+    lines.append("")
+    for result in results:
+        lines.append(f"{result['corner']} SPEF {result['spef']}")
+    lines.append("")
+    towide = options.switches // 2
+    tonarrow = options.switches - towide
+    for result in results:
+        short = result["short_switches"]
+        count = {direction: sum(1 for _, seen in short if seen == direction) for direction in ("wide", "narrow")}
+        lines.append(f"{result['corner']}: short phase at the mux output after {count['wide']} of {towide} switches "
+                     f"to wide and {count['narrow']} of {tonarrow} to narrow"
+                     + (f" (switches {', '.join(str(number) for number, _ in short)})" if short else ""))
     for result in results:
         lines += ["", f"Captures at the {result['corner']} corner ({result['seconds']:.0f} s):"]
         lines += [f"  {line}" for line in result["captures"]] or ["  none checked"]
@@ -566,7 +607,8 @@ def main():
     parser.add_argument("--out", default=str(PROJECT / "build/switchover"))
     parser.add_argument("--netlist", default=str(RESULTS / "dpdcap_top/base/6_final.v"))
     parser.add_argument("--odb", default=str(RESULTS / "dpdcap_top/base/6_final.odb"))
-    parser.add_argument("--spef", default=str(RESULTS / "dpdcap_top/base/6_final.spef"))
+    parser.add_argument("--spef", default=str(RESULTS / "dpdcap_top/base/6_final_{corner}.spef"),
+                        help="SPEF of the top, with {corner} standing for the corner's name")
     parser.add_argument("--channel-results", default=str(RESULTS / f"{CHANNEL}/base"),
                         help="folder with the channel's Liberty views")
     parser.add_argument("--seed", type=int, default=1)
