@@ -376,6 +376,7 @@ module switchover_tb;
   real steady_shortest [PROBES][2];
   real reference [PROBES][2];
   real latency [PROBES];
+  real switch_shortest [2];
   int short_phases [PROBES];
   int unknown_levels [PROBES];
 
@@ -434,6 +435,8 @@ module switchover_tb;
       end
       if (steady_wide && length < steady_shortest[index][level])
         steady_shortest[index][level] = length;
+      if (index == 1 && length < switch_shortest[level])
+        switch_shortest[level] = length;
       if (referenced && length < reference[index][level] - 0.001) begin
         short_phases[index]++;
         if (short_phases[index] <= 10)
@@ -453,6 +456,39 @@ module switchover_tb;
 
   int correlators = 0;
 
+  // The switches of each direction take one phase from each of as many equal slices of smp_w's period,
+  // in random order, so that any window of phases wider than two slices is met at least once.
+  localparam int MAX_SLICES = 128;
+  int slices [2][MAX_SLICES];
+
+  function automatic int direction_count(bit narrow);
+    return narrow ? (switches + 1) / 2 : switches / 2;
+  endfunction
+
+  function automatic void shuffle_slices();
+    int other;
+    int kept;
+    for (int narrow = 0; narrow < 2; narrow++) begin
+      for (int index = 0; index < direction_count(narrow); index++)
+        slices[narrow][index] = index;
+      for (int index = direction_count(narrow) - 1; index > 0; index--) begin
+        other = random_range(0, index);
+        kept = slices[narrow][index];
+        slices[narrow][index] = slices[narrow][other];
+        slices[narrow][other] = kept;
+      end
+    end
+  endfunction
+
+  // shortest phases at the mux output from the start of one switch to the start of the next
+  function automatic void report_switch(int number);
+    if (number >= 0)
+      $display("MUX_PHASES %0d shortest_high %0.4f shortest_low %0.4f", number, switch_shortest[1],
+               switch_shortest[0]);
+    switch_shortest[0] = 1.0e9;
+    switch_shortest[1] = 1.0e9;
+  endfunction
+
   task automatic check_rate(bit narrow);
     real expected;
     expected = narrow ? PERIOD_N : PERIOD_W;
@@ -470,10 +506,11 @@ module switchover_tb;
     int phase_step [CHANNELS];
     logic [31:0] status;
 
+    report_switch(number - 1);
     steady_wide = 0;
     hold_inputs = 1;
     wait_port_edges(4);
-    phase = random_ns(PERIOD_W);
+    phase = (real'(slices[narrow][number / 2]) + random_ns(1.0)) * PERIOD_W / direction_count(narrow);
     set_phase(narrow, phase);
 
     window = random_range(0, 32 / correlators - 1);
@@ -557,6 +594,11 @@ module switchover_tb;
     repeat (8)
       void'(random32());
     $display("SEED %0d", seed);
+    if (switches < 2 || switches > 2 * MAX_SLICES) begin
+      $display("FAIL: +switches=%0d is outside 2 to %0d", switches, 2 * MAX_SLICES);
+      $finish;
+    end
+    shuffle_slices();
     for (int channel = 0; channel < CHANNELS; channel++)
       $readmemh($sformatf("%s/stream_%0d.hex", stream_folder, channel), stream_memory,
                 channel * STREAM_LENGTH, channel * STREAM_LENGTH + STREAM_LENGTH - 1);
@@ -589,6 +631,7 @@ module switchover_tb;
       switch_rate(number, number % 2 == 0);
       capture(number, number % 2 == 0);
     end
+    report_switch(switches - 1);
     measuring = 0;
 
     for (int index = 0; index < PROBES; index++)
