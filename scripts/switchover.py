@@ -467,7 +467,7 @@ def run_corner(corner, options, core, ports):
         shutil.rmtree(out)
     out.mkdir(parents=True)
     started = time.time()
-    result = {"corner": corner, "failures": [], "probes": {}, "captures": [], "short_switches": [],
+    result = {"corner": corner, "failures": [], "probes": {}, "captures": [], "short_switches": None,
               "spef": "not read", "seconds": 0.0}
     try:
         libraries = [need(STDCELL_LIB_DIR / CORNERS[corner]["stdcell"]),
@@ -577,13 +577,16 @@ def write_summary(options, results, path):
     for result in results:
         lines.append(f"{result['corner']} SPEF {result['spef']}")
     lines.append("")
-    towide = options.switches // 2
-    tonarrow = options.switches - towide
+    to_wide = options.switches // 2
+    to_narrow = options.switches - to_wide
     for result in results:
         short = result["short_switches"]
+        if short is None:
+            lines.append(f"{result['corner']}: switches not measured")
+            continue
         count = {direction: sum(1 for _, seen in short if seen == direction) for direction in ("wide", "narrow")}
-        lines.append(f"{result['corner']}: short phase at the mux output after {count['wide']} of {towide} switches "
-                     f"to wide and {count['narrow']} of {tonarrow} to narrow"
+        lines.append(f"{result['corner']}: short phase at the mux output after {count['wide']} of {to_wide} switches "
+                     f"to wide and {count['narrow']} of {to_narrow} to narrow"
                      + (f" (switches {', '.join(str(number) for number, _ in short)})" if short else ""))
     for result in results:
         lines += ["", f"Captures at the {result['corner']} corner ({result['seconds']:.0f} s):"]
