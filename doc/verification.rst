@@ -99,8 +99,8 @@ must reject, and those runs stay in the targets.
      - both final netlists linked as one design, the antenna diodes that the SPEF names placed again, the top's SPEF and the channel's read for each instance, one session per mode and corner: setup and hold slack, insertion delay and skew of each clock domain over the channels and the top, the stages of the sample tree (mux output, channel pins, channel registers), every loaded net annotated, every SPEF line applied and each net's wire capacitance equal to its SPEF total
      - a channel SPEF with four planted faults (two nets removed, a resistor on a missing instance, a coupling capacitor between two other nets), each of which must be reported by name; an SDC that sets a clock-path transition limit of 0.2 ns, which must fail on clock slew
    * - ``switchover``
-     - the top's final netlist with delays written from the routed database at the slow and the fast corner, the channels as RTL: 16 live rate switches at random relative phases of ``smp_w`` and ``smp_n``, every high and low phase at the mux output and at ``u_channel_0/smp_clk`` against the same phase of ``smp_w`` there, and each capture after a switch against the reference model, in Icarus
-     - the same netlist with the mux enables taken straight from their synchronizers' inputs
+     - the top's final netlist with delays written from the routed database and the corner's own SPEF at the slow and the fast corner, the channels as RTL: 16 live rate switches at random relative phases of ``smp_w`` and ``smp_n``, every high and low phase at the mux output and at ``u_channel_0/smp_clk`` against the same phase of ``smp_w`` there, and each capture after a switch against the reference model, in Icarus
+     - the same netlist with the mux enables taken straight from their synchronizers' inputs, at each corner, which must fail on a short phase at the mux output
    * - ``views-check``
      - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, worst setup and hold per mode and corner, and the channel's Liberty arcs at its ports against its own timing of the same arcs at the table points, within 0.05 ns
      - a fast Liberty that carries the slow corner's clock-to-output
@@ -122,10 +122,123 @@ kit's flops and latches, so they show no hold or skew problem in
 ``shift``. Those are left to the timing checks. The scan flush checks the
 lockup latches by structure. The mode SDCs set no clock-path transition
 limit, so ``flat-timing`` reports clock slew without judging it, and the
-sign-off command's own limit on clock pins applies. ``flat-timing`` and
-``switchover`` read the flow's one SPEF at both corners, where sign-off
-extracts each corner on its own, and ``switchover`` annotates no timing
-checks, which stay with the timing runs.
+sign-off command's own limit on clock pins applies. ``flat-timing`` scales
+the flow's nominal SPEF by sign-off's capacitance factor of each corner, and
+``switchover`` reads the corner SPEF that the top's abstract writes with the
+same factors. ``switchover`` annotates no timing checks, which stay with the
+timing runs.
+
+Rate switching on the layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make switchover`` starts three runs together: the final netlist at both
+corners (``build/switchover``) and the mutant at the slow and at the fast
+corner (``build/tests/switchover_unsync_slow`` and ``_fast``). They take
+four threads, and all of them use the same seed (``SWITCHOVER_SEED``, 1
+unless set) and 16 switches. The target fails when the final netlist fails
+at either corner, or when a mutant run passes or fails without a short
+phase at the mux output. The delays of each corner come from the routed
+database, the corner's Liberty views and ``6_final_slow.spef`` or
+``6_final_fast.spef``, which the top's abstract writes, so ``own-checks``
+builds ``abstract-top`` ahead of ``switchover``. A corner SPEF older than
+the nominal one fails the run.
+
+The switches alternate, starting with a switch to narrow. Before each apply
+the testbench stretches one low phase of a generator so that ``smp_n``
+rises a chosen time after ``smp_w``, and that phase then holds through the
+switch. The eight switches of each direction take one phase from each
+eighth of the 8.68 ns period, at a random point in it and in a random
+order. The summary names the switches after which the mux output showed a
+phase shorter than ``smp_w``'s own.
+
+In the mutant, ``wide_enable`` rises at the first ``smp_w`` edge after
+``narrow_enable`` falls, so on a switch to wide the mux output stays low
+for 8.637 ns less the phase at the slow corner and 8.672 ns less it at the
+fast corner. That is shorter than ``smp_w``'s own low phase for phases
+from about 4.35 ns up to 8.37 to 8.41 ns at the slow corner and 8.41 to
+8.56 ns at the fast corner, where ``smp_w`` rises before ``narrow_enable``
+has fallen and the gate opens a period later. A switch to narrow never
+gives a short phase, because ``narrow_enable`` still waits for
+``wide_enable``. With phases drawn over the whole period, the mutant gave
+these catches in run switchover-catch-1 (run record switchover_catch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - seeds
+     - switches to wide with a short phase
+     - fewest in one run
+     - switches to narrow with a short phase
+   * - slow
+     - 2 to 5
+     - 14 of 32
+     - 2 of 8
+     - 0 of 32
+   * - fast
+     - 2 to 5
+     - 15 of 32
+     - 1 of 8
+     - 0 of 32
+
+Pooled, 29 of 64 switches to wide were caught (0.45), with a one-sided 95%
+lower bound of 0.35. With phases drawn over the whole period, a run of 16
+switches misses the mutant with a probability of (1 - p) to the 8th power,
+0.8% at 0.45 and 3% at the bound. One miss in a thousand runs at the bound
+would take 34 switches, or about 34 minutes a run. With k slices in each
+direction, a range of phases that covers a fraction p of the period holds
+at least floor(pk) - 1 whole slices, so every run meets it when k is at
+least 2/p. At the bound that is 6 slices, so the 16 switches of the
+specification, with 8 slices, are kept.
+
+Run switchover-catch-2 is ``make switchover`` with seed 1 on the layout of
+run closure-3. It took 958 s, and every shortest phase of the final
+netlist equals ``smp_w``'s own phase at the same probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - probe
+     - shortest high (ns)
+     - shortest low (ns)
+     - ``smp_w`` high there (ns)
+     - ``smp_w`` low there (ns)
+     - delay from the ``smp_w`` port (ns)
+   * - slow
+     - mux output
+     - 4.389
+     - 4.291
+     - 4.389
+     - 4.291
+     - 0.553
+   * - slow
+     - ``u_channel_0/smp_clk``
+     - 4.479
+     - 4.201
+     - 4.479
+     - 4.201
+     - 1.905
+   * - fast
+     - mux output
+     - 4.356
+     - 4.324
+     - 4.356
+     - 4.324
+     - 0.233
+   * - fast
+     - ``u_channel_0/smp_clk``
+     - 4.376
+     - 4.304
+     - 4.376
+     - 4.304
+     - 0.814
+
+All 16 captures matched the model at both corners. The mutant gave a short
+phase after 4 of its 8 switches to wide at each corner (shortest low 0.387
+ns slow and 0.422 ns fast at the mux output). With seeds 2 to 5 at each
+corner (run switchover-catch-3) it gave one after 3 or 4 of the 8 in every
+run.
 
 Mutant survivors
 ----------------
@@ -274,9 +387,11 @@ Known weaknesses
   clock table of the Integration notes (Resets) as allowing ``lnk_clk`` to
   stand still across a sample reset. The specification does not say so in
   as many words.
-* The switchover simulation takes its delays from the flow's nominal SPEF
-  at both corners and checks no timing, and a seed other than the one run
-  may miss the mutant (about one switch in four gives a short phase).
+* The switchover simulation checks no timing. Its slices of the period
+  guarantee only that a range of phases wider than two slices (2.17 ns) is
+  met in every run. The mutant's range is about twice that, but a fault
+  whose range is narrower can still pass with one seed and fail with
+  another.
 * The views check fails on the channel's clock-to-output arcs at the large
   loads of the model's tables. In run closure-3, 99 of 1,064 arcs at the
   slow corner are over the 0.05 ns tolerance, on ``res_data``,

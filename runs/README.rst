@@ -422,3 +422,6 @@ runs.
 The floorplan scripts were first run on a temporary netlist before the RTL
 existed. Those runs are described in ``channel_floorplan_grid`` and have
 no row here.
+
+The switchover runs of ``switchover_catch`` simulate the layout of run
+closure-3 and have no row here either.
