@@ -15,9 +15,10 @@ Measurement
 Run switchover-catch-1 ran the mutant with seeds 2 to 5 at each corner, 16
 switches a run, with the corner SPEF already in place and the phases still
 drawn over the whole period. The testbench's new per-switch line gives the
-shortest phases at the mux output from one switch to the next::
+shortest phases at the mux output from one switch to the next (seed 3,
+slow)::
 
-   SWITCH 9 to   wide at 623547.911 ns, smp_n 7.672 ns after smp_w, done at 623927.911 ns
+   SWITCH 9 to   wide at 623845.569 ns, smp_n 7.672 ns after smp_w, done at 624485.569 ns
    MUX_PHASES 9 shortest_high 4.3890 shortest_low 0.9650
 
 .. list-table::
@@ -57,7 +58,7 @@ Fix
 ---
 
 More switches of the same kind would need 34 per run for one miss in a
-thousand at the lower bound, about 35 minutes a run, which leaves no room
+thousand at the lower bound, about 34 minutes a run, which leaves no room
 for the mutant at both corners. The testbench now gives the eight switches
 of each direction one phase from each eighth of the period, in random
 order. A range of phases covering a fraction p of the period then holds at
@@ -104,7 +105,7 @@ matched the model. Both mutant runs failed::
      - slow only, 6 of 8 switches to wide
      - both corners, 4 of 8 at each
    * - wall time of the target
-     - about 1,690 s (final netlist, then mutant)
+     - about 1,700 s (final netlist, then mutant)
      - 958 s (four runs together)
 
 Each shortest phase of the final netlist equals ``smp_w``'s own phase at
