@@ -109,7 +109,9 @@ matched the model. Both mutant runs failed::
      - 958 s (four runs together)
 
 Each shortest phase of the final netlist equals ``smp_w``'s own phase at
-that probe, so no switch shortened a phase.
+that probe, so no switch shortened a phase. A repeat of the target at
+commit 0347835 gave the same figures, captures and mutant catches in
+976 s.
 
 Run switchover-catch-3 ran the mutant with the slices and seeds 2 to 5 at
 each corner, 834 to 1,042 s a run, four at a time. Every run failed on a
