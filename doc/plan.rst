@@ -906,7 +906,7 @@ Macros
      - 4
      - 416.64 x 191.34
      - R0, pins facing south
-     - one row along the north side of the eastern part, 10 um apart, with 20 um of rows north of the row and 40 um east of it
+     - one row along the north side of the eastern part, 10 um apart, with at least 20 um of rows north and east of the row
    * - top
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 2
@@ -920,11 +920,12 @@ west edge, then the delay line, filter, magnitudes and correlators, and the
 capture writer and readout below the SRAM pins next to the east edge. Each
 macro has a halo of 5 um.
 
-The 40 um of rows east of the SRAM row carry the nets of the 60 east pins
-above ``smp_clk`` down past the SRAMs, with their port buffers and input
-diodes. With 20 um there, the first channel pass of run closure-4 failed
-its global route after repair, with 46 gcells over capacity between the
-last SRAM and the pins.
+The 20 um of rows east of the SRAM row carry the nets of the 60 east pins
+above ``smp_clk`` down past the SRAMs. In run closure-4 the channel's global
+route overflowed there twice: after repair with the input diodes in those
+rows, and at once with the rows widened to 40 um, which drew more readout
+and correlator cells beside the SRAM's edge. The rows stay at 20 um, and
+the input diodes wait for a floorplan that makes room for them.
 
 Each converter input's port buffer is placed at the core's west edge beside
 its pin after global placement, so that the pin carries one buffer's input

@@ -17,18 +17,16 @@ if {[llength $srams] != 4} {
   error "channel macros: expected 4 capture SRAMs, found [llength $srams]"
 }
 
-# one row of SRAMs along the north side, pins facing south, with 20 um of rows to the north edge and
-# 40 um to the east edge
-# The east rows carry the nets of the 60 pins above smp_clk down past the SRAMs. With 20 um there, the
-# port buffers, input diodes and slew repair buffers left the global route with overflow after repair
-# (run closure-4, first channel pass).
+# one row of SRAMs along the north side, pins facing south, with 20 um of rows to the north and east edges
+# 40 um to the east drew more of the readout and correlator cells into those rows, next to the SRAM's
+# edge, and left the global route with 3 to 9 overflows there (run closure-4).
 set width [[[lindex $srams 0] getMaster] getWidth]
 set height [[[lindex $srams 0] getMaster] getHeight]
 set site [expr {round(0.48 * $units)}]
 set track [expr {round(0.42 * $units)}]
 set gap [expr {int(ceil(2 * $halo * $units / double($site))) * $site}]
 set margin [expr {round((20.0 + $halo) * $units)}]
-set east_margin [expr {round((40.0 + $halo) * $units)}]
+set east_margin $margin
 set row_width [expr {4 * $width + 3 * $gap}]
 set x [expr {(([$core xMax] - $east_margin - $row_width) / $site) * $site}]
 set y [expr {(([$core yMax] - $margin - $height) / $track) * $track}]
