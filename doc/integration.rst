@@ -231,7 +231,128 @@ lockup latches (run top-route-3, ``make scan-flush``). The synchronizer
 first stages and the glitch-free mux are not scanned. Only shift is signed
 off, with ``scan_mode`` and ``scan_en`` high, at 25 MHz. Capture cycles
 (``scan_mode`` high with ``scan_en`` low) are not timed as a mode, and the
-paths between clock domains are not timed on ``scan_clk``.
+paths between clock domains are not timed on ``scan_clk``. The spare
+flops described below are in no chain.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only ECOs. The flow adds
+them after the placement resizer (``flow/common/spare_cells.tcl``, set as
+``POST_RESIZE_TCL`` with ``SPARE_GROUPS`` in each level's configuration),
+so the RTL and the synthesized netlists do not contain them. They are in
+the final netlists, the GDS and the hand-off views. The floorplan does not
+change.
+
+Each group has nine spare gates and three tie cells on two adjacent rows,
+about 23 um wide. The groups stand on a square lattice over the level's
+rows, clear of the SRAMs and their halos, the blockages and the keep-out,
+and the detailed placer legalizes them with the other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare gates
+     - tie cells
+     - area (um²)
+     - lattice pitch (um)
+     - where
+   * - ``dpdcap_channel``
+     - 40
+     - 360, 1.0% of its 36,084 placed cells
+     - 120
+     - 6,459
+     - 139.7
+     - three lines of groups along the channel, the northern line only west of the SRAM row
+   * - ``dpdcap_top``
+     - 12
+     - 108, 1.0% of its 10,676 placed cells
+     - 36
+     - 1,938
+     - 246.3
+     - the top region east of the channel column and south of the keep-out
+
+The figures come from run spare-place-1, which placed both levels of
+release 1.1 again with the spare cells. Every channel instance has its own
+groups (``u_channel_K/spare_*``), so the block holds 172 groups with 1,548
+spare gates.
+
+A spare cell is named ``spare_G_KIND_N``, where ``G`` numbers the group
+from 0. Groups are numbered along the lattice lines from the south-west,
+with alternate lines running east to west, so neighbouring numbers are
+neighbours on the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs tied to
+     - output
+   * - ``spare_G_flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` on net ``spare_G_flop``
+     - ``Q`` low, held in reset
+   * - ``spare_G_nand_0``, ``spare_G_nand_1``
+     - ``sg13g2_nand2_2``
+     - ``A`` and ``B`` on net ``spare_G_high``
+     - ``Y`` low
+   * - ``spare_G_inv_0``, ``spare_G_inv_1``
+     - ``sg13g2_inv_2``
+     - ``A`` on net ``spare_G_low``
+     - ``Y`` high
+   * - ``spare_G_nor_0``, ``spare_G_nor_1``
+     - ``sg13g2_nor2_2``
+     - ``A`` and ``B`` on net ``spare_G_low``
+     - ``Y`` high
+   * - ``spare_G_buf_0``, ``spare_G_buf_1``
+     - ``sg13g2_buf_2``
+     - ``A`` on net ``spare_G_low``
+     - ``X`` low
+   * - ``spare_G_tielo_0``
+     - ``sg13g2_tielo``
+     -
+     - drives ``spare_G_low`` (8 pins)
+   * - ``spare_G_tielo_1``
+     - ``sg13g2_tielo``
+     -
+     - drives ``spare_G_flop`` (5 pins)
+   * - ``spare_G_tiehi_0``
+     - ``sg13g2_tiehi``
+     -
+     - drives ``spare_G_high`` (4 pins)
+
+The outputs of the spare gates are not connected. Every spare cell but the
+flop, and the nets ``spare_G_low`` and ``spare_G_high``, are marked
+dont_touch, so the resizer, buffer removal and the repairs of the later
+stages leave them alone. The flop and ``spare_G_flop`` are left unmarked,
+because the clock tree builder stops (``ODB-0370``) when it must rewire a
+dont_touch flop. With its clock pin tied the flop is on no clock net. The
+timer's ``check_setup`` lists the 40 spare flop clock pins of a channel as
+unclocked, while sign-off does not count a clock pin tied to a constant.
+
+An ECO uses a spare cell as follows.
+
+#. Choose a group near the logic that changes.
+#. Clear dont_touch on the spare cell and on the tie net that it leaves.
+   OpenROAD refuses to disconnect a pin of a dont_touch cell or net
+   (``ODB-0370``, ``ODB-0372``) and to destroy a dont_touch cell
+   (``ODB-0362``).
+#. Move the inputs from the tie net to the nets of the change and connect
+   the output. An input that the change does not need stays on the tie net
+   that holds its gate open: ``spare_G_high`` for a NAND gate,
+   ``spare_G_low`` for a NOR gate.
+#. Route the changed nets incrementally, moving no cell. The ECO's own
+   sign-off configuration can then freeze the base layers, since the cells
+   and fillers stay where they were.
+
+A spare flop also needs its ``CLK`` on a clock tree leaf net with fewer
+than 8 sinks, to keep within the kit's fanout limit of 8, and its
+``RESET_B`` on the reset of its domain or on ``spare_G_high``. Its scan
+pins must then join a chain, because ``make scan-flush`` reports a spare
+flop with a functional input as a scan flop on no chain.
 
 Power
 -----

@@ -851,11 +851,37 @@ The channel routes signals on Metal2 to Metal5. The top routes signals up
 to TopMetal1 and keeps TopMetal2 for power. Over a partition the top routes
 signals only on TopMetal1, between the partition's straps.
 
+Spare cells
+^^^^^^^^^^^
+
+Each level keeps spare gates for metal-only ECOs, about 1% of its placed
+cells, in groups of nine: one scan flop, two each of NAND, NOR, inverter
+and buffer, with three tie cells. The channel's 36,084 placed cells of
+release 1.1 give 40 groups (360 gates) and the top's 10,676 give 12 groups
+(108 gates). A group takes 161.5 um² of cells, so the spare cells add
+6,459 um² to the channel and 1,938 um² to the top, 0.7% and 0.1% of their
+rows. They are placed after the floorplan, so the 52% utilization at the
+floorplan and the die areas stay as they are.
+
+The groups stand on a square lattice whose pitch starts at the square root
+of the row area per group (153 um in the channel) and shrinks by 3% until
+enough lattice points hold a whole group clear of macros, blockages and
+the keep-out. The channel ends at 139.7 um and the top at 246.3 um. The
+floorplan check holds every group to at least half the starting pitch from
+the next and every cell of a group to within 30 um of its centre. In run
+spare-place-1, 95% of the channel's cells had a group within 101 um and
+the farthest 233 um. In the top all groups fall in the top region, since
+the port strip and the gaps between the channels are too narrow for the
+lattice to hit them, so the cells of the strip and the gaps are up to
+2,725 um from a spare. The Integration notes (Spare cells) list the cells
+and how an ECO uses them.
+
 Scan
 ----
 
 All functional flops are scanned except the synchronizer first stages and
-the glitch-free mux. Synchronizer first stages sample asynchronous data, so
+the glitch-free mux. The spare flops are not functional and stay out of
+the chains. Synchronizer first stages sample asynchronous data, so
 no chain may start or end on one. Each channel has 8 chains. The top's 8
 chains (``scan_in[7:0]`` to ``scan_out[7:0]``) run through the top's
 flops and then through channels 0 to 3 in turn, so chain ``k`` of the top

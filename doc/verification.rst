@@ -105,8 +105,8 @@ must reject, and those runs stay in the targets.
      - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, worst setup and hold per mode and corner, and the channel's Liberty arcs at its ports against its own timing of the same arcs at the table points, within 0.05 ns
      - a fast Liberty that carries the slow corner's clock-to-output
    * - ``scan-flush``
-     - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
-     - a channel netlist with one scan flop's scan enable tied low, and one with a flop's data input moved onto ``scan_in[0]``
+     - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, every scan flop on a chain but the spare flops whose inputs are all tied and whose output drives nothing, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
+     - a channel netlist with one scan flop's scan enable tied low, one with a flop's data input moved onto ``scan_in[0]``, and one in which a spare flop takes a functional data input
    * - ``reset-xcheck``
      - every register unknown, all resets asserted for their minimum lengths with the clocks running at random phases, then no control output unknown and every register with a reset value read back over APB, in Icarus
      - the top with ``rst_lnk_n`` never asserted
@@ -116,6 +116,14 @@ must reject, and those runs stay in the targets.
    * - ``check-utilization``
      - the channel's standard-cell area over its core less the SRAMs and their halos, at the floorplan, against 52% with 2 points either way
      - the channel's floorplan with 5,921 delay cells added
+
+The floorplan check of CI (``scripts/check_floorplan.py``, ``make
+check-floorplan``) also holds the spare cells of each level to its
+``SPARE_GROUPS``: the count of each kind, inputs tied within the group,
+outputs free, dont_touch on all but the flops, and the spread given in the
+Design plan (Floorplan, Spare cells). ``make check-floorplan-fault`` runs it
+on a copy of the placed channel with one spare buffer removed and one
+spare gate's dont_touch cleared, and expects both items to fail.
 
 The simulations are zero-delay apart from a 0.1 ns output delay on the
 kit's flops and latches, so they show no hold or skew problem in

@@ -1,4 +1,4 @@
-# spare cells for metal-only ECOs, added after the resizer so that no repair sees them
+# spare cells for metal-only ECOs, after the placement resizer
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -6,8 +6,9 @@ set core [$block getCoreArea]
 set groups $::env(SPARE_GROUPS)
 
 # one group: kind, cell, count and the tie net of each input
-# The flop keeps a tie net of its own and no dont_touch, because the tree builder stops on a dont_touch
-# flop. Its clock, scan enable and reset are tied low, so it is held in reset and on no clock net.
+# The flop keeps a tie net of its own and no dont_touch, because the tree builder stops when it must
+# rewire a dont_touch flop. Its clock, scan enable and reset are tied low, so it is held in reset and
+# on no clock net.
 set kinds {
   flop sg13g2_sdfrbpq_1 1 {D flop SCD flop SCE flop CLK flop RESET_B flop}
   nand sg13g2_nand2_2   2 {A high B high}
