@@ -208,6 +208,11 @@ session, routes the touched nets incrementally, and times the result again.
    * - buffer in front of a sample clock pin
      - a register or FIFO SRAM of the top that arrives more than 0.10 ns before the median of the top's sample registers, and less than 0.5 ns before it, which leaves out the mux's own synchronizers (top only)
 
+The clock figures leave out register clock pins that no clock reaches.
+These are the spare flops, whose clock is tied, and in run spare-place-1
+their arrival of minus infinity had made the clock spread read infinite
+and pulled down the median that the balancing plan keeps to.
+
 Buffers are removed in a session of their own, and fillers go in from a
 fresh session. Cells destroyed while the incremental route was active left
 the instance table so that the filler placer stalled in it for over 15

@@ -62,10 +62,18 @@ foreach line [split $text \n] {
 }
 
 # clock pins of registers and macros over the slew bound
+# Clock pins that no clock reaches are left out here and below. They are the spare flops, whose clock is
+# tied, and their arrival of -inf would pull down the median that the skew plan keeps to.
+set clock_pins {}
+foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
+  if {[llength [get_property $pin clocks]]} {
+    lappend clock_pins $pin
+  }
+}
 set slew_bound $::env(ECO_SLEW_BOUND)
 set over 0
 set count 0
-foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
+foreach pin $clock_pins {
   incr count
   set slew [get_property $pin slew_max]
   if {$slew > $slew_bound} {
@@ -80,7 +88,7 @@ emit slew_over $over
 
 # clock arrival at every register and macro clock pin, and the cone of each balancing buffer of the tree
 if {[info exists ::env(ECO_CONES)]} {
-  foreach pin [get_pins -hierarchical */* -filter "is_register_clock==1"] {
+  foreach pin $clock_pins {
     set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
     emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]] [join $clocks ,]
   }
