@@ -411,6 +411,28 @@ the last sign-off run of each level.
      - 0
      - 226,662
      - closure_3
+   * - spare-place-1
+     - channel
+     - ECO stage, sign-off in part
+     - +0.557
+     -
+     -
+     - +0.058
+     - 0
+     - 0
+     - 529,211
+     - spare_place_1
+   * - spare-place-1
+     - top
+     - global route
+     - +0.55 (flow)
+     -
+     -
+     - +0.10 (flow)
+     - 0
+     - not routed
+     - 195,442
+     - spare_place_1
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

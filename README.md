@@ -74,6 +74,12 @@ Open:
   large loads of the model's tables (Verification, Known weaknesses).
 - The channel does not rebuild to the same layout from the same inputs.
 - The design is about 1.9 times the estimate of 79,000 placed cells.
+- Release 1.1 holds no spare cells. From commit 115ae09 the flow places
+  40 groups of spare cells in the channel and 12 in the top after the
+  placement resizer (Integration notes, Spare cells). Run spare-place-1
+  took them from release 1.1's global placement through the channel's ECO
+  stage and the top's global route. No layout that holds them has been
+  finished and signed off yet.
 
 ## Tools and commands
 
@@ -107,7 +113,7 @@ report, a review or a failing test, written in its commit message.
 Release 1.1 is the layout of run closure-3: the channel built at commit
 dfc1a9c and the top's ECO stage, finish and views at commit a58ac88, both
 in the build folder of run closure-2 (runs/closure_3.rst lists every
-step). Later commits change no flow stage. `make signoff` from an empty
+step). Commits up to e0e8512 change no flow stage. `make signoff` from an empty
 build folder at commit 14e45b1 reproduced it: both final netlists are
 identical to run closure-3's, and both levels say SIGNOFF PASS.
 
