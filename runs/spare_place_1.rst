@@ -182,7 +182,24 @@ core's west edge), and now expects the strip.
 The four-state reset check and the scan flush both passed on the
 channel's netlist after the ECO stage (with the physical-only cells left
 out, as in the flow's final netlist), the scan flush with 40 spare flops
-counted apart.
+counted apart. The reset check also passed on the placed top with that
+channel netlist under it, at both seeds.
+
+CI now takes the channel through the resizer, so that its floorplan check
+and its early sign-off run see the spare cells. ``make ci-place
+ci-early-channel ci-floorplan-fault`` with ``CI_CORES=4`` and a scratch
+``CI_WORK`` took 6.5 minutes from synthesis and gave::
+
+   ci: PASS
+   reading .../scratch/ci/results/ihp-sg13g2/dpdcap_channel/base/3_4_place_resized.odb
+   PASS spare spread: cells within 10.3 um of their group centre (at most 30), groups 142 to 142 um apart (at least half of 153 um), 99.7% of the other cells within 153 um of a group
+   PASS check_floorplan channel: 0 item(s) missed
+   SIGNOFF PARTIAL dpdcap_channel (not signed off): 4 passed; not applicable: placement; ...
+   FAIL routing layers: MAX_ROUTING_LAYER TopMetal1, wanted Metal5
+   FAIL check_floorplan channel: 1 item(s) missed
+
+The last two lines are the faulty configuration, rejected on its layer
+item alone. Synthesis in CI gave the same 40 groups.
 
 Not run here: the finishing stage and GDS of either level, the top's
 detailed route and ECO stage, sign-off's DRC, LVS, antenna, grid, power,

@@ -500,7 +500,7 @@ def write_chains(design, chains, path):
 
 def tied(design, net):
     drivers = design.drivers.get(net, [])
-    return net.startswith("const") or (drivers and all(TIE.match(design.cells[index]["type"]) for index, _ in drivers))
+    return net.startswith("const") or (bool(drivers) and all(TIE.match(design.cells[index]["type"]) for index, _ in drivers))
 
 
 def is_spare(design, cell):

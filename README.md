@@ -91,7 +91,7 @@ counts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement with its checks; the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement and the resizer with its checks; the floorplan check |
 | `make` | both levels from the RTL to GDS (each stage reruns when the content of its inputs changes) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level (the channel's beside the top's flow) and the project's own checks beside the top's |
 | `make own-checks` | flat timing, switchover on the layout, the views check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
