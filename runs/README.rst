@@ -415,6 +415,21 @@ the last sign-off run of each level.
      - channel
      - detailed route
      - +0.51 (flow)
+   * - spare-place-1
+     - channel
+     - ECO stage, sign-off in part
+     - +0.557
+     -
+     -
+     - +0.058
+     - 0
+     - 0
+     - 529,211
+     - spare_place_1
+   * - spare-place-1
+     - top
+     - global route
+     - +0.55 (flow)
      -
      -
      - +0.10 (flow)
@@ -444,6 +459,9 @@ the last sign-off run of each level.
      -
      -
      - views_ocv
+     - not routed
+     - 195,442
+     - spare_place_1
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
