@@ -182,8 +182,14 @@ core's west edge), and now expects the strip.
 The four-state reset check and the scan flush both passed on the
 channel's netlist after the ECO stage (with the physical-only cells left
 out, as in the flow's final netlist), the scan flush with 40 spare flops
-counted apart. The reset check also passed on the placed top with that
-channel netlist under it, at both seeds.
+counted apart. On the placed top with that channel netlist under it, the
+reset check passed at both seeds, and the scan flush traced the same 8
+chains of 2,211 flops and 5 lockup latches as release 1.1, left out 172
+spare flops (40 in each channel and 12 in the top), and passed::
+
+   172 spare flops with tied inputs and no load are left out of the chains
+   chain 0: 2291 bits back after 2211 cycles, as traced
+   SCAN_FLUSH PASS
 
 CI now takes the channel through the resizer, so that its floorplan check
 and its early sign-off run see the spare cells. ``make ci-place
@@ -203,8 +209,8 @@ item alone. Synthesis in CI gave the same 40 groups.
 
 Not run here: the finishing stage and GDS of either level, the top's
 detailed route and ECO stage, sign-off's DRC, LVS, antenna, grid, power,
-IR drop, gate simulation and RTL checks, flat timing, the switchover
-simulation and the top's scan flush. The spare cells add 1.2% to the
+IR drop, gate simulation and RTL checks, flat timing and the switchover
+simulation. The spare cells add 1.2% to the
 channel's cell area as sign-off reads it (594,380 against 587,216 um²) and
 its wire length grew by 1.5% (1.5858e6 against 1.5628e6 um), so these
 figures are within the record check's 2% but near it.
