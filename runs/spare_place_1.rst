@@ -6,9 +6,8 @@ ECO would have had no gate to use. ``flow/common/spare_cells.tcl`` now adds
 them after the placement resizer, and run spare-place-1 tried it on the
 global placement of release 1.1 (``3_3_place_gp.odb`` of run closure-3 at
 both levels) in a folder of its own, at 4 threads. The run repeated the
-resizer, detailed placement, clock tree and global route of both levels,
-and the detailed route and ECO stage of the channel. The top read the
-channel views of release 1.1.
+resizer, detailed placement, clock tree, global route, detailed route and
+ECO stage of both levels. The top read the channel views of release 1.1.
 
 The first try joined no spare cell to the supplies. The hook had set
 dont_touch on each cell as it made it, and ``global_connect`` then skipped
@@ -90,21 +89,26 @@ levels::
      - 2,186,654, 0
      - 1,243,944, 0
      - 1,247,709, 0
-   * - detailed route wire length (um), violations
-     - 1,564,924, 0
-     - 1,587,295, 0
-     -
-     -
-   * - ECO stage, worst setup slow / hold fast, wide (ns)
+   * - detailed route violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ECO stage, worst setup / hold after its edits (ns)
      - +0.546 / +0.043
      - +0.557 / +0.058
-     -
-     -
+     - +0.457 / +0.067
+     - +0.509 / +0.000
+   * - ECO stage, cells added
+     - 3
+     - 3
+     - 5
+     - 261
    * - ECO stage, slow clock arrival spread over the registers (ns)
      - 0.472
      - 0.508
-     -
-     -
+     - 2.920
+     - 3.017
 
 At both levels the tree builder ran with the spare flops in place and
 found the same clock nets with the same sink counts as in closure-3, so no
@@ -132,6 +136,15 @@ wider than closure-3's, which leaves less of the flat skew margin
 (0.532 ns against 0.6 ns in closure-3). The channel did not repeat its
 clock spread between closure-2 and closure-3 either, so this cannot be put
 down to the spare cells alone.
+
+The top's ECO stage also ran, with the same timing fix, on 1,990 clock pins
+as in closure-3 (the 12 spare flops left out). Its tree came out
+differently from closure-3's: the frame strobe needed two hold cells, and
+259 APB registers arrived more than 0.1 ns before the median of the top's
+sample registers and got a clock delay buffer each, where closure-3 had
+four such buffers.
+The stage left nothing failing, but its worst hold was +0.000 ns (fast,
+``shift``). No spare cell moved or went missing in either ECO stage.
 
 Sign-off's early run passed on the placed channel and top with the spare
 cells (``--early`` on ``3_5_place_dp.odb`` and ``3_place.odb``), with the
@@ -207,10 +220,9 @@ ci-early-channel ci-floorplan-fault`` with ``CI_CORES=4`` and a scratch
 The last two lines are the faulty configuration, rejected on its layer
 item alone. Synthesis in CI gave the same 40 groups.
 
-Not run here: the finishing stage and GDS of either level, the top's
-detailed route and ECO stage, sign-off's DRC, LVS, antenna, grid, power,
+Not run here: the finishing stage and GDS of either level, sign-off of the
+routed top, sign-off's DRC, LVS, antenna, grid, power,
 IR drop, gate simulation and RTL checks, flat timing and the switchover
-simulation. The spare cells add 1.2% to the
-channel's cell area as sign-off reads it (594,380 against 587,216 um²) and
+simulation. The spare cells add 1.2% to the channel's cell area as sign-off reads it (594,380 against 587,216 um²) and
 its wire length grew by 1.5% (1.5858e6 against 1.5628e6 um), so these
 figures are within the record check's 2% but near it.

@@ -385,7 +385,8 @@ def check_spares(block, settings):
              for group in centres]
     reach = sorted(min(math.dist(centre(block, inst), point) for point in centres.values())
                    for inst in block.getInsts()
-                   if inst.isPlaced() and not inst.getMaster().isBlock() and not SPARE_NAME.fullmatch(inst.getName()))
+                   if inst.isPlaced() and not inst.getMaster().isBlock() and not inst.getMaster().isFiller()
+                   and not SPARE_NAME.fullmatch(inst.getName()))
     share = sum(distance <= pitch for distance in reach) / len(reach) if reach else 0.0
     report(span <= SPARE_GROUP_SPAN and min(apart) >= pitch / 2, "spare spread",
            f"cells within {span:.1f} um of their group centre (at most {SPARE_GROUP_SPAN:.0f}), groups "
