@@ -333,8 +333,8 @@ dont_touch flop. With its clock pin tied the flop is on no clock net. The
 timer's ``check_setup`` lists the 40 spare flop clock pins of a channel as
 unclocked, while sign-off does not count a clock pin tied to a constant.
 
-In run spare-place-1 no stage up to the channel's ECO stage removed,
-resized or rewired a spare cell. The legalizations after the clock tree
+In run spare-place-1 no stage up to the ECO stage of either level
+removed, resized or rewired a spare cell. The legalizations after the clock tree
 moved 92 of the channel's 480 spare cells by up to 50.5 um, mostly in
 group 0 beside the converter port registers, so the cells of a group can
 lie a few rows apart in the final layout.

@@ -424,13 +424,13 @@ the last sign-off run of each level.
      - spare_place_1
    * - spare-place-1
      - top
-     - global route
-     - +0.55 (flow)
+     - ECO stage
+     - +0.509 (ECO stage)
      -
      -
-     - +0.10 (flow)
+     - +0.000 (ECO stage)
      - 0
-     - not routed
+     - 0
      - 195,442
      - spare_place_1
 

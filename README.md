@@ -77,9 +77,9 @@ Open:
 - Release 1.1 holds no spare cells. From commit 115ae09 the flow places
   40 groups of spare cells in the channel and 12 in the top after the
   placement resizer (Integration notes, Spare cells). Run spare-place-1
-  took them from release 1.1's global placement through the channel's ECO
-  stage and the top's global route. No layout that holds them has been
-  finished and signed off yet.
+  took them from release 1.1's global placement through the ECO stage of
+  both levels. No layout that holds them has been finished and signed off
+  yet.
 
 ## Tools and commands
 
