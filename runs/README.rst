@@ -415,6 +415,13 @@ the last sign-off run of each level.
      - channel
      - detailed route
      - +0.51 (flow)
+     -
+     -
+     - +0.10 (flow)
+     - 0
+     - 0
+     -
+     - abstract_antennas
    * - spare-place-1
      - channel
      - ECO stage, sign-off in part
@@ -435,9 +442,8 @@ the last sign-off run of each level.
      - +0.000 (ECO stage)
      - 0
      - 0
-     - 0
-     -
-     - abstract_antennas
+     - 195,442
+     - spare_place_1
    * - slew-check-1
      - both
      - none, the layout of closure-3 timed against the SDC slew limits
