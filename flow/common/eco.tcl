@@ -41,6 +41,10 @@ proc db_name {name} {
 
 proc find_iterm {inst_name pin_name} {
   set inst [$::block findInst [db_name $inst_name]]
+  # the tree builder names its buffers after hierarchical nets, and the database keeps their slashes escaped
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {/ \\/} [db_name $inst_name]]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $inst_name"
   }
