@@ -466,9 +466,6 @@ the last sign-off run of each level.
      -
      -
      - views_ocv
-     - not routed
-     - 195,442
-     - spare_place_1
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel
