@@ -33,13 +33,6 @@ CONVERTER_MAX = 4.3
 EARLY_MARGIN = 0.10
 EARLY_CELL = "sg13g2_buf_2"
 SOURCE_GAP = 0.5
-# channel leaf buffers whose registers all arrive more than this before the latest sink get a buffer
-# in front, which takes the spread of the channel's tree to about this figure
-LEAF_SPREAD = 0.28
-LEAF_CELL = "sg13g2_buf_2"
-# delay of one such buffer in front of a leaf buffer, per corner, and the hold kept above it
-LEAF_DELAY = {"slow": 0.11, "typ": 0.07, "fast": 0.05}
-LEAF_HOLD_MARGIN = 0.05
 
 
 def run(command, log, env):
@@ -77,8 +70,6 @@ def measure(project, level, db, spefs, work, tag, env, watch):
                                ECO_SLEW_BOUND=str(SLEW_TARGET), ECO_WATCH=" ".join(watch))
                 if corner == "slow" and mode == "wide":
                     session["ECO_CONES"] = "1"
-                if level == "channel" and mode == "wide":
-                    session["ECO_HOLD_PINS"] = "1"
                 command = ["openroad", "-no_init", "-threads", "1", "-exit",
                            f"{project}/flow/common/eco_timing.tcl"]
                 jobs[(corner, mode)] = (pool.submit(run, command, out.replace(".txt", ".log"), session), out)
@@ -91,7 +82,7 @@ def measure(project, level, db, spefs, work, tag, env, watch):
 
 def parse(path):
     figures = {"hold_end": [], "slew_pin": [], "limit_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
-               "delaybuf": {}, "cone": {}, "leaf": {}, "hold_pin": {}}
+               "delaybuf": {}, "cone": {}}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         key = fields[0]
@@ -107,9 +98,7 @@ def parse(path):
             figures[key].append((fields[1], float(fields[2]), fields[3], int(fields[4]), int(fields[5])))
         elif key in ("channel_clock", "channel_data"):
             figures.setdefault(key, {})[fields[1]] = (float(fields[2]), float(fields[3]))
-        elif key == "leaf":
-            figures[key][fields[1]] = fields[2]
-        elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf", "hold_pin"):
+        elif key in ("watch_setup", "watch_hold", "arrival", "delaybuf"):
             figures[key][fields[1]] = float(fields[2])
             if key == "arrival":
                 figures.setdefault("arrival_clocks", {})[fields[1]] = fields[3] if len(fields) > 3 else ""
@@ -177,40 +166,6 @@ def plan_skew(results):
                     arrival[pin] -= delay
                 changed = True
     return ["remove_buffer {%s}" % name for name in removed], arrival
-
-
-def plan_leaf_delays(results, arrival):
-    """Leaf buffers of the channel's register tree whose registers all arrive early get one or two
-    buffers in front, unless a register behind them has too little hold for the later clock."""
-    figures = results[("slow", "wide")]
-    ceiling = max(arrival.values())
-    floor = ceiling - LEAF_SPREAD
-    hold = {}
-    for corner in CORNERS:
-        for pin, slack in results[(corner, "wide")]["hold_pin"].items():
-            if "/" not in pin:
-                continue
-            inst = split_pin(pin)[0]
-            hold.setdefault(inst, {})[corner] = min(slack, hold.get(inst, {}).get(corner, slack))
-    leaves = {}
-    for pin, driver in figures["leaf"].items():
-        leaves.setdefault(driver, []).append(pin)
-    edits = []
-    for driver, pins in sorted(leaves.items()):
-        if not driver.startswith("clkbuf_") or not all(pin.endswith("/CLK") and pin in arrival for pin in pins):
-            continue
-        latest = max(arrival[pin] for pin in pins)
-        count = 0
-        while count < 2 and latest + count * LEAF_DELAY["slow"] < floor and \
-                latest + (count + 1) * LEAF_DELAY["slow"] <= ceiling - 0.02:
-            count += 1
-        for pin in pins:
-            slacks = hold.get(split_pin(pin)[0], {})
-            while count and any(slacks.get(corner, 1.0) < count * LEAF_DELAY[corner] + LEAF_HOLD_MARGIN
-                                for corner in CORNERS):
-                count -= 1
-        edits += ["clock_delay {%s} A %s" % (driver, LEAF_CELL)] * count
-    return edits
 
 
 def plan_limit_buffers(results):
@@ -344,7 +299,7 @@ def main():
     edits = plan_clock_buffers(before) + plan_limit_buffers(before)
     if args.level == "channel":
         removals, arrival = plan_skew(before)
-        edits += removals + plan_leaf_delays(before, arrival)
+        edits += removals
     if args.level == "top":
         edits += plan_frame_cells(before) + plan_early_sinks(before)
     removals = [line for line in edits if line.startswith("remove_buffer")]

@@ -81,13 +81,6 @@ if {$level eq "top" && $mode eq "wide"} {
   }
 }
 
-# hold slack at every endpoint below 0.2 ns, for the edits that move a capture clock later
-if {[info exists ::env(ECO_HOLD_PINS)]} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.2] {
-    emit hold_pin [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]]
-  }
-}
-
 # pins over Liberty's slew or capacitance limit
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -128,10 +121,6 @@ if {[info exists ::env(ECO_CONES)]} {
   foreach pin $clock_pins {
     set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
     emit arrival [get_full_name $pin] [format %.4f [get_property $pin arrival_max_rise]] [join $clocks ,]
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
-    if {[llength $drivers] == 1} {
-      emit leaf [get_full_name $pin] [get_full_name [get_cells -of_objects $drivers]]
-    }
   }
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
