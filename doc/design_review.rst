@@ -290,5 +290,5 @@ diodes and the spare cells. The rows give what the design does since.
    * - D7
      - The leaf rule and the spare cells were not in the plan, and a leaf delay in front of the converter port registers would eat their hold padding.
      - low
-     - The plan now describes both. The leaf rule leaves a leaf alone where any register behind it would come within 0.05 ns of a hold miss at any corner.
+     - The plan now describes both. The leaf rule was tried in run closure-4 and taken out, since its delays came out up to four times the planned figure and hold at the fast corner fell to -0.033 ns.
      - the channel's ECO report, the channel's sign-off hold

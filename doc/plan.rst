@@ -631,15 +631,15 @@ earlier, but the latest pins of that channel are capture registers on the
 main tree, so its spread stayed at 0.472 ns at the slow corner. That spread
 lies in the tree's lower levels, not along the channel: within every
 320 x 128 um tile the registers spread over up to 0.27 ns, and the latest
-317 sit behind branch buffers that drive up to 0.29 pF. The ECO stage
-therefore also puts one or two ``sg13g2_buf_2`` in front of each leaf buffer
-whose registers all arrive more than 0.28 ns before the channel's latest
-clock pin. A leaf is left alone where a register behind it, the converter
-port registers included, would come within 0.05 ns of a hold miss at any
-corner by the added delay, so the padding's hold stays in hand. Feeding the
+317 sit behind branch buffers that drive up to 0.29 pF. Feeding the
 channel's clock at the middle of a long edge would shorten the tree's top
 levels, but the spread lies below them, and the insertion delay of
-``smp_w`` already met 4.6 ns in run closure-3 (4.24 ns). At the top
+``smp_w`` already met 4.6 ns in run closure-3 (4.24 ns). A rule of the ECO
+stage that put ``sg13g2_buf_2`` in front of the leaf buffers of early
+registers was tried in run closure-4 and taken out: several leaves came
+out 0.41 ns later instead of 0.11 ns, the latest clock pin moved from 2.519
+to 2.637 ns, the spread fell only from 0.441 to 0.404 ns, and hold at the
+fast corner fell to -0.033 ns. At the top
 it put one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register in
 run closure-3, where the padding after the tree had read the hold about 1 ns
 better than sign-off (Verification, Frame strobe hold), and it puts a

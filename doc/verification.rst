@@ -332,8 +332,6 @@ session, routes the touched nets incrementally, and times the result again.
      - hold short of 0.15, 0.10 or 0.08 ns at the slow, typical or fast corner (top only)
    * - buffer in front of a sample clock pin
      - a register or FIFO SRAM of the top that arrives more than 0.10 ns before the median of the top's sample registers, and less than 0.5 ns before it, which leaves out the mux's own synchronizers (top only)
-   * - one or two ``sg13g2_buf_2`` in front of a leaf buffer
-     - every register behind the leaf arrives more than 0.28 ns before the channel's latest clock pin, after the removals above, as long as no register behind it falls within 0.05 ns of a hold miss at any corner by the added delay, taken as 0.11, 0.07 and 0.05 ns at the slow, typical and fast corners (channel only)
 
 The clock figures leave out register clock pins that no clock reaches.
 These are the spare flops, whose clock is tied, and in run spare-place-1
@@ -350,15 +348,10 @@ trunk and port buffers with the basis of the channel's converter window
 falls outside it. The stage stops only when the flow fails, since sign-off
 and flat timing judge the result.
 
-The leaf rule follows from where the channel's spread lies. In run
-closure-3 the registers of every 320 x 128 um tile of the channel spread
-over up to 0.27 ns at the slow corner, so the spread is in the tree's lower
-levels and not a gradient along the channel. The latest 317 registers
-(above 2.5 ns, mostly capture, delay line and readout) sit behind
-branch buffers that drive up to 0.29 pF, while 3,150 of the 3,956 arrive
-between 2.23 and 2.40 ns. Planned on run closure-3's routed channel, the
-rule puts 431 buffers in front of 416 leaves and predicts a spread of
-0.28 ns against 0.47 ns.
+A rule that put one or two ``sg13g2_buf_2`` in front of the channel's leaf
+buffers whose registers all arrived more than 0.28 ns before the latest was
+tried on the channel of run closure-4 and taken out (Design plan, Clock
+trees as built).
 
 Frame strobe hold
 ^^^^^^^^^^^^^^^^^
