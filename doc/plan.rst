@@ -932,7 +932,9 @@ its pin after global placement, so that the pin carries one buffer's input
 and the buffer drives the wire to the delay chain. Left to the placer, the
 buffers stood up to 250 um inside the channel, the pins carried 20 to 95 fF,
 and the top's port buffer took 0.10 to 0.54 ns to reach them at the slow
-corner (run closure-3).
+corner (run closure-3). Moved but left movable, they were pulled back up to
+140 um by the detailed placer's optimization, and the pins of run closure-4
+carried 3 to 56 fF, so they are now legalized at the pins and held there.
 
 The two-port SRAMs do not fit the 566 um width of the top region unrotated.
 After rotation their Metal4 supply pins run horizontally. The APB registers

@@ -25,4 +25,13 @@ foreach bterm [$block getBTerms] {
 if {$moved != 65} {
   error "input buffers: moved $moved port buffers, expected 65"
 }
-puts "input buffers: $moved converter port buffers beside their pins"
+
+# Left movable, the detailed placer's optimization pulled them back toward their loads, up to 140 um
+# inside, and the pins carried up to 56 fF again (run closure-4). They are legalized here and held.
+detailed_placement
+foreach bterm [$block getBTerms] {
+  if {[string match cnv_* [$bterm getName]]} {
+    [[lindex [[$bterm getNet] getITerms] 0] getInst] setPlacementStatus FIRM
+  }
+}
+puts "input buffers: $moved converter port buffers beside their pins, held in place"
