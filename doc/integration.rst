@@ -681,11 +681,13 @@ What the chip must guarantee
 Not checked or not met
 ----------------------
 
-* Both levels pass sign-off in run closure-3, and flat timing meets
-  the insertion and skew targets (4.236 ns and 0.532 ns at the slow
-  corner against 5.1 ns and 0.6 ns). The closure budgets of 4.6 ns and
-  0.45 ns are not met, and the worst flat setup path, from ``cnv_tx_1[20]``
-  into channel 1, has 3 ps to spare.
+* Release 1.1 (run closure-3) passes sign-off at both levels. Run
+  closure-4, the candidate for release 1.2, is not signed off: the
+  channel's sign-off is open on the extracted wiring of one spare tie net,
+  flat timing fails on that net and on two clock pins 2 ps over the clock
+  figure, and the skew budget of 0.45 ns is missed (0.527 ns). Its flat
+  setup and hold are +0.569 and +0.055 ns, and every converter path keeps
+  at least 0.10 ns of both.
 * Through the channel's timing views the top's sign-off reads every
   converter input within 0.011 ns of flat timing, the other inputs within
   0.014 ns and every output within 0.025 ns, in every mode and corner (run
@@ -710,12 +712,9 @@ Not checked or not met
   OpenSTA will not see them. Flat timing measures them on the block.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
-* The channel's east input diodes were placed and routed on a copy of run
-  closure-3's channel only (run channel-diodes-trial, 0 DRC and 0 antenna
-  violations). On run closure-3's views the
-  abstract check of the channel fails, because six of the top's nets into
-  the channels' control inputs break the cumulative area rule on Metal3 or
-  Metal4 once their gate area is known. With the areas of that copy the
-  check passes. The full rebuild of both levels with the diodes has not
-  been run.
+* The channel's east input diodes are not in the layout of run closure-4.
+  With them, and with the rows between the last SRAM and the east pins
+  crowded by the slew repair, the channel's global route overflowed there.
+  They were placed and routed on a copy of run closure-3's channel only
+  (run channel-diodes-trial, 0 DRC and 0 antenna violations).
 * No chip-level IR-drop or timing run has been made with these views.

@@ -411,6 +411,72 @@ the last sign-off run of each level.
      - 0
      - 226,662
      - closure_3
+   * - closure-4-grt-1
+     - channel
+     - global route, stopped after repair (GRT-0232)
+     - +0.68 (flow)
+     -
+     -
+     - +0.10 (flow)
+     - 46 gcells
+     -
+     -
+     - closure_4
+   * - closure-4-grt-2
+     - channel
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     -
+     - 9
+     -
+     -
+     - closure_4
+   * - closure-4-grt-3
+     - channel
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     -
+     - 4
+     -
+     -
+     - closure_4
+   * - closure-4-grt-4
+     - channel
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     -
+     - 3
+     -
+     -
+     - closure_4
+   * - closure-4
+     - channel
+     - GDS, sign-off open on parasitics
+     - +0.569
+     -
+     -
+     - +0.054
+     - 0
+     - 0
+     - 601,287
+     - closure_4
+   * - closure-4
+     - top
+     - TOP_STAGE
+     - TOP_WNS
+     -
+     -
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - TOP_AREA
+     - closure_4
    * - channel-diodes-trial
      - channel
      - detailed route

@@ -15,16 +15,16 @@ dpdcap_channel,timed_endpoints,32451
 dpdcap_channel,wire_length_um,1.55484e+06
 dpdcap_top,bench_set_link_cycles,4118
 dpdcap_top,bench_strobe_latency_cycles,6
-dpdcap_top,cell_area_um2,226662
+dpdcap_top,cell_area_um2,232143
 dpdcap_top,core_area_um2,7.09154e+06
 dpdcap_top,die_area_um2,7.30976e+06
 dpdcap_top,excepted_endpoints,676
 dpdcap_top,exceptions,18
-dpdcap_top,hold_slack_ns,0.066626
+dpdcap_top,hold_slack_ns,0.054701
 dpdcap_top,max_delays_ns,56.04
 dpdcap_top,period_ns,8.68
-dpdcap_top,power_mw,242.171
-dpdcap_top,setup_slack_ns,0.456775
+dpdcap_top,power_mw,20.5206
+dpdcap_top,setup_slack_ns,0.614029
 dpdcap_top,synth_cells,7006
 dpdcap_top,timed_endpoints,13235
-dpdcap_top,wire_length_um,1.0219e+06
+dpdcap_top,wire_length_um,1.02298e+06
