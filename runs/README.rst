@@ -468,14 +468,14 @@ the last sign-off run of each level.
      - closure_4
    * - closure-4
      - top
-     - TOP_STAGE
-     - TOP_WNS
+     - GDS, sign-off run without its DRC and LVS results
+     - +0.614
      -
      -
-     - TOP_HOLD
+     - +0.055
      - 0
-     - TOP_DRC
-     - TOP_AREA
+     -
+     - 232,143
      - closure_4
    * - channel-diodes-trial
      - channel

@@ -48,6 +48,7 @@ Channel
    * - detailed route violations
      - 0
      - 0
+
 Channel global route
 --------------------
 
@@ -306,3 +307,72 @@ Own checks
 
 The views check was run by its own commands after ``make -k own-checks``,
 since its target depends on flat timing, which failed.
+
+Sign-off
+--------
+
+The figures of both levels were renewed in ``runs/signoff.csv`` with
+``--only slack,size,power,routing,placement --record`` before their full
+runs, since closure-4 moved them by more than the record check's 2%.
+
+``dpdcap_channel``: SIGNOFF OPEN, 29 passed, open on ``parasitics``
+(``spare_32_low``, pending), not applicable: frozen, rebuilt, levels,
+faults. Setup and hold per mode (slow, typical, fast, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - wide
+     - +0.569 / +0.234
+     - +2.499 / +0.127
+     - +3.141 / +0.054
+   * - narrow
+     - +6.772 / +0.234
+     - +7.875 / +0.127
+     - +8.504 / +0.054
+   * - shift
+     - +20.616 / +0.234
+     - +21.719 / +0.127
+     - +22.348 / +0.054
+
+DRC 0, LVS clean, antenna and electrical pass, IR drop 0.028% on VSS and
+0.025% on VDD, 36,952 placed cells, die 1,309,961 um2.
+
+``dpdcap_top``: every check that had reported when this record was written
+passed, among them slack, electrical, clocks, parasitics, antenna, grid,
+IR, crossings, equivalence, the benches, coverage and mutants. DRC (with
+the latch-up deck), LVS, levels, record, goals and faults were still
+running. Setup and hold per mode (slow, typical, fast, ns), through the
+channel's new views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - wide
+     - +0.874 / +0.125
+     - +2.308 / +0.167
+     - +2.806 / +0.055
+   * - narrow
+     - +0.614 / +0.125
+     - +2.528 / +0.167
+     - +3.594 / +0.055
+   * - shift
+     - +2.507 / +0.125
+     - +2.969 / +0.167
+     - +3.265 / +0.055
+
+IR drop 0.091% on VSS and 0.079% on VDD, 11,072 placed cells, die
+7,309,764 um2. The top's ``levels`` check can only be open, since the
+channel's run is.
+
+Not run: ``make signoff`` from an empty build folder at the landed commit,
+whose flow also holds the channel's port buffers at their pins, which this
+layout does not.
