@@ -16,7 +16,10 @@ The run used the build folder of release 1.1's clean rebuild, so synthesis
 of both levels was reused where its inputs had not changed. The channel ran
 from its floorplan; the top ran from synthesis on the channel's new views,
 through its ECO stage, and then ``make signoff``. Detailed routing used
-eight threads, the rest of the flow four.
+eight threads, the rest of the flow four. The layout is that of the flow at
+commit def1460, whose stamps match it. Commit f4d8954 then changed the
+channel's placement (the port buffers held at their pins), so ``make``
+after it would rebuild both levels.
 
 Channel
 -------

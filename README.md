@@ -15,8 +15,8 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 Release 1.1 (run closure-3, commit e0e8512) is the signed-off layout: both
 levels said SIGNOFF PASS, and `make signoff` from an empty build folder
-reproduced it. Run closure-4 is the candidate for release 1.2. It rebuilt
-both levels with the converter window taken from the routed top, the SDC
+reproduced it. Run closure-4 is the candidate for release 1.2, the layout
+of the flow at commit def1460. It rebuilt both levels with the converter window taken from the routed top, the SDC
 slew limits, root buffers and repeaters on the clock root wires, spare
 cells, the frame strobe padding timed as sign-off times it, and new timing
 views and abstracts. It is not signed off: the channel's sign-off is open
