@@ -350,7 +350,10 @@ Known weaknesses
   layout of run closure-3. A strobe that leaves the gap between channels 1
   and 2, or gains neighbours there, extracts differently, and the agreement
   within 0.05 ns rests on the clock tree's errors cancelling after the tree.
-  No rebuild has used the fixed padding yet.
+  A replay of the top from the clock tree stage through detailed routing
+  with the fix read +0.503, +0.394 and +0.354 ns after the tree and +0.530,
+  +0.421 and +0.375 ns on the routed layout in the wide mode, but neither
+  the ECO stage nor sign-off has run on a layout with the fix.
 * The channel rebuilt from unchanged synthesis, configuration and hooks in
   run closure-3 did not repeat the layout of run closure-2: its two slow
   clock pins were gone, its clock spread was 0.472 ns against 0.574 ns, and

@@ -121,11 +121,39 @@ The padding hook itself was run in a session set up as the clock tree stage sets
 
 The second row ends with 2.97 ns of setup at the slow corner.
 
+The top's clock tree and global route stages were then replayed with the fix from the release's
+3_place.odb in a scratch folder. The tree and its balance came out as in the release (24 balance
+cells, channel pins at 2.121, 2.055, 2.030 and 2.091 ns), and the padding read and added as in the
+second row::
+
+    frame padding round 1: hold slow -2.203, typ -1.300, fast -0.810, slow setup 6.110
+    frame padding round 6: hold slow 0.503, typ 0.394, fast 0.354, slow setup 2.974
+    frame padding: 5 cells of sg13g2_dlygate4sd3_1
+    [INFO RSZ-0032] Inserted 171 hold buffers.
+    frame strobe hold at global route: slow 0.426, typ 0.372, fast 0.360
+
+The stock repair inserted three hold buffers fewer than in the release, where three of its 174 had
+gone on the strobe. The replay went on through detailed routing (5_2_route, 0 violations at four
+threads), and that layout was extracted and timed as the ECO stage times it, wide mode, one corner
+a session:
+
+=======================================  ========  ========  ========
+View (ns)                                Slow      Typical   Fast
+=======================================  ========  ========  ========
+padding after the tree, last reading     +0.503    +0.394    +0.354
+global route report                      +0.426    +0.372    +0.360
+routed, sign-off's view                  +0.530    +0.421    +0.375
+=======================================  ========  ========  ========
+
+The padding's figure is 0.021 to 0.027 ns below the routed one, and the global route figure 0.104 ns
+below it at the slow corner. The ECO stage's margins (0.15, 0.10 and 0.08 ns) are met, so it would
+add no cell in front of the strobe.
+
 Not run or weak
 ---------------
 
-- No rebuild ran with the fix. The padding's figure after a rebuild still has to be compared with
-  the ECO stage's figure before its edits.
+- The replay stopped after detailed routing. Neither the ECO stage nor ``signoff`` has run on a
+  layout with the fix, and only the wide mode was timed on it.
 - Terms were split at the slow corner only. The typical and fast corners were compared as totals.
 - The strobe's figures rest on this one layout. After the tree the capture clock agrees only in
   total, since the trunk net into ``wire2875`` reads 0.06 ns late and the tree buffers read a few

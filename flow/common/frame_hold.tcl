@@ -1,7 +1,7 @@
 # frame strobe slack at each corner
 # The strobe crosses the empty gap between channels 1 and 2 on Metal3, where its nets extract at
 # 0.079 fF/um and 0.44 ohm/um, against the platform's 0.173 fF/um for signal wires and 0.183 fF/um for
-# Metal3. On the platform's figures the strobe's hold read 0.78 ns better than sign-off at the slow
+# Metal3. On the platform's figures the strobe's hold read 0.8 ns better than sign-off at the slow
 # corner (run closure-3), so the nets of its data path are estimated again on their own figures before
 # it is timed. Every other net, the clock tree included, keeps the flow's own estimate.
 set ::frame_wire {resistance 0.44e-3 capacitance 0.079e-3}
