@@ -18,8 +18,9 @@ from its floorplan; the top ran from synthesis on the channel's new views,
 through its ECO stage, and then ``make signoff``. Detailed routing used
 eight threads, the rest of the flow four. The layout is that of the flow at
 commit def1460, whose stamps match it. Commit f4d8954 then changed the
-channel's placement (the port buffers held at their pins), so ``make``
-after it would rebuild both levels.
+channel's placement (the port buffers held at their pins), and a later
+commit reworded a comment of the top's frame padding hook, so ``make``
+after them would rebuild both levels.
 
 Channel
 -------
