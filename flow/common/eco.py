@@ -82,7 +82,7 @@ def measure(project, level, db, spefs, work, tag, env, watch):
 
 def parse(path):
     figures = {"hold_end": [], "slew_pin": [], "limit_pin": [], "watch_setup": {}, "watch_hold": {}, "arrival": {},
-               "delaybuf": {}, "cone": {}}
+               "delaybuf": {}, "cone": {}, "partial": []}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         key = fields[0]
@@ -90,7 +90,7 @@ def parse(path):
             figures[key] = float(fields[1])
         elif key in ("clock_pins", "slew_over"):
             figures[key] = int(fields[1])
-        elif key == "limit_pin":
+        elif key in ("limit_pin", "partial"):
             figures[key].append(fields[1])
         elif key == "hold_end":
             figures[key].append((fields[1], float(fields[2])))
@@ -172,6 +172,12 @@ def plan_limit_buffers(results):
     """A net with a pin over Liberty's slew or capacitance limit gets a buffer beside its driver."""
     pins = sorted({pin for figures in results.values() for pin in figures["limit_pin"]})
     return ["drive_buffer {%s} %s" % split_pin(pin) for pin in pins]
+
+
+def plan_reroutes(results):
+    """A net that the extractor leaves partly annotated is routed again."""
+    nets = sorted({net for figures in results.values() for net in figures["partial"]})
+    return ["reroute_net {%s}" % net for net in nets]
 
 
 def plan_early_sinks(results):
@@ -296,7 +302,7 @@ def main():
     before = measure(project, args.level, before_db, extract(project, before_db, f"{work}/before.spef", work, env),
                      work, "before", env, watch)
 
-    edits = plan_clock_buffers(before) + plan_limit_buffers(before)
+    edits = plan_clock_buffers(before) + plan_limit_buffers(before) + plan_reroutes(before)
     if args.level == "channel":
         removals, arrival = plan_skew(before)
         edits += removals
@@ -340,6 +346,9 @@ def main():
     limits = sorted({pin for figures in after.values() for pin in figures["limit_pin"]})
     if limits:
         problems.append(f"{len(limits)} pins over a slew or capacitance limit: {' '.join(limits[:5])}")
+    partial = sorted({net for figures in after.values() for net in figures["partial"]})
+    if partial:
+        problems.append(f"{len(partial)} nets partly annotated by the extraction: {' '.join(partial[:5])}")
     if args.level == "top":
         lines, converter_problems = check_converter(after, converter_basis(project))
         report += ["", "converter basis:"] + ["  " + line for line in lines]

@@ -173,6 +173,30 @@ proc clock_delay {inst_name pin_name cell} {
   puts "eco: clock delay [$buffer getName] in front of $inst_name/$pin_name"
 }
 
+# A net is routed again from scratch. Its last load is disconnected and connected again, so that the
+# incremental global route takes the net up, with the load's and the net's dont_touch lifted for that moment.
+proc reroute_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {/ \\/} [db_name $name]]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  set iterm [lindex [$net getITerms] end]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  set net_held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
+  lappend ::eco_nets $net
+  puts "eco: $name routed again"
+}
+
 # hold cells in a chain in front of one data pin
 proc hold_cells {inst_name pin_name cell count} {
   set load [find_iterm $inst_name $pin_name]

@@ -40,6 +40,34 @@ proc slack_of {paths} {
   return [format %.4f [get_property [lindex $paths 0] slack]]
 }
 
+# Nets whose extracted network leaves a load on a wire piece joined to nothing, by their driver's net.
+# In run closure-4 the extractor's ordering of one spare tie net's wire left one input so, while LVS
+# found the net whole; sign-off's parasitics check fails on such a net.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      error "eco timing: no net of the partly annotated driver $name"
+    }
+    emit partial [get_full_name $net]
+  }
+}
+if {$section eq ""} {
+  error "eco timing: no annotation report"
+}
+
 # worst slack of the mode
 emit setup [slack_of [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]
 emit hold [slack_of [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]]

@@ -76,4 +76,12 @@ proc apb_shift {} {
 balance link [[$block findInst u_clocking/u_lnk_scan_mux/u_cell] findITerm A1] sample_shift link_shift
 balance apb [[$block findInst u_clocking/u_pclk_scan_mux/u_cell] findITerm A1] sample_shift apb_shift
 puts "clock balance: $::balance_added cells"
+# The chains are held where the legalizer put them. In run closure-4 the detailed placer's optimization
+# later pulled the root chain's buf_16 125 um away from the delay cell in front of it, which then drove
+# that wire with 0.252 ns of clock slew at the slow corner.
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
