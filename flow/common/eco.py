@@ -143,29 +143,38 @@ def plan_clock_buffers(results):
 
 
 def plan_skew(results):
-    """Balancing buffers whose whole cone arrives late come out, as long as the cone stays at or above
-    the median arrival, so no register becomes early by it."""
+    """Delay buffers of the tree builder's latency balancing come out of the channel's sample tree, one
+    at a time, each time the one that lowers the latest register arrival most, as long as no register of
+    its cone then arrives before the earliest register of the tree. The tree builder's chains of
+    balancing buffers in front of some gated branches overshoot: in run closure-4 the latest registers
+    sat behind five of them, 0.44 ns after the earliest. With the median as the floor instead, the rule
+    took out four buffers and left the spread at 0.438 ns; with the earliest register as the floor it
+    took out four others and left 0.310 ns, with hold at +0.041 ns at the fast corner (run skew-trim-1).
+    Hold repair does not follow, so the stage's own measurement after the edits is the guard."""
     figures = results[("slow", "wide")]
     arrival = dict(figures["arrival"])
     if not arrival or not figures["delaybuf"]:
         sys.exit("eco: no clock arrivals or balancing buffers measured")
-    floor = statistics.median(arrival.values())
+    floor = min(arrival.values())
     removed = []
-    changed = True
-    while changed:
-        changed = False
-        # the buffers nearest the root have the largest cones and go first
-        for name in sorted(figures["delaybuf"], key=lambda item: -len(figures["cone"].get(item, []))):
-            cone = figures["cone"].get(name, [])
-            if name in removed or not cone:
+    while True:
+        latest = max(arrival.values())
+        best = None
+        for name, delay in figures["delaybuf"].items():
+            cone = [pin for pin in figures["cone"].get(name, []) if pin in arrival]
+            if name in removed or not cone or min(arrival[pin] for pin in cone) - delay < floor:
                 continue
-            delay = figures["delaybuf"][name]
-            if min(arrival[pin] for pin in cone) - delay >= floor:
-                removed.append(name)
-                for pin in cone:
-                    arrival[pin] -= delay
-                changed = True
-    return ["remove_buffer {%s}" % name for name in removed], arrival
+            inside = set(cone)
+            rest = [time for pin, time in arrival.items() if pin not in inside]
+            after = max([arrival[pin] - delay for pin in cone] + rest)
+            if after < latest - 1e-4 and (best is None or after < best[0]):
+                best = (after, name)
+        if best is None:
+            return ["remove_buffer {%s}" % name for name in removed], arrival
+        removed.append(best[1])
+        for pin in figures["cone"][best[1]]:
+            if pin in arrival:
+                arrival[pin] -= figures["delaybuf"][best[1]]
 
 
 def plan_limit_buffers(results):
