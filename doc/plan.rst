@@ -595,7 +595,11 @@ placed top's pins stood at 2.00 to 2.10 ns, against 2.73 to 2.83 ns before
 (runs top-cts-trial-3 and top-cts-trial-2). A chain between the sample root and every
 other load then delays the whole top tree, registers, clock gates and FIFO
 SRAM clocks alike, until its mean latency equals a channel pin's plus the
-channel's own. In ``shift`` the link and APB trees are brought to the
+channel's own. The chain's cells are held (FIRM) where the legalizer put
+them: in run closure-4 the detailed placer's optimization later pulled its
+first ``sg13g2_buf_16`` 125 um away from the ``sg13g2_dlygate4sd3_1`` in
+front of it, which then drove that wire at 0.252 ns of transition at the
+slow corner, over the clock figure of 0.25 ns. In ``shift`` the link and APB trees are brought to the
 sample tree by delay on the ``scan_clk`` inputs of their scan muxes, which
 leaves their functional latency unchanged. That delay is sized by the flow
 after the ``scan_clk`` root below is in place, so it follows the earlier
@@ -623,12 +627,23 @@ wire, and an ``sg13g2_buf_16`` beside the link and APB scan muxes drives
 their trees.
 
 After routing, the ECO stage of each level (Verification, ECO stage) times
-the layout as sign-off does and edits it. In the channel it takes out the
-balancing buffers of the SRAM and readout branches whose whole cone still
-arrives at or above the median register arrival without them. In run
-closure-3 it removed three, which brought 195 clock pins 0.07 to 0.18 ns
-earlier, but the latest pins of that channel are capture registers on the
-main tree, so its spread stayed at 0.472 ns at the slow corner. That spread
+the layout as sign-off does and edits it. In the channel it takes out
+balancing buffers that the tree builder put in front of gated branches.
+Up to run closure-4 it took out those whose whole cone still arrived at or
+above the median register arrival without them. In run closure-3 it
+removed three, which brought 195 clock pins 0.07 to 0.18 ns earlier, but
+the latest pins of that channel are capture registers on the main tree, so
+its spread stayed at 0.472 ns at the slow corner. In run closure-4 the
+latest registers (``u_txdelay`` stage registers and ``u_fracfilter``
+partial sums) sat behind chains of up to five ``sg13g2_buf_16`` balancing
+buffers and a clock gate, 0.44 ns after the earliest. The rule now takes
+out, one at a time, the balancing buffer that lowers the latest arrival
+most, as long as no register of its cone then arrives before the earliest
+register of the tree. On closure-4's routed channel it took out four
+buffers, and the spread fell from 0.441 to 0.310 ns, with hold at
++0.041 ns at the fast corner and setup at +0.561 ns (run skew-trim-1), where
+the median rule had left 0.438 ns. No hold repair follows the removal, so
+the stage's own timing after the edits is the guard. That spread
 lies in the tree's lower levels, not along the channel: within every
 320 x 128 um tile the registers spread over up to 0.27 ns, and the latest
 317 sit behind branch buffers that drive up to 0.29 pF. Feeding the

@@ -327,11 +327,24 @@ session, routes the touched nets incrementally, and times the result again.
    * - buffer beside a driver
      - a pin of its net over Liberty's slew or capacitance limit
    * - balancing buffer removed
-     - the whole clock cone behind it still arrives at or above the median register arrival without it (channel only)
+     - it lowers the latest register arrival of the sample tree most of all balancing buffers, and no register of its cone then arrives before the earliest register of the tree; repeated until none lowers it (channel only)
+   * - net routed again from scratch
+     - the extraction leaves part of its wire joined to none of the net's other pieces, so that a load is partly annotated
    * - hold cells in front of the frame strobe register
      - hold short of 0.15, 0.10 or 0.08 ns at the slow, typical or fast corner (top only)
    * - buffer in front of a sample clock pin
      - a register or FIFO SRAM of the top that arrives more than 0.10 ns before the median of the top's sample registers, and less than 0.5 ns before it, which leaves out the mux's own synchronizers (top only)
+
+In run closure-4 the extraction of the channel's spare tie net
+``spare_32_low`` left the input of ``spare_32_inv_0`` on a Metal2 piece
+joined to nothing, in the flow's SPEF and in sign-off's alike, while LVS
+found the net whole: the router had written the net as separate pieces
+that meet only at their end points, and the extractor's ordering of them
+dropped one joint. Routed again alone on that database, the net came out
+whole with no routing violation (run closure-4, and the ECO stage of run
+skew-trim-1, which found the net partly annotated in every mode and corner
+before its edits and in none after). A net that is still partly annotated
+after the edits is listed under "still failing" in the stage's report.
 
 The clock figures leave out register clock pins that no clock reaches.
 These are the spare flops, whose clock is tied, and in run spare-place-1
