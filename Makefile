@@ -257,7 +257,9 @@ abstract-check: views
 	$(ABSTRACT_CHECK) channel $(VIEWS)/dpdcap_channel/dpdcap_channel.lef $(CHANNEL_LEF_CHECK) --out build/abstract_check/channel
 
 # sign-off of both levels and the project's own checks, from a clean checkout
-# The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off.
+# The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off. The
+# top's sign-off waits for the channel's, whose report it reads: the level check, the channel's power,
+# and DRC and LVS of the channel's GDS, which it then takes as checked.
 SIGNOFF_OUT := build/signoff
 TESTS_OUT := build/tests
 SIGNOFF_FLAGS ?=
@@ -266,16 +268,15 @@ signoff: finish-channel
 	status=0; \
 	signoff run signoff/dpdcap_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_channel \
 	  > $(SIGNOFF_OUT)/dpdcap_channel.log 2>&1 & channel=$$!; \
-	if $(MAKE) --no-print-directory finish-top; then \
+	if $(MAKE) --no-print-directory finish-top; then top=1; else top=0; status=1; fi; \
+	wait $$channel || status=1; \
+	cat $(SIGNOFF_OUT)/dpdcap_channel.log; \
+	if [ $$top = 1 ]; then \
 	  $(MAKE) --no-print-directory -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
 	  signoff run signoff/dpdcap_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
 	  wait $$own || status=1; \
 	  cat $(SIGNOFF_OUT)/own_checks.log; \
-	else \
-	  status=1; \
 	fi; \
-	wait $$channel || status=1; \
-	cat $(SIGNOFF_OUT)/dpdcap_channel.log; \
 	exit $$status
 
 # own checks, each with the bad input that it must reject

@@ -1,30 +1,30 @@
 name,figure,value
 dpdcap_channel,bench_set_link_cycles,4118
 dpdcap_channel,bench_strobe_latency_cycles,6
-dpdcap_channel,cell_area_um2,601287
+dpdcap_channel,cell_area_um2,601200
 dpdcap_channel,core_area_um2,1.28573e+06
 dpdcap_channel,die_area_um2,1.30996e+06
 dpdcap_channel,excepted_endpoints,0
 dpdcap_channel,exceptions,6
-dpdcap_channel,hold_slack_ns,0.053826
+dpdcap_channel,hold_slack_ns,0.062554
 dpdcap_channel,period_ns,8.68
-dpdcap_channel,power_mw,55.3171
-dpdcap_channel,setup_slack_ns,0.568756
+dpdcap_channel,power_mw,55.3471
+dpdcap_channel,setup_slack_ns,0.586411
 dpdcap_channel,synth_cells,31426
 dpdcap_channel,timed_endpoints,32451
-dpdcap_channel,wire_length_um,1.55484e+06
+dpdcap_channel,wire_length_um,1.55252e+06
 dpdcap_top,bench_set_link_cycles,4118
 dpdcap_top,bench_strobe_latency_cycles,6
-dpdcap_top,cell_area_um2,232143
+dpdcap_top,cell_area_um2,233707
 dpdcap_top,core_area_um2,7.09154e+06
 dpdcap_top,die_area_um2,7.30976e+06
 dpdcap_top,excepted_endpoints,676
 dpdcap_top,exceptions,18
-dpdcap_top,hold_slack_ns,0.054701
+dpdcap_top,hold_slack_ns,0.10191
 dpdcap_top,max_delays_ns,56.04
 dpdcap_top,period_ns,8.68
-dpdcap_top,power_mw,20.5206
-dpdcap_top,setup_slack_ns,0.614029
+dpdcap_top,power_mw,241.557
+dpdcap_top,setup_slack_ns,0.664256
 dpdcap_top,synth_cells,7006
 dpdcap_top,timed_endpoints,13235
-dpdcap_top,wire_length_um,1.02298e+06
+dpdcap_top,wire_length_um,1.02876e+06
