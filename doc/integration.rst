@@ -12,7 +12,8 @@ Interface specification, and the structure and budgets behind it in the
 Design plan.
 
 Figures marked with a run come from that layout and will change with the
-next one. Run closure-3 is the layout of release 1.1, at both levels. Figures
+next one. Run closure-5 is the layout of release 1.2, at both levels, and
+run closure-3 that of release 1.1. Figures
 marked top-route-3 or channel-route-3 come from the first full pass and
 were not read again since.
 
@@ -181,10 +182,12 @@ The sample clock's latency builds up as follows at the slow corner in
    * - channel registers from ``smp_clk``
      - 1.73 to 2.27 more (0.82 to 1.07 at the fast corner)
 
-The top's own sample registers are balanced to the channels' registers. The
-insertion limit of 5.1 ns is met (4.55 ns at the slow corner), and the skew
-limit of 0.6 ns is missed (0.70 ns), as listed under Not checked or not
-met.
+The top's own sample registers are balanced to the channels' registers. In
+run closure-5 the insertion delay of ``smp_w`` is 4.319 ns and its skew
+0.448 ns at the slow corner (limits 5.1 and 0.6 ns); in ``shift``
+``scan_clk`` reaches 3.964 ns with 0.492 ns of skew. The channel
+registers' span above is that of run closure-3; in run closure-5 it is
+1.77 to 2.18 ns at the slow corner and 0.81 to 1.03 ns at the fast one.
 
 Resets
 ------
@@ -681,13 +684,17 @@ What the chip must guarantee
 Not checked or not met
 ----------------------
 
-* Release 1.1 (run closure-3) passes sign-off at both levels. Run
-  closure-4, the candidate for release 1.2, is not signed off: the
-  channel's sign-off is open on the extracted wiring of one spare tie net,
-  flat timing fails on that net and on two clock pins 2 ps over the clock
-  figure, and the skew budget of 0.45 ns is missed (0.527 ns). Its flat
-  setup and hold are +0.569 and +0.055 ns, and every converter path keeps
-  at least 0.10 ns of both.
+* Release 1.2 (run closure-5) passes sign-off at both levels and every own
+  check. Its flat setup and hold are +0.586 and +0.063 ns, and every
+  converter path keeps at least 0.80 ns of setup and 0.41 ns of hold. The
+  skew of ``scan_clk`` in ``shift`` (0.492 ns) is over the closure budget
+  of 0.45 ns, though within the 0.6 ns limit, and the latest channel clock
+  pin lies 30 ps past the converter window's basis at the slow corner.
+* On run closure-5 the channel's pins in the top read within 0.007 ns of
+  flat timing at the inputs (0.015 ns at the scan inputs in ``shift``) and
+  0.022 ns at the outputs, and the worst converter path within 0.005 ns
+  (views check). The figures of run views-ocv below are those of
+  closure-3.
 * Through the channel's timing views the top's sign-off reads every
   converter input within 0.011 ns of flat timing, the other inputs within
   0.014 ns and every output within 0.025 ns, in every mode and corner (run
@@ -712,7 +719,8 @@ Not checked or not met
   OpenSTA will not see them. Flat timing measures them on the block.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
-* The channel's east input diodes are not in the layout of run closure-4.
+* The channel's east input diodes are not in the layouts of runs closure-4
+  and closure-5.
   With them, and with the rows between the last SRAM and the east pins
   crowded by the slew repair, the channel's global route overflowed there.
   They were placed and routed on a copy of run closure-3's channel only

@@ -477,6 +477,39 @@ the last sign-off run of each level.
      -
      - 232,143
      - closure_4
+   * - skew-trim-1
+     - channel
+     - ECO stage on a copy of closure-4's routed channel
+     - +0.561 (ECO timing)
+     -
+     -
+     - +0.041 (ECO timing)
+     - 0
+     - 0
+     -
+     - skew_trim_1
+   * - closure-5
+     - channel
+     - GDS, sign-off: all checks pass but a stale pending row
+     - +0.586
+     -
+     -
+     - +0.063
+     - 0
+     - 0
+     - 601,200
+     - closure_5
+   * - closure-5
+     - top
+     - GDS, sign-off: all checks pass but the level row and the recorded power
+     - +0.664
+     -
+     -
+     - +0.102
+     - 0
+     - 0
+     - 233,707
+     - closure_5
    * - channel-diodes-trial
      - channel
      - detailed route
