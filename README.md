@@ -13,16 +13,10 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.1 (run closure-3, commit e0e8512) is the signed-off layout: both
-levels said SIGNOFF PASS, and `make signoff` from an empty build folder
-reproduced it. Run closure-4 is the candidate for release 1.2, the layout
-of the flow at commit def1460. It rebuilt both levels with the converter window taken from the routed top, the SDC
-slew limits, root buffers and repeaters on the clock root wires, spare
-cells, the frame strobe padding timed as sign-off times it, and new timing
-views and abstracts. It is not signed off: the channel's sign-off is open
-on one spare tie net whose extracted wiring is broken, flat timing fails on
-that net and on two clock pins 2 ps over the clock slew figure, and the
-skew budget of 0.45 ns is not met (Open, below).
+Release 1.2 is the layout of run closure-5, built by `make signoff` from an
+empty build folder at commit 55b7f05, where both levels said SIGNOFF PASS
+and every own check passed (runs/closure_5.rst). Release 1.1 (run
+closure-3) is the previous signed-off layout.
 
 ## Targets
 
@@ -32,24 +26,24 @@ through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
 each corner.
 
-| target | limit | closure-4 (candidate 1.2) | closure-3 (release 1.1) |
+| target | limit | closure-5 (release 1.2) | closure-3 (release 1.1) |
 |---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.569 ns, top +0.614 ns (narrow, slow); flat +0.569 ns | channel +0.546 ns, top +0.457 ns; flat +0.003 ns |
-| hold, all modes and corners | no negative slack | channel +0.054 ns, top +0.055 ns (fast); flat +0.055 ns | channel +0.043 ns, top +0.067 ns; flat +0.038 ns |
-| converter paths, flat | 0.10 ns of setup and hold | setup +1.114 ns (`cnv_tx[10]` of channel 0, wide, slow), hold +0.433 ns (fast); frame strobe hold +0.179 ns | setup +0.003 ns |
-| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.435 ns `smp_w`, 4.076 ns `scan_clk` | flat 4.236 ns, 4.664 ns |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.527 ns `smp_w` slow, 0.241 ns fast; `scan_clk` 0.547 ns | flat 0.532 ns, 0.319 ns; 0.548 ns |
-| stages of the sample tree, slow / fast | | mux 0.81 / 0.34 ns, trunk 1.11 to 1.22 / 0.47 to 0.52 ns, channel 1.77 to 2.31 / 0.81 to 1.05 ns | mux 0.76 / 0.32 ns, trunk 1.04 to 1.11 / 0.44 to 0.49 ns, channel 1.73 to 2.27 / 0.82 to 1.07 ns |
+| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns | channel +0.546 ns, top +0.457 ns; flat +0.003 ns |
+| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns | channel +0.043 ns, top +0.067 ns; flat +0.038 ns |
+| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns | setup +0.003 ns |
+| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.236 ns, 4.664 ns |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow | flat 0.532 ns, 0.319 ns; 0.548 ns |
+| stages of the sample tree, slow / fast | | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns | mux 0.76 / 0.32 ns, trunk 1.04 to 1.11 / 0.44 to 0.49 ns, channel 1.73 to 2.27 / 0.82 to 1.07 ns |
 | electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass | passed Liberty's limits; 103 and 44 nets over 0.86 ns |
-| clock-network slew, SDC, flat | 0.25 ns at every pin and corner | 2 pins over at slow (0.252 ns, a balancing cell of the top) | 15 over at slow (0.409 ns) |
+| clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | 15 over at slow (0.409 ns) |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
-| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.028% VSS, 0.025% VDD; top 0.091% VSS, 0.079% VDD | channel 0.029% VSS, 0.027% VDD; top 0.116% VSS, 0.081% VDD |
-| DRC, LVS, antenna | clean | channel clean; top antenna passes, its DRC and LVS still running when this was written | both levels clean |
+| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03% VSS, 0.02% VDD; top 0.09% on each | channel 0.029% VSS, 0.027% VDD; top 0.116% VSS, 0.081% VDD |
+| DRC, LVS, antenna | clean | both levels clean | both levels clean |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | the same |
-| placed cells, all levels | about 79,000 | 4 x 36,952 + 11,072 = 158,880 | 4 x 36,084 + 10,676 = 155,012 |
+| placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 | 4 x 36,084 + 10,676 = 155,012 |
 | spare cells | about 1% of each level | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top | none |
 | mutants at the top | 26 of 30, 14 of 20 in control logic | passes (mutants check of the top's sign-off) | 26 of 30, 17 of 20 |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.315 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners | shortest low 4.290 ns slow, 4.325 ns fast |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners | shortest low 4.290 ns slow, 4.325 ns fast |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | 18 |
@@ -76,31 +70,33 @@ each corner.
   LEF leaves the PLL keep-out open (Integration notes, Hand-off views).
 - The switchover check reads each corner's SPEF and draws its switch
   phases from slices of the period, so its mutant is caught in every run.
+- The channel's converter port buffers are held at their pins, and the
+  top's clock balancing chains where they were legalized.
+- The ECO stage routes again any net that the extraction leaves partly
+  annotated, and takes the channel's balancing buffers out down to the
+  earliest register rather than the median (runs closure-5 and
+  skew-trim-1; Design plan, Clock trees as built).
+- `make signoff` starts the top's sign-off once the channel's has ended,
+  since it reads that report.
 
 ## Open
 
-- The channel's extracted wiring of the spare tie net `spare_32_low`
-  leaves one input on a separate piece, so the channel's sign-off is open
-  on `parasitics` and flat timing reports the net partly annotated in each
-  channel (run closure-4). LVS finds the net whole. The cause is not traced.
-- Flat timing finds two pins of the top's sample balancing chain 2 ps over
-  the 0.25 ns clock figure at the slow corner (`clock_balance_8`, a delay
-  cell, driving `clock_balance_7`).
-- The closure budget of 0.45 ns skew is not met (0.527 ns `smp_w`, 0.547 ns
-  `scan_clk`). Insertion meets 4.6 ns. A leaf delay rule in the channel's
-  ECO stage was tried and taken out (Design plan, Clock trees as built).
-- The routed top of closure-4 lies outside the converter window's basis on
-  its port paths (up to 0.354 ns against 0.150 ns at the slow corner),
-  because the channel's port buffers drifted from its pins. Flat timing of
-  every converter path still meets the 0.10 ns budget. The buffers are now
-  held at the pins (not in this layout).
+- The skew of `scan_clk` in `shift` is 0.492 ns at the slow corner,
+  over the closure budget of 0.45 ns (limit 0.6 ns): the link tree's delay
+  in front of its scan mux is sized in steps until it is less than 0.15 ns
+  early, and stopped 0.045 ns before the sample tree's earliest register.
+  `smp_w` and `smp_n` meet the budget at 0.448 ns, 2 ps inside it.
+- The latest channel clock pin in the routed top is 30 ps past the basis of
+  the channel's converter window at the slow corner (2.162 against
+  2.132 ns) and 6 ps at the typical corner, which the top's ECO stage
+  reports. Flat timing leaves every converter path at least 0.80 ns of
+  setup and 0.41 ns of hold.
 - The channel's east input diodes are not in the layout: with them the
   channel's global route overflowed between the last SRAM and the east
-  pins. The top's own antenna repair covers the nets into the channels,
-  whose pins now carry their gate areas.
-- `make signoff` at the landed commit has not been run from an empty build
-  folder; the landed flow differs from closure-4's in the channel's port
-  buffer hold.
+  pins (run closure-4). The top's own antenna repair covers the nets into
+  the channels, whose pins carry their gate areas.
+- A stage's stamp hashes its configuration by absolute path, so a checkout
+  at another path rebuilds every stage on the same build folder.
 - The design is about 2 times the estimate of 79,000 placed cells.
 
 ## Tools and commands
@@ -131,6 +127,10 @@ The RTL is frozen at commit 96fdf25. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
 ## Releases
+
+Release 1.2 is the layout of run closure-5: `make signoff` from a fresh
+clone with an empty build folder at commit 55b7f05 (runs/closure_5.rst).
+Later commits change only records and documents.
 
 Release 1.1 is the layout of run closure-3: the channel built at commit
 dfc1a9c and the top's ECO stage, finish and views at commit a58ac88
