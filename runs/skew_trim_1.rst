@@ -116,4 +116,7 @@ not finished, abstracted or signed off.
 Attempt 3
 ---------
 
-Not needed if run closure-5 meets the budget; see its record.
+Not made. In run closure-5, which has the new rule, flat skew of ``smp_w``
+and ``smp_n`` is 0.448 ns at the slow corner and meets the budget, while
+``scan_clk`` in ``shift`` has 0.492 ns, set by the link tree's balancing in
+front of its scan mux rather than by the channel (run closure-5).

@@ -130,7 +130,8 @@ report, a review or a failing test, written in its commit message.
 
 Release 1.2 is the layout of run closure-5: `make signoff` from a fresh
 clone with an empty build folder at commit 55b7f05 (runs/closure_5.rst).
-Later commits change only records and documents.
+Later commits change only records and documents, and remove the project's
+own pending row for the views check, which sign-off does not read.
 
 Release 1.1 is the layout of run closure-3: the channel built at commit
 dfc1a9c and the top's ECO stage, finish and views at commit a58ac88
