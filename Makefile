@@ -14,6 +14,8 @@ top_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_top/base
 sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 channel_SOURCES := $(call sources,dpdcap_channel)
 top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(call sources,dpdcap_top))
+# release 1.2's layout is built from its own framer, and the functional ECO from the present RTL
+top_BASE_SOURCES := $(patsubst rtl/top_framer.sv,flow/dpdcap_top/release_1_2/top_framer.sv,$(top_SOURCES))
 channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl \
   constraints/dpdcap_slew.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl constraints/dpdcap_slew.tcl)
@@ -31,11 +33,12 @@ ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 ROUTE_CORES := 8
 
 # A stage reruns only when the hash of its inputs, earlier stamps included, differs from its stamp.
-# The hash covers the names of the source files, so a change to the file lists counts too.
+# The hash covers the names of the source files, so a change to the file lists counts too. Names are
+# taken relative to the checkout, so that a checkout at another path finds the same stamps.
 # $(1) level, $(2) stage, $(3) command, $(4) input files
 define run_stage
 	@mkdir -p $(STAMPS)
-	@hash=$$(sha256sum $(4) | sha256sum | cut -c1-16); \
+	@hash=$$(sha256sum $(patsubst $(CURDIR)/%,%,$(4)) | sha256sum | cut -c1-16); \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).$(2) 2>/dev/null)" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
@@ -128,7 +131,7 @@ eco-top: $(STAMPS)/top.eco
 finish-top: $(STAMPS)/top.finish
 
 $(STAMPS)/top.synth: $(STAMPS)/channel.abstract FORCE
-	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_SOURCES) $(top_SDC))
+	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_BASE_SOURCES) $(top_SDC))
 
 $(STAMPS)/top.floorplan: $(STAMPS)/top.synth FORCE
 	$(call run_stage,top,floorplan,$(top_ORFS) do-floorplan,$< $(top_CONFIG) $(top_SDC) $(top_HOOKS))
