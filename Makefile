@@ -10,12 +10,12 @@ channel_CONFIG := $(CURDIR)/flow/dpdcap_channel/config.mk
 top_CONFIG := $(CURDIR)/flow/dpdcap_top/config.mk
 channel_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_channel/base
 top_RESULTS := $(BUILD)/results/ihp-sg13g2/dpdcap_top/base
+# the released top with the functional ECO, which every view and check after the flow reads
+top_FINAL := $(BUILD)/results/ihp-sg13g2/dpdcap_top/fix
 
 sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 channel_SOURCES := $(call sources,dpdcap_channel)
 top_SOURCES := $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(call sources,dpdcap_top))
-# release 1.2's layout is built from its own framer, and the functional ECO from the present RTL
-top_BASE_SOURCES := $(patsubst rtl/top_framer.sv,flow/dpdcap_top/release_1_2/top_framer.sv,$(top_SOURCES))
 channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap_channel_ports.tcl constraints/dpdcap_channel_converter.tcl \
   constraints/dpdcap_slew.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl constraints/dpdcap_slew.tcl)
@@ -50,9 +50,9 @@ endef
 
 .PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top abstract-top views views-check
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top fix-top eco-source abstract-top views views-check
 
-all: finish-channel finish-top
+all: finish-channel fix-top
 
 synth: synth-channel synth-top
 floorplan: floorplan-channel floorplan-top
@@ -129,9 +129,10 @@ grt-top: $(STAMPS)/top.grt
 route-top: $(STAMPS)/top.route
 eco-top: $(STAMPS)/top.eco
 finish-top: $(STAMPS)/top.finish
+fix-top: $(STAMPS)/top.fix
 
 $(STAMPS)/top.synth: $(STAMPS)/channel.abstract FORCE
-	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_BASE_SOURCES) $(top_SDC))
+	$(call run_stage,top,synth,$(top_ORFS) clean_synth synth,$< $(top_CONFIG) $(top_SOURCES) $(top_SDC))
 
 $(STAMPS)/top.floorplan: $(STAMPS)/top.synth FORCE
 	$(call run_stage,top,floorplan,$(top_ORFS) do-floorplan,$< $(top_CONFIG) $(top_SDC) $(top_HOOKS))
@@ -154,6 +155,30 @@ $(STAMPS)/top.eco: $(STAMPS)/top.route FORCE
 
 $(STAMPS)/top.finish: $(STAMPS)/top.eco FORCE
 	$(call run_stage,top,finish,$(top_ORFS) do-finish && $(top_ORFS) do-gds,$< $(top_CONFIG))
+
+# functional ECO in metal only: rtl/ and tb/ stay as released, and the patches of eco/ are applied to a
+# copy of them in build/eco. The patched RTL is synthesized beside the released top, and the registers
+# whose cones changed get them rebuilt from spare gates on the routed database.
+ECO_COPY := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco-source: $(STAMPS)/eco.source
+$(STAMPS)/eco.source: FORCE
+	$(call run_stage,eco,source,rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY) && cp -r rtl tb $(ECO_COPY)/ && \
+	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done,\
+	  $(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES))
+
+top_FIX = $(top_ORFS) FLOW_VARIANT=fix
+FIX_LIBRARIES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(channel_RESULTS)/dpdcap_channel_slow.lib
+FIX_FILES := $(addprefix flow/common/,eco_fix.py eco_fix.tcl eco.py eco_timing.tcl eco_extract.tcl)
+
+$(STAMPS)/top.fixsynth: $(STAMPS)/channel.abstract $(STAMPS)/eco.source FORCE
+	$(call run_stage,top,fixsynth,$(top_FIX) clean_synth synth,$< $(STAMPS)/eco.source $(top_CONFIG) $(top_SDC))
+
+$(STAMPS)/top.fix: $(STAMPS)/top.finish $(STAMPS)/top.fixsynth FORCE
+	$(call run_stage,top,fix,$(PYTHON) flow/common/eco_fix.py --orfs "$(top_FIX)" --libraries $(FIX_LIBRARIES) && \
+	  $(top_FIX) do-6_final.sdc do-6_report && $(top_FIX) do-gds,$^ $(top_CONFIG) $(FIX_FILES) $(top_MODE_SDC))
 
 # checks
 check-floorplan: place-channel place-top
@@ -190,26 +215,27 @@ SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 channel_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 top_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CURDIR)/$(channel_RESULTS)/dpdcap_channel.lef
 
-images: finish-channel finish-top
+images: finish-channel fix-top
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(channel_RESULTS)/6_final.def -rd lefs="$(channel_LEFS)" \
 	  -rd png=runs/dpdcap_channel.png -rd width=1600
-	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_RESULTS)/6_final.def -rd lefs="$(top_LEFS)" \
+	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_FINAL)/6_final.def -rd lefs="$(top_LEFS)" \
 	  -rd channel_def=$(channel_RESULTS)/6_final.def -rd channel_lefs="$(channel_LEFS)" \
 	  -rd png=runs/dpdcap_top.png -rd width=1500 -rd small_png=runs/dpdcap_top_small.png -rd small_width=600
 
 # the top's own abstract, for the hand-off views
 abstract-top: $(STAMPS)/top.abstract
-$(STAMPS)/top.abstract: $(STAMPS)/top.finish FORCE
-	$(call run_stage,top,abstract,$(top_ORFS) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
-	  $(top_ORFS) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
-	  $(ABSTRACT_LEF) top $(top_RESULTS)/6_final.odb $(top_RESULTS)/dpdcap_top.lef,$< $(VIEW_WRITERS) scripts/abstract_lef.py)
+$(STAMPS)/top.abstract: $(STAMPS)/top.fix FORCE
+	$(call run_stage,top,abstract,$(top_FIX) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
+	  $(top_FIX) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
+	  $(top_FIX) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
+	  $(ABSTRACT_LEF) top $(top_FINAL)/6_final.odb $(top_FINAL)/dpdcap_top.lef,$< $(VIEW_WRITERS) scripts/abstract_lef.py)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
 views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	for level in channel top; do \
-	  results=$(BUILD)/results/ihp-sg13g2/dpdcap_$$level/base; out=$(VIEWS)/dpdcap_$$level; \
+	  variant=base; if [ $$level = top ]; then variant=fix; fi; \
+	  results=$(BUILD)/results/ihp-sg13g2/dpdcap_$$level/$$variant; out=$(VIEWS)/dpdcap_$$level; \
 	  rm -rf $$out && mkdir -p $$out && \
 	  cp $$results/6_final.gds $$out/dpdcap_$$level.gds && \
 	  VIEWS_DB=$$results/6_final.odb VIEWS_NETLIST=$$out/dpdcap_$$level.v openroad -no_init -exit flow/common/views_netlist.tcl && \
@@ -242,8 +268,8 @@ views-check: views flat-timing
 # the channel's under the top's routed DEF for the antenna check; abstracts in the style of
 # write_abstract_lef alone must fail
 ABSTRACT_CHECK = openroad -python -exit -no_splash -threads 4 scripts/abstract_check.py
-TOP_LEF_CHECK = --design $(top_RESULTS)/6_final.odb --libraries $(KIT_LEFS)
-CHANNEL_LEF_CHECK = --design $(top_RESULTS)/6_final.def --libraries $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_LEF_CHECK = --design $(top_FINAL)/6_final.odb --libraries $(KIT_LEFS)
+CHANNEL_LEF_CHECK = --design $(top_FINAL)/6_final.def --libraries $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 abstract-check: views
 	mkdir -p $(TESTS_OUT)
@@ -262,7 +288,8 @@ abstract-check: views
 # sign-off of both levels and the project's own checks, from a clean checkout
 # The channel's sign-off runs beside the top's flow, and the own checks beside the top's sign-off. The
 # top's sign-off waits for the channel's, whose report it reads: the level check, the channel's power,
-# and DRC and LVS of the channel's GDS, which it then takes as checked.
+# and DRC and LVS of the channel's GDS, which it then takes as checked. The top is signed off in the
+# ECO's configuration: release 1.2's layout with the functional ECO, held to it by [frozen].
 SIGNOFF_OUT := build/signoff
 TESTS_OUT := build/tests
 SIGNOFF_FLAGS ?=
@@ -271,12 +298,12 @@ signoff: finish-channel
 	status=0; \
 	signoff run signoff/dpdcap_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_channel \
 	  > $(SIGNOFF_OUT)/dpdcap_channel.log 2>&1 & channel=$$!; \
-	if $(MAKE) --no-print-directory finish-top; then top=1; else top=0; status=1; fi; \
+	if $(MAKE) --no-print-directory fix-top; then top=1; else top=0; status=1; fi; \
 	wait $$channel || status=1; \
 	cat $(SIGNOFF_OUT)/dpdcap_channel.log; \
 	if [ $$top = 1 ]; then \
 	  $(MAKE) --no-print-directory -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
-	  signoff run signoff/dpdcap_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_top || status=1; \
+	  signoff run signoff/dpdcap_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpdcap_top_eco || status=1; \
 	  wait $$own || status=1; \
 	  cat $(SIGNOFF_OUT)/own_checks.log; \
 	fi; \
@@ -299,7 +326,7 @@ flat-timing:
 
 check-tm2:
 	mkdir -p $(TESTS_OUT)
-	$(PYTHON_EXE) scripts/check_tm2.py $(top_RESULTS)/6_final.gds --cell dpdcap_top
+	$(PYTHON_EXE) scripts/check_tm2.py $(top_FINAL)/6_final.gds --cell dpdcap_top
 	$(PYTHON_EXE) tests/cases/phys_tm2_bad.py $(TESTS_OUT)/phys_tm2_bad.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(TESTS_OUT)/phys_tm2_bad.gds
 
@@ -311,7 +338,7 @@ check-utilization:
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/channel $(channel_RESULTS)/6_final.v
-	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py --work build/scan_flush/top $(top_FINAL)/6_final.v $(channel_RESULTS)/6_final.v
 	$(PYTHON) tests/cases/sim_scan_break.py --kind sce $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_broken.v
 	! $(PYTHON) scripts/scan_flush.py --work $(TESTS_OUT)/scan_broken $(TESTS_OUT)/scan_broken.v
 	$(PYTHON) tests/cases/sim_scan_break.py --kind load $(channel_RESULTS)/6_final.v $(TESTS_OUT)/scan_load.v
@@ -327,7 +354,7 @@ SWITCHOVER_SEED ?= 1
 SWITCHOVER_UNSYNC = $(PYTHON) scripts/switchover.py --seed $(SWITCHOVER_SEED) --netlist $(TESTS_OUT)/switchover_unsync.v
 switchover:
 	mkdir -p $(TESTS_OUT)
-	$(PYTHON) tests/cases/switchover_unsync.py $(top_RESULTS)/6_final.v $(TESTS_OUT)/switchover_unsync.v
+	$(PYTHON) tests/cases/switchover_unsync.py $(top_FINAL)/6_final.v $(TESTS_OUT)/switchover_unsync.v
 	status=0; \
 	$(SWITCHOVER_UNSYNC) --corner slow --out $(TESTS_OUT)/switchover_unsync_slow \
 	  > $(TESTS_OUT)/switchover_unsync_slow.log 2>&1 & slow=$$!; \
@@ -344,9 +371,9 @@ switchover:
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/channel $(channel_RESULTS)/6_final.v
-	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/top $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset_xcheck/top $(top_FINAL)/6_final.v $(channel_RESULTS)/6_final.v
 	! $(PYTHON) scripts/reset_xcheck.py --work $(TESTS_OUT)/reset_skip --seeds 1 --skip-reset rst_lnk_n \
-	  $(top_RESULTS)/6_final.v $(channel_RESULTS)/6_final.v
+	  $(top_FINAL)/6_final.v $(channel_RESULTS)/6_final.v
 
 # CI: the channel through global placement and the resizer, which adds the spare cells, in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci
@@ -369,8 +396,8 @@ CI_OUT := build/ci
 
 ci: ci-function ci-early-top ci-place ci-early-channel ci-floorplan-fault
 
-ci-function:
-	signoff run signoff/dpdcap_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top
+ci-function: eco-source
+	signoff run signoff/dpdcap_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top
 	signoff run signoff/dpdcap_channel.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_channel
 
 # the top's constraints against its own synthesis, with the channel as a black box

@@ -20,9 +20,9 @@ CORNER_FACTORS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 def arguments():
     parser = argparse.ArgumentParser(description="Flat timing of dpdcap_top with its channel partitions.")
-    parser.add_argument("--top-netlist", default=str(RESULTS / "dpdcap_top/base/6_final.v"))
+    parser.add_argument("--top-netlist", default=str(RESULTS / "dpdcap_top/fix/6_final.v"))
     parser.add_argument("--channel-netlist", default=str(RESULTS / "dpdcap_channel/base/6_final.v"))
-    parser.add_argument("--top-spef", default=str(RESULTS / "dpdcap_top/base/6_final.spef"),
+    parser.add_argument("--top-spef", default=str(RESULTS / "dpdcap_top/fix/6_final.spef"),
                         help="{corner} is replaced by the corner's name")
     parser.add_argument("--channel-spef", default=str(RESULTS / "dpdcap_channel/base/6_final.spef"),
                         help="{corner} is replaced by the corner's name")

@@ -261,7 +261,7 @@ if {[catch {
   # netlists
   # the channel's own netlist defines dpdcap_channel, so its abstract Liberty must not be read here
   set stage netlist
-  read_verilog [need_file [setting FLAT_TOP_NETLIST $results/dpdcap_top/base/6_final.v]]
+  read_verilog [need_file [setting FLAT_TOP_NETLIST $results/dpdcap_top/fix/6_final.v]]
   read_verilog [need_file [setting FLAT_CHANNEL_NETLIST $results/dpdcap_channel/base/6_final.v]]
   link_design dpdcap_top
   set black_boxes {}
@@ -296,7 +296,7 @@ if {[catch {
 
   # parasitics, the channel's once for each instance
   set stage parasitics
-  set top_spef [need_file [setting FLAT_TOP_SPEF $results/dpdcap_top/base/6_final.spef]]
+  set top_spef [need_file [setting FLAT_TOP_SPEF $results/dpdcap_top/fix/6_final.spef]]
   set channel_spef [need_file [setting FLAT_CHANNEL_SPEF $results/dpdcap_channel/base/6_final.spef]]
   read_parasitics $top_spef $channel_spef $channels
 

@@ -608,9 +608,9 @@ def main():
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS),
                         help="corner to simulate, given once for each (default: slow and fast)")
     parser.add_argument("--out", default=str(PROJECT / "build/switchover"))
-    parser.add_argument("--netlist", default=str(RESULTS / "dpdcap_top/base/6_final.v"))
-    parser.add_argument("--odb", default=str(RESULTS / "dpdcap_top/base/6_final.odb"))
-    parser.add_argument("--spef", default=str(RESULTS / "dpdcap_top/base/6_final_{corner}.spef"),
+    parser.add_argument("--netlist", default=str(RESULTS / "dpdcap_top/fix/6_final.v"))
+    parser.add_argument("--odb", default=str(RESULTS / "dpdcap_top/fix/6_final.odb"))
+    parser.add_argument("--spef", default=str(RESULTS / "dpdcap_top/fix/6_final_{corner}.spef"),
                         help="SPEF of the top, with {corner} standing for the corner's name")
     parser.add_argument("--channel-results", default=str(RESULTS / f"{CHANNEL}/base"),
                         help="folder with the channel's Liberty views")

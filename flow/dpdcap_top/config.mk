@@ -13,13 +13,11 @@ export NUM_CORES = 4
 
 # sources, with the channel taken from its own views
 export SYNTH_HDL_FRONTEND = slang
-TOP_SOURCES = $(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/dpdcap_top.json))
-# Every variant but the fix builds release 1.2's layout. Its framer is kept beside this file, as a copy
-# of rtl/top_framer.sv at release 1.2 (commit 55b7f05), so that the release rebuilds from this checkout.
-ifneq ($(FLOW_VARIANT),fix)
-TOP_SOURCES := $(patsubst rtl/top_framer.sv,flow/dpdcap_top/release_1_2/top_framer.sv,$(TOP_SOURCES))
+# the functional ECO is synthesized from the copy of the RTL with the patches of eco/ applied
+ifeq ($(FLOW_VARIANT),fix)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/build/eco/,$(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/dpdcap_top.json)))
 endif
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(TOP_SOURCES))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/channel_% rtl/dpdcap_channel.sv rtl/sram_sp_512x32.sv,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/dpdcap_top.json)))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpdcap_top_flow.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_TP).lef $(CHANNEL_DIR)/dpdcap_channel.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_TP)_slow_1p08V_125C.lib $(CHANNEL_DIR)/dpdcap_channel_slow.lib

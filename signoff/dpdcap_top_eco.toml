@@ -1,0 +1,29 @@
+include = ["signoff/dpdcap_top.limits.toml", "signoff/dpdcap_top_common.toml"]
+design = "designs/dpdcap_top_eco.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dpdcap_top/fix/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dpdcap_top/fix/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dpdcap_top/fix/6_final.gds"
+
+# release 1.2's routed top, rebuilt by make, on which the functional ECO is made in metal only
+[frozen]
+start = "build/flow/results/ihp-sg13g2/dpdcap_top/base/6_final.odb"
+keep = ["base_layers", "pins", "outline", "placement", "pin_order", "ports", "clock_tree"]
+
+# the ECO's own targets: spare gates rewired, nothing placed, moved, sized or taken out
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
