@@ -292,3 +292,85 @@ diodes and the spare cells. The rows give what the design does since.
      - low
      - The plan now describes both. The leaf rule was tried in run closure-4 and taken out, since its delays came out up to four times the planned figure and hold at the fast corner fell to -0.033 ns.
      - the channel's ECO report, the channel's sign-off hold
+
+Review of the functional ECO
+----------------------------
+
+Before the ECO runs of release 1.3, a reviewer who had not worked on the
+change read the RTL change, the ECO scripts, the cone and spare group that
+the script chose on the placed top, and the ``[frozen]`` set against the
+requirements. It ran a behavioural harness of the clocking, reset
+synchronizers, framer, link side and FIFO through every ordering of the
+three resets, on release 1.2's framer and on the changed one, and no flow
+stage. The change then reviewed held only the write side's flag, in rtl/.
+Its findings and what the design now does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - what the design does
+     - covered by
+   * - E1
+     - The link side's flag is released on the edge that raises the acknowledge, the same rule as the write side's. A link reset of 40 ns ends after that edge, so a second clear follows in 320 of 320 link resets, also in the case of the release (a link reset, then a sample reset while the clear waits). A set queued while the framer idles in the first clear is started and then discarded by the second (80 of 80).
+     - high
+     - The ECO releases the link side's flag while the acknowledge is high, a second cone of one NOR and one inverter.
+     - the sample reset in a link clear in ``test=reset_lnk``
+   * - E2
+     - A sample reset asserted while the write side is in ``CLEAR_RELEASE`` still runs a second write-side clear (77 of 77), because the state machine leaves that state before the retimed reset lets the flag drop. No change inside the flag's own cone can prevent it. No word is affected.
+     - medium
+     - Not changed, since the fix lies in the state machine's cone, which reads the 10-bit pointer compare. Listed in Verification, Known weaknesses.
+     - none
+   * - E3
+     - A second ``clear_start`` in the cycle in which the link side loads the last padding word sets ``padding`` again, and a 1,028-word frame of zeros without a header follows. Seen once on the changed framer and three times on release 1.2's, only after a second clear.
+     - medium
+     - Not changed. With E1 only the case of E2, or a link reset held over a whole handshake, still gives a second clear. Listed in Verification, Known weaknesses.
+     - none
+   * - E4
+     - The write side is correct: at 1,517 first writes after a sample reset both pointers were zero and no frame was open.
+     - note
+     - None needed.
+     - the reviewer's harness
+   * - E5
+     - The changed registers are found by random patterns only, so a change that shows for few inputs (a wide compare with a constant) can be missed.
+     - medium
+     - The patterns were raised to 2,048. A register that the script misses keeps its old cone, and sign-off's ``equiv``, which proves the final netlist against the patched synthesis at every register, then fails.
+     - sign-off ``equiv``
+   * - E6
+     - That only the changed nets are routed again is neither enforced nor measured, and the detailed router can move neighbours.
+     - high
+     - Only the touched nets lose their wires, and the ECO's configuration bounds sign-off's ``nets_rerouted`` figure at 20 (14 touched nets).
+     - sign-off ``frozen`` and ``goals``
+   * - E7
+     - The change was made in rtl/, while the requirements ask for the frozen design's RTL to stay and for the change to be a patch in eco/ with its own sign-off configuration.
+     - medium
+     - rtl/ and tb/ stay as released. The RTL and test changes are patches in eco/, which make applies to a copy in build/eco, and ``signoff/dpdcap_top_eco.toml`` signs off the ECO with ``[frozen]`` and goals of its own.
+     - ``make signoff``
+   * - E8
+     - The ``[frozen]`` start is a rebuild of release 1.2, and nothing shows that it equals the released layout.
+     - medium
+     - The rebuilt top's slacks equal those of the release run (run eco-fix-1), and the channel built from the release commit is compared byte for byte with the one that ``make signoff`` builds (Releases in the README).
+     - run eco-fix-1, the release run
+   * - E9
+     - The keep list is right for a spare-gate change, and no ``except`` is needed.
+     - low
+     - None needed. ``frozen`` passed with nothing excepted.
+     - sign-off ``frozen``
+   * - E10
+     - A cone leaf on a top input port is not handled, a register missing from one netlist ends in a traceback, and the report counts a flop twice.
+     - low
+     - Port leaves are connected to the port's net, a missing register is named in the error, and each flop is counted once.
+     - reading
+   * - E11
+     - The ECO routes at eight threads where the top's flow uses four.
+     - low
+     - Kept, as every detailed route of the project runs at eight threads.
+     - reading
+   * - E12
+     - No test showed the fault on release 1.2 first.
+     - medium
+     - The test patch adds the case to ``test=reset_lnk``. It fails on release 1.2's RTL (run clear-overlap-1) and passes on the patched RTL.
+     - ``test=reset_lnk``

@@ -654,14 +654,50 @@ stage that put ``sg13g2_buf_2`` in front of the leaf buffers of early
 registers was tried in run closure-4 and taken out: several leaves came
 out 0.41 ns later instead of 0.11 ns, the latest clock pin moved from 2.519
 to 2.637 ns, the spread fell only from 0.441 to 0.404 ns, and hold at the
-fast corner fell to -0.033 ns. At the top
-it put one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe register in
-run closure-3, where the padding after the tree had read the hold about 1 ns
-better than sign-off (Verification, Frame strobe hold), and it puts a
-``sg13g2_buf_2`` in front of the clock pin of each sample register or FIFO
-SRAM that arrives more than 0.1 ns before the median of the top's sample
-registers. Four such pins, 0.11 to 0.13 ns before that median, had set the
-flat skew at 0.609 ns.
+fast corner fell to -0.033 ns.
+
+At the top it put one ``sg13g2_dlygate4sd3_1`` in front of the frame strobe
+register in run closure-3, where the padding after the tree had read the
+hold about 1 ns better than sign-off (Verification, Frame strobe hold). It
+also puts an ``sg13g2_buf_2`` in front of the clock pin of each sample
+register or FIFO SRAM that arrives more than 0.1 ns before the median of the
+top's sample registers. Four such pins, 0.11 to 0.13 ns before that median,
+had set the flat skew at 0.609 ns in run closure-3.
+
+In run closure-5 the rule buffered 76 registers (run early-sinks-1). Seventy-two are the whole
+gated branches of ``u_apb/word_clk[5]`` and ``u_apb/word_clk[7]``, the upper
+bits of the correlator results, which arrive 0.11 to 0.15 ns before the
+other result words. The other four each sit alone on a leaf of the main
+tree (``u_apb/res_data_seen[55]`` and ``[110]``, ``u_apb/event_flags[1]``,
+``u_framer/queue_strobes[19]``). Each buffer delays its register by 0.10 to
+0.12 ns. Slack in ``wide`` and ``narrow`` does not move, but skew does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat skew of ``smp_w`` and ``smp_n`` (ns)
+     - slow
+     - typical
+     - fast
+   * - run closure-5 before the top's ECO stage (run early-sinks-1)
+     - 0.500
+     - 0.356
+     - 0.288
+   * - run closure-5
+     - 0.448
+     - 0.324
+     - 0.257
+
+Without the buffers these registers arrive from 3.613 ns at the slow
+corner, ahead of the earliest channel register at 3.665 ns, and the skew
+exceeds the closure budget of 0.45 ns. Each of the 76 alone would set it
+between 0.471 and 0.500 ns. The next full rebuild therefore keeps the rule,
+and the number of buffers follows the tree that it measures (four in run
+closure-3, five in run closure-4). The rule holds the top's registers to
+the top's own median and not to the latest channel register, so flat
+timing judges the result. In run closure-5 the two lines lay 0.02 ns apart
+and no register fell between them. Release 1.2's top keeps its 76 buffers,
+and the metal-only change of release 1.3 leaves them in place.
 
 The top's eight chains run through its own flops and then through channels
 0 to 3. A lockup latch (``sg13g2_dllrq_1``, reset tied high, open while the

@@ -543,6 +543,28 @@ the last sign-off run of each level.
      - 0
      - 195,442
      - spare_place_1
+   * - early-sinks-1
+     - top
+     - none, release 1.2's rebuilt top before and after its ECO stage in flat timing
+     - +0.586 (flat)
+     -
+     -
+     - +0.215 (flat)
+     -
+     -
+     -
+     - early_sinks_1
+   * - eco-fix-1
+     - top
+     - functional ECO in metal only on release 1.2's rebuilt top, sign-off of frozen, equiv, rtl and structure
+     - +0.665 (ECO timing)
+     -
+     -
+     - +0.102 (ECO timing)
+     - 0
+     - 0
+     -
+     - eco_fix_1
    * - slew-check-1
      - both
      - none, the layout of closure-3 timed against the SDC slew limits

@@ -1,4 +1,6 @@
 include = ["signoff/dpdcap_top.limits.toml", "signoff/dpdcap_top_common.toml"]
+# the top as released, so that its figures are recorded and compared under one name
+name = "dpdcap_top"
 design = "designs/dpdcap_top_eco.json"
 
 [files]
@@ -27,3 +29,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the ECO touches 14 nets: 5 new ones, 2 that lost a flop's D pin, 5 that gained a spare input and 2 tie
+# nets; the rest allows for neighbours that the detailed router moves
+[[goal]]
+figure = "nets_rerouted"
+max = 20
