@@ -13,6 +13,7 @@ dpdcap_channel,setup_slack_ns,0.586411
 dpdcap_channel,synth_cells,31426
 dpdcap_channel,timed_endpoints,32451
 dpdcap_channel,wire_length_um,1.55252e+06
+dpdcap_top,bench_clear_first_word_cycles,19
 dpdcap_top,bench_set_link_cycles,4118
 dpdcap_top,bench_strobe_latency_cycles,6
 dpdcap_top,cell_area_um2,233707
