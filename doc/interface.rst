@@ -835,7 +835,73 @@ A reset of one domain alone does the following to the others.
 The FIFO is cleared by a four-phase handshake between the two sides, which
 either reset starts. Each side stops using the other side's pointer before
 its own pointer is set to zero, and resumes only after the other side's
-pointer has reached its synchronizer output as zero.
+pointer has reached its synchronizer output as zero. Every handshake signal
+and pointer crosses through a two-flop synchronizer, so a step that waits
+for the other side is taken at the third edge of the side's own clock after
+the change that it waits for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - step
+     - edge
+   * - read
+     - asks for a clear after a link reset
+     - first ``lnk_clk`` edge after ``rst_lnk_n`` falls
+   * - write
+     - raises its request and stops writing
+     - third sample clock edge after the read side asks, or the first edge of the restarted sample clock after a sample reset (edge 4)
+   * - read
+     - acknowledges and zeroes its pointer
+     - third ``lnk_clk`` edge after the request rises
+   * - write
+     - zeroes its pointer
+     - third sample clock edge after the acknowledge rises
+   * - write
+     - lowers its request
+     - next sample clock edge
+   * - read
+     - lowers its acknowledge
+     - third ``lnk_clk`` edge after the request falls
+   * - write
+     - resumes
+     - third sample clock edge after the acknowledge falls
+
+If a complete capture set is waiting when the write side resumes, the write
+pointer of the set's first word changes at the fourth sample clock edge
+after the resuming edge. A word that enters the empty FIFO this way is on
+``m_axis_tdata`` from the eighth ``lnk_clk`` edge after the change. As with
+the resets, a change within a setup or hold window of an edge can be taken
+one edge later than these counts.
+
+A sample reset that is asserted while the write side waits for the
+acknowledge, from its request until it zeroes its pointer, joins that
+clear. The write side completes the handshake after the reset and starts no
+second one for the sample reset. After a link reset of 40 ns while the
+sample clock runs from ``smp_n``, the write side waits for the acknowledge
+at least from 23 ns to 54 ns after ``rst_lnk_n`` rises, at any phase of the
+clocks. The read side asks within 10 ns of the fall, so the request rises at
+most three ``smp_n`` periods later, 22.08 ns after the rise. Because the
+request rises more than two periods after the read side asks, the
+acknowledge comes no earlier than the sixth ``lnk_clk`` edge after it (60 ns
+after the fall), and the write side acts on it no earlier than two periods
+later (54.72 ns after the rise).
+
+Such a sample reset lasts longer than the read side takes to acknowledge,
+so the acknowledge has risen when ``rst_smp_n`` rises if ``lnk_clk`` runs
+until then. If ``lnk_clk`` then stands still until a capture set has been
+complete for 40 sample clocks, with the sample clock on ``smp_w``, the
+first word of the set is on ``m_axis_tdata`` 150 or 160 ns after the first
+``lnk_clk`` edge, which is at most 19 sample clocks (rising edges of
+``smp_w`` after that edge). The write side has zeroed its pointer and
+lowered its request while ``lnk_clk`` stood still, so the acknowledge falls
+at the third ``lnk_clk`` edge (20 ns). The write side resumes two to three
+``smp_w`` periods later (37.36 to 46.04 ns), the first word's pointer
+changes four periods after that (72.08 to 80.76 ns), and the eighth
+``lnk_clk`` edge after the change comes at 150 or 160 ns. A second
+handshake would raise its request one period after the write side resumes
+and put the first word at 250 to 280 ns, 28 sample clocks or more.
 
 Clock switching
 ---------------

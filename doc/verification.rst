@@ -34,7 +34,7 @@ Runs
    * - ``test=switch``
      - 16 live rate switches with traffic, each following capture against the model; a second instance of ``top_clocking`` in the testbench, fed with the same ``smp_w`` and ``smp_n`` and switched 16 times at random times, has every high and low phase of its mux output measured against 4.34 ns
    * - ``test=reset_smp``, ``test=reset_lnk``, ``test=reset_apb``
-     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole; ``test=reset_smp`` then stops ``lnk_clk`` across sample resets
+     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole; ``test=reset_smp`` then stops ``lnk_clk`` across sample resets, and ``test=reset_lnk`` asserts a sample reset while the FIFO clear of a link reset waits for its acknowledge
    * - ``test=reset_all``
      - all resets together at their minimum lengths, then normal operation
    * - ``test=backpressure``
@@ -64,11 +64,46 @@ checked whole. Over the rounds the clock stands still in each step of the FIFO
 clear handshake that the first reset starts, including the steps after the
 read side has acknowledged, where the second reset finds the write side
 waiting. The rounds add about 800 us of simulated time and 1 to 2 s to the
-run, and all twelve runs take 17 s together. A copy of the framer that lets
-the write side write in the cycle before it starts the clear that a sample
-reset asked for passed every run of the previous testbench. It lost the set in
-round 6 with the listed seed, and first in round 6 or 7 with seeds 1 to 7.
+run. A copy of the framer that lets the write side write in the cycle before
+it starts the clear that a sample reset asked for passed every run of the
+previous testbench. It lost the set in round 6 with the listed seed, and
+first in round 6 or 7 with seeds 1 to 7.
 The rounds stop at the first error, so a failing run ends early.
+
+In release 1.3, whose testbench is tb/ with ``eco/release_1_3_test.patch``
+applied, the link reset run ends with 8 rounds in which a sample reset meets the FIFO
+clear of a link reset while the write side waits for the acknowledge
+(Interface specification, Resets). Each round applies the narrow rate once
+the previous set has arrived, holds ``rst_lnk_n`` low for 40 ns at a random
+time, and asserts ``rst_smp_n`` 24 to 52 ns after it rises, inside the span
+in which the specification has the write side waiting at any phase.
+``lnk_clk`` stops when ``rst_smp_n`` rises. An apply at the wide rate and one
+capture set follow, and ``lnk_clk`` runs again 40 to 400 sample clocks after
+the set is complete. The testbench times the first word on ``m_axis_tdata``
+from the first ``lnk_clk`` edge and counts the clear handshakes by the
+specification's windows for one and for two. A round fails on two
+handshakes, on a time in neither window, and on more sample clocks than the
+specification's bound. The run prints the largest count of sample clocks as
+``clear_first_word_cycles``, and the set must then arrive whole. The link
+reset comes at the narrow rate, because at the wide rate release 1.2's read
+side acknowledges before its own domain has left reset and then asks for a
+second clear of its own, which release 1.3's change of the link side's flag
+removes.
+
+Release 1.2's framer releases the write side's clear mark only at the edge
+that zeroes its pointer. When the acknowledge rises during the sample reset,
+that edge comes while the reset still holds the mark. With that framer the
+run failed in round 1 (run clear-overlap-1)::
+
+   BENCH FAIL at 254360.000 ns: round 1: first word 270.000 ns after lnk_clk ran again, so the FIFO was cleared by 2 handshakes, expected 1
+   BENCH FAIL at 254360.000 ns: round 1: first word 32 sample clocks after lnk_clk ran again, at most 19 allowed
+
+With seeds 1 to 24 it failed in round 1 every time, at 250 to 280 ns and
+29 to 33 sample clocks. A framer that drops the mark while the pointer
+stands at zero passed all 8 rounds of each of those seeds, with 150 or
+160 ns and 17 to 19 sample clocks (run clear-overlap-1). The rounds add
+about 420 us of simulated time and 1 to 1.5 s to the run, and all twelve
+runs took 18.3 s together, one after another.
 
 The cycle in which an apply is accepted cannot be seen at the ports. In the
 contention run both settings count every strobe and ``cnv_valid`` is held low

@@ -48,6 +48,32 @@ each corner.
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | 18 |
 
+## What changed for release 1.3
+
+Release 1.3 is release 1.2's layout with a functional change of the top
+made in the metal and via layers only, from the top's spare cells. rtl/
+and tb/ stay as released (RTL freeze). The change and its test are the
+patches in `eco/`, which `make` applies to a copy in `build/eco`.
+
+- A sample reset asserted while a FIFO clear started by the link reset
+  waits for its acknowledge, or while the write pointer stands at zero, no
+  longer runs a second clear handshake. The write side's flag is dropped
+  while the handshake is in `CLEAR_ZERO` or `CLEAR_RELEASE` rather than on
+  the edge that leaves `CLEAR_REQUEST`, which can come while the sample
+  reset still holds it.
+- The link side's flag had the same fault, which gave a second handshake
+  after every link reset and could discard a set queued in the first one.
+  It is now dropped while the acknowledge is high.
+- `flow/common/eco_fix.py` finds the registers whose next state changed by
+  simulating both synthesized netlists, maps their new cones onto the
+  spare kinds with ABC, builds them from the nearest spare group on
+  release 1.2's routed top and routes only the touched nets
+  (run eco-fix-1). Sign-off of the top runs in `signoff/dpdcap_top_eco.toml`,
+  whose `[frozen]` table holds the base layers, placement, clock tree,
+  pins, ports and outline of the rebuilt release database, and whose
+  `equiv` proves the patched top against the patched RTL's synthesis.
+- Stage stamps hash file names relative to the checkout.
+
 ## What changed for release 1.2
 
 - The channel's converter window is computed from the trunk and port
@@ -95,8 +121,10 @@ each corner.
   channel's global route overflowed between the last SRAM and the east
   pins (run closure-4). The top's own antenna repair covers the nets into
   the channels, whose pins carry their gate areas.
-- A stage's stamp hashes its configuration by absolute path, so a checkout
-  at another path rebuilds every stage on the same build folder.
+- A sample reset asserted while the write side is in `CLEAR_RELEASE`
+  still runs a second clear handshake, and a second clear that starts as
+  the padding of an open frame loads its last word sends a frame of zeros
+  (Verification, Known weaknesses). Neither has a test.
 - The design is about 2 times the estimate of 79,000 placed cells.
 
 ## Tools and commands
@@ -110,8 +138,10 @@ counts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement and the resizer with its checks; the floorplan check |
-| `make` | both levels from the RTL to GDS (each stage reruns when the content of its inputs changes) |
-| `make signoff` | both levels to GDS, then `signoff run` on each level (the channel's beside the top's flow) and the project's own checks beside the top's |
+| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.3 (each stage reruns when the content of its inputs changes) |
+| `make finish-top` | release 1.2's top from rtl/, the ECO's start database (`build/flow/results/ihp-sg13g2/dpdcap_top/base`) |
+| `make fix-top` | release 1.3's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on release 1.2's top (`.../dpdcap_top/fix`) |
+| `make signoff` | release 1.3: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
 | `make own-checks` | flat timing, switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
@@ -125,6 +155,14 @@ not measure. They are not sign-off.
 
 The RTL is frozen at commit 96fdf25. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
+
+Release 1.3 changes the RTL only through `eco/release_1_3_fix.patch`: the
+release condition of `reset_pending` in `top_framer` (write side) and in
+`top_linkout` (link side). Its test is `eco/release_1_3_test.patch`, the
+sample reset in a link clear of `test=reset_lnk`, which fails on the
+frozen RTL. A full rebuild from rtl/ after this release first applies the
+patches there, then drops them from `eco/`, together with the fix stage
+and `signoff/dpdcap_top_eco.toml`.
 
 ## Releases
 
