@@ -565,6 +565,28 @@ the last sign-off run of each level.
      - 0
      -
      - eco_fix_1
+   * - clear-overlap-1
+     - top
+     - none, testbench only: the FIFO clear overlap on release 1.2's and release 1.3's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clear_overlap_1
+   * - mutants-eco-1
+     - top
+     - none, sign-off's mutants check on release 1.3's RTL: 24 of 30 caught, fails
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_eco_1
    * - slew-check-1
      - both
      - none, the layout of closure-3 timed against the SDC slew limits
