@@ -587,6 +587,17 @@ the last sign-off run of each level.
      -
      -
      - mutants_eco_1
+   * - stamp-paths-1
+     - channel
+     - none, a second checkout at another path on the same build folder: every stage unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - stamp_paths_1
    * - slew-check-1
      - both
      - none, the layout of closure-3 timed against the SDC slew limits
