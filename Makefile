@@ -220,20 +220,33 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 	ls -l $(VIEWS)/*
 
 # hand-off views loaded as an integrator loads them, the channel's clock-to-output against its own timing,
-# and the channel pins in the top against flat timing
-# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass, and
-# a slow Liberty whose converter pins ask 30 ps less setup and hold must fail against flat timing
+# the channel pins in the top against flat timing, and the top's own Liberty against flat timing
+# a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass, a
+# slow Liberty whose converter pins ask 30 ps less setup and hold must fail against flat timing, and so
+# must a slow top Liberty with 50 ps less setup at one input and 50 ps less clock to output at one output.
+# The bad inputs reuse the flat timing of the top's table points from the full run, whose verdict is
+# read last so that they run also when it fails.
+VIEWS_FLAT_ARCS := build/views_check/top_flat
 views-check: views flat-timing
 	mkdir -p $(TESTS_OUT)
+	rm -f build/views_check/summary.txt
+	-$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
 	$(PYTHON) tests/cases/views_bad_liberty.py $(VIEWS) $(TESTS_OUT)/views_bad
 	$(PYTHON) scripts/views_check.py $(VIEWS) --arcs-only --corners fast --pins 'rd_*' --out $(TESTS_OUT)/views_good_check
 	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_bad --arcs-only --corners fast --pins 'rd_*' \
 	  --out $(TESTS_OUT)/views_bad_check
 	$(PYTHON) tests/cases/views_optimistic_checks.py $(VIEWS) $(TESTS_OUT)/views_optimistic
 	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_optimistic --levels top --corners slow --modes wide \
-	  --out $(TESTS_OUT)/views_optimistic_check
-	grep -q "slow wide setup: the model differs from flat timing" $(TESTS_OUT)/views_optimistic_check/summary.txt
-	$(PYTHON) scripts/views_check.py $(VIEWS) --out build/views_check
+	  --flat-arcs $(VIEWS_FLAT_ARCS) --out $(TESTS_OUT)/views_optimistic_check
+	grep -q "channel pins in the top, slow wide setup: the model differs from flat timing" \
+	  $(TESTS_OUT)/views_optimistic_check/summary.txt
+	$(PYTHON) tests/cases/views_top_shifted.py $(VIEWS) $(TESTS_OUT)/views_top_shifted
+	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_top_shifted --levels top --top-model-only --corners slow \
+	  --modes wide --flat-arcs $(VIEWS_FLAT_ARCS) --out $(TESTS_OUT)/views_top_shifted_check
+	grep -q -F "cnv_tx_1[20] setup rise from smp_w, slow wide" $(TESTS_OUT)/views_top_shifted_check/summary.txt
+	grep -q -F "m_axis_tdata[0] clock to output, late rise from lnk_clk, slow wide" \
+	  $(TESTS_OUT)/views_top_shifted_check/summary.txt
+	grep -q "^views check: PASS" build/views_check/summary.txt
 
 # each abstract loaded by its parent: the top's in a chip floorplan with a PLL-sized cell in the keep-out,
 # the channel's under the top's routed DEF for the antenna check; abstracts in the style of

@@ -18,7 +18,7 @@ CAP_UNITS = {"PF": 1e-12, "FF": 1e-15}
 CORNER_FACTORS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 
-def arguments():
+def arguments(argv=None):
     parser = argparse.ArgumentParser(description="Flat timing of dpdcap_top with its channel partitions.")
     parser.add_argument("--top-netlist", default=str(RESULTS / "dpdcap_top/base/6_final.v"))
     parser.add_argument("--channel-netlist", default=str(RESULTS / "dpdcap_channel/base/6_final.v"))
@@ -31,7 +31,7 @@ def arguments():
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
     parser.add_argument("--sdc", help="one SDC for every mode, in place of constraints/dpdcap_top_MODE.sdc")
-    return parser.parse_args()
+    return parser.parse_args(argv)
 
 
 def antenna_masters():
@@ -168,11 +168,12 @@ def prepare(options):
     return files
 
 
-def run(options, files, mode, corner):
+def run(options, files, mode, corner, task="timing", settings=None):
     out = Path(options.out)
     top_spef, top_inventory = files[("top", corner)]
     channel_spef, channel_inventory = files[("channel", corner)]
     environment = dict(os.environ,
+                       FLAT_TASK=task,
                        FLAT_MODE=mode,
                        FLAT_CORNER=corner,
                        FLAT_OUT=str(out),
@@ -187,6 +188,7 @@ def run(options, files, mode, corner):
                        FLAT_INSERTION_LIMIT=str(INSERTION_LIMIT))
     if options.sdc:
         environment["FLAT_SDC"] = str(Path(options.sdc).resolve())
+    environment.update(settings or {})
     summary = out / f"{mode}_{corner}.txt"
     summary.unlink(missing_ok=True)
     with open(out / f"{mode}_{corner}.log", "w") as log:

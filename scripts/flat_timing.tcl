@@ -9,6 +9,7 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set results $project/build/flow/results/ihp-sg13g2
 set mode [setting FLAT_MODE wide]
 set corner [setting FLAT_CORNER slow]
+set task [setting FLAT_TASK timing]
 set out [file normalize [setting FLAT_OUT $project/build/flat_timing]]
 set stem [file join $out ${mode}_$corner]
 file mkdir $out
@@ -308,12 +309,27 @@ if {[catch {
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $corner
   set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
-  set ::clock_tree_built 1
-  read_sdc [need_file [setting FLAT_SDC $project/constraints/dpdcap_top_$mode.sdc]]
+  if {$task eq "views"} {
+    # the top's model is written from constraints whose port delays name their clock alone and that
+    # drive no port, so the mode is read the same way to measure it
+    set ::clock_tree_built 0
+    rename ::set_driving_cell ::flat_set_driving_cell
+    proc ::set_driving_cell {args} {}
+    read_sdc [need_file [setting FLAT_SDC $project/constraints/dpdcap_top_$mode.sdc]]
+    rename ::set_driving_cell {}
+    rename ::flat_set_driving_cell ::set_driving_cell
+  } else {
+    set ::clock_tree_built 1
+    read_sdc [need_file [setting FLAT_SDC $project/constraints/dpdcap_top_$mode.sdc]]
+  }
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $stem.sdc
-  set stage parasitics
-  read_parasitics $top_spef $channel_spef $channels
+  # The views task reads the parasitics once and sets its own port loads. Read a second time without the
+  # timing update that the budgets make here, the channels' SPEF doubled every channel net's capacitance.
+  if {$task ne "views"} {
+    set stage parasitics
+    read_parasitics $top_spef $channel_spef $channels
+  }
 
   # annotation of every loaded net
   # a driver without loads (a dummy clock load, an unused SRAM output or input port) carries no wire
@@ -423,6 +439,18 @@ if {[catch {
   if {[llength $mismatches] || [llength $missing]} {
     set failed 1
     puts "nets whose wire capacitance differs from the SPEF: [dict get $figures cap_mismatches], listed in $stem.capacitance.rpt"
+  }
+
+  # the top's timing model at its own table points, for the views check
+  if {$task eq "views"} {
+    set stage views
+    source [need_file $project/flow/common/view_tables.tcl]
+    source [need_file $project/scripts/views_flat.tcl]
+    set figures [dict merge $figures [measure_top_model $stem [setting FLAT_VIEWS_SLEWS ""] \
+      [setting FLAT_VIEWS_CLOCK_SLEWS ""] [need_file [setting FLAT_VIEWS_LOADS ""]] \
+      [need_file [setting FLAT_VIEWS_SPEF ""]]]]
+    write_summary [expr {$failed ? "fail" : "pass"}]
+    exit $failed
   }
 
   # slack

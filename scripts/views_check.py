@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+import flat_timing
+
 PROJECT = Path(__file__).resolve().parent.parent
 LEVELS = ["channel", "top"]
 CORNERS = ["slow", "typ", "fast"]
@@ -28,6 +30,9 @@ BOUNDARY_TOLERANCE = 0.020
 # are held to a wider bound.
 WEAK_DRIVERS = ("sg13g2_dllrq",)
 WEAK_DRIVER_TOLERANCE = 0.100
+# the top's own Liberty is what the chip times the block with, so it is held to the bound of the channel
+# pins in the top
+TOP_TOLERANCE = 0.020
 
 CLASSES = {
     "late": "clock to output, late",
@@ -37,7 +42,8 @@ CLASSES = {
 
 def arguments():
     parser = argparse.ArgumentParser(description="Loads the hand-off views of dpdcap_channel and dpdcap_top as an "
-                                                 "integrator would and compares the channel's Liberty with its own timing.")
+                                                 "integrator would, compares the channel's Liberty with its own timing "
+                                                 "and the top's Liberty with flat timing.")
     parser.add_argument("views", help="the views folder, with dpdcap_channel/ and dpdcap_top/")
     parser.add_argument("--out", default=str(PROJECT / "build/views_check"))
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
@@ -48,6 +54,14 @@ def arguments():
     parser.add_argument("--pins", nargs="+", default=["*"], help="compare only the arcs of these channel ports")
     parser.add_argument("--flat", default=str(PROJECT / "build/flat_timing"),
                         help="flat timing folder with the slack at every channel pin (make flat-timing)")
+    parser.add_argument("--top-model-only", action="store_true",
+                        help="compare the top's Liberty with flat timing, and load nothing else")
+    parser.add_argument("--flat-arcs", help="take the flat timing of the top's table points from this folder, "
+                                            "written by an earlier run of this check, instead of timing them")
+    # the flat design of flat_timing.py unless told otherwise
+    flat_defaults = flat_timing.arguments([])
+    for name in ("top_netlist", "channel_netlist", "top_spef", "channel_spef"):
+        parser.add_argument(f"--{name.replace('_', '-')}", default=getattr(flat_defaults, name))
     return parser.parse_args()
 
 
@@ -93,7 +107,8 @@ def parse_group(tokens, index, kind, args):
     return group, index
 
 
-def read_liberty(path, cell_name):
+def read_library(path, cell_name):
+    """The library group and the named cell of a Liberty file."""
     root, _ = parse_group(liberty_tokens(Path(path).read_text()), 0, "file", [])
     libraries = [group for group in root["groups"] if group["kind"] == "library"]
     if len(libraries) != 1:
@@ -103,15 +118,20 @@ def read_liberty(path, cell_name):
         raise ValueError(f"{path}: time unit {library['attributes'].get('time_unit')}, expected 1ns")
     if library["complex"].get("capacitive_load_unit") not in ([["1", "pF"]], [["1", "pf"]]):
         raise ValueError(f"{path}: capacitive load unit {library['complex'].get('capacitive_load_unit')}, expected 1 pF")
+    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["args"] == [cell_name]]
+    if len(cells) != 1:
+        raise ValueError(f"{path}: expected one cell {cell_name}, found {len(cells)}")
+    return library, cells[0]
+
+
+def read_liberty(path, cell_name):
+    library, cell = read_library(path, cell_name)
     templates = {}
     for group in library["groups"]:
         if group["kind"] == "lu_table_template":
             variables = [group["attributes"].get(f"variable_{axis}") for axis in (1, 2, 3)]
             templates[group["args"][0]] = [variable for variable in variables if variable]
-    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["args"] == [cell_name]]
-    if len(cells) != 1:
-        raise ValueError(f"{path}: expected one cell {cell_name}, found {len(cells)}")
-    return cells[0], templates
+    return cell, templates
 
 
 def pins_of(group):
@@ -620,6 +640,399 @@ def write_arc_listing(path, rows):
                          f"{netlist:>9} {difference:>9} {row['mode'] or '-'}\n")
 
 
+# the top's own Liberty against flat timing
+
+TOP_CHECK_TYPES = {"setup_rising": "max", "recovery_rising": "max", "hold_rising": "min", "removal_rising": "min"}
+TOP_OUTSIDE_TYPES = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+TOP_CLASSES = {
+    "setup": "setup",
+    "hold": "hold",
+    "late": "clock to output, late",
+    "early": "clock to output, early",
+    "slew_late": "clock slew, late",
+    "slew_early": "clock slew, early",
+}
+SLEW_AXES = {"related_pin_transition": "clock", "constrained_pin_transition": "data"}
+
+
+def table_grid(group, templates):
+    """(axes, indexes, rows) of a table, a scalar having no axes and one row of one value."""
+    name = group["args"][0] if group["args"] else "scalar"
+    rows = [[float(number) for number in row.split(",")] for row in group["complex"].get("values", [[]])[0]]
+    if name == "scalar":
+        if len(rows) != 1 or len(rows[0]) != 1:
+            raise ValueError("a scalar table holds more than one value")
+        return [], [], rows
+    template = templates.get(name)
+    if template is None:
+        raise ValueError(f"table template {name} is not defined")
+    axes = [template["attributes"][f"variable_{axis}"] for axis in (1, 2, 3)
+            if f"variable_{axis}" in template["attributes"]]
+    indexes = []
+    for axis in range(1, len(axes) + 1):
+        index = group["complex"].get(f"index_{axis}") or template["complex"].get(f"index_{axis}")
+        if not index:
+            raise ValueError(f"table on template {name} has no index_{axis}")
+        indexes.append([float(number) for row in index[0] for number in row.split(",")])
+    shape = [len(rows), len(rows[0]) if rows else 0] if len(axes) == 2 else [len(rows[0]) if len(rows) == 1 else -1]
+    if len(axes) > 2 or shape != [len(index) for index in indexes] or any(len(row) != len(rows[0]) for row in rows):
+        raise ValueError(f"table on template {name} with the axes {axes} does not match its index")
+    return axes, indexes, rows
+
+
+def check_table(group, templates):
+    """{(clock slew, data slew): value} at the table's own points, None for a scalar."""
+    axes, indexes, rows = table_grid(group, templates)
+    if not axes:
+        return None, rows[0][0]
+    if sorted(axes) != sorted(SLEW_AXES):
+        raise ValueError(f"a check table on the axes {axes}")
+    points = {}
+    for row, first in zip(rows, indexes[0]):
+        for value, second in zip(row, indexes[1]):
+            slews = dict(zip([SLEW_AXES[axis] for axis in axes], (first, second)))
+            points[(slew_key(slews["clock"]), slew_key(slews["data"]))] = (slews["clock"], slews["data"], value)
+    return points, None
+
+
+def slew_key(value):
+    return f"{float(value):.6g}"
+
+
+def top_model(path):
+    """Setup and hold arcs {(pin, related, side, data edge): [(points, scalar)]}, clock-to-output arcs
+    {(pin, related, clock edge, data edge): [(loads, values)]}, the transition limit of each input, the
+    capacitance and limit of each output, the arcs that the check cannot compare and those outside it."""
+    library, cell = read_library(path, "dpdcap_top")
+    templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
+    default_transition = library["attributes"].get("default_max_transition")
+    model = {"checks": collections.defaultdict(list), "outputs": collections.defaultdict(list), "transitions": {},
+             "ranges": {}, "uncompared": [], "outside": []}
+    pins = list(pins_of(cell))
+    clocks = {name for name, pin in pins if pin["attributes"].get("clock") == "true"}
+    for name, pin in pins:
+        direction = pin["attributes"].get("direction")
+        if direction == "input":
+            limit = pin["attributes"].get("max_transition", default_transition)
+            model["transitions"][name] = float(limit) if limit is not None else None
+        elif direction == "output":
+            limit = pin["attributes"].get("max_capacitance")
+            if limit is None:
+                model["uncompared"].append(f"{name} declares no max_capacitance")
+            else:
+                model["ranges"][name] = (float(pin["attributes"].get("capacitance", "0")), float(limit))
+        for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
+            timing_type = timing["attributes"].get("timing_type", "combinational")
+            related = timing["attributes"].get("related_pin")
+            tables = {group["kind"]: group for group in timing["groups"]}
+            if timing_type in TOP_OUTSIDE_TYPES:
+                model["outside"].append(f"{name} {timing_type}")
+                continue
+            if related not in clocks:
+                model["uncompared"].append(f"{name} {timing_type} from {related}, which is not a clock pin")
+                continue
+            try:
+                if timing_type in TOP_CHECK_TYPES:
+                    for edge in ("rise", "fall"):
+                        if f"{edge}_constraint" in tables:
+                            model["checks"][(name, related, TOP_CHECK_TYPES[timing_type], edge)].append(
+                                check_table(tables[f"{edge}_constraint"], templates))
+                elif timing_type in EDGE_TYPES:
+                    for edge in ("rise", "fall"):
+                        if f"cell_{edge}" not in tables:
+                            continue
+                        axes, indexes, rows = table_grid(tables[f"cell_{edge}"], templates)
+                        if axes != ["total_output_net_capacitance"]:
+                            raise ValueError(f"a clock-to-output table on the axes {axes or 'none'}")
+                        model["outputs"][(name, related, EDGE_TYPES[timing_type], edge)].append((indexes[0], rows[0]))
+                else:
+                    model["uncompared"].append(f"{name} {timing_type} from {related}")
+            except ValueError as error:
+                model["uncompared"].append(f"{name} {timing_type} from {related}: {error}")
+    if not model["checks"] or not model["outputs"]:
+        raise ValueError(f"{path}: no setup and hold or no clock-to-output arc")
+    return model
+
+
+def within(value, limit):
+    return limit is None or value <= limit + 1e-9
+
+
+def spanning(loads):
+    """The smallest, a middle and the largest of the sorted loads. Each load needs the whole design timed
+    again, so three points of the table span it."""
+    return sorted({loads[0], loads[len(loads) // 2], loads[-1]}) if loads else []
+
+
+def top_points(model):
+    """The slews at which the flat design is timed, the clock slews of the output arcs and the
+    external loads of each output, all inside the limits that the model declares."""
+    slews = set()
+    for (pin, related, _, _), copies in model["checks"].items():
+        for points, _ in copies:
+            for clock, data, _ in (points or {}).values():
+                if within(clock, model["transitions"].get(related)):
+                    slews.add(clock)
+                if within(data, model["transitions"].get(pin)):
+                    slews.add(data)
+    if not slews:
+        raise ValueError("no check table point inside the declared transitions")
+    clock_slews = {}
+    loads = collections.defaultdict(set)
+    for (pin, related, _, _), copies in model["outputs"].items():
+        clock_slews[related] = sorted(slew for slew in slews if within(slew, model["transitions"].get(related)))
+        for index, _ in copies:
+            for load in index:
+                external = in_range(load, model["ranges"][pin]) if pin in model["ranges"] else None
+                if external is not None:
+                    loads[pin].add(external)
+    every = sorted({slew for values in clock_slews.values() for slew in values})
+    return sorted(slews), every, {pin: spanning(sorted(values)) for pin, values in loads.items() if values}
+
+
+def output_nets_spef(source, ports, out):
+    """A copy of a SPEF with only the nets on the named ports, read again after each change of port load.
+    A net that reaches a channel pin would lose the channel's half, so it is refused."""
+    header = []
+    names = {}
+    port_lines = {}
+    kept = []
+    block = None
+    section = None
+    wanted = set(ports)
+    found = set()
+    with open(source) as spef:
+        for line in spef:
+            words = line.split()
+            if words[:1] == ["*D_NET"]:
+                block = [line]
+                section = "net"
+                continue
+            if block is not None:
+                block.append(line)
+                if words[:1] == ["*END"]:
+                    ends = {names.get(word, word) for word in re.findall(r"\*P\s+(\S+)", "".join(block))}
+                    if ends & wanted:
+                        channels = [word for word in re.findall(r"\*I\s+(\S+)\s+\S+.*\*D\s+dpdcap_channel\b",
+                                                                "".join(block))]
+                        if channels:
+                            raise ValueError(f"the net of output {sorted(ends & wanted)[0]} reaches a channel pin")
+                        kept.append(block)
+                        found |= ends & wanted
+                    block = None
+                continue
+            if words[:1] == ["*NAME_MAP"]:
+                section = "names"
+                continue
+            if words[:1] == ["*PORTS"]:
+                section = "ports"
+                continue
+            if section == "names" and len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+            elif section == "ports" and words:
+                port_lines[words[0]] = line
+            elif section is None:
+                header.append(line)
+    missing = wanted - found
+    if missing:
+        raise ValueError(f"{source}: no net on the outputs {', '.join(sorted(missing)[:4])}")
+    text = "".join(line for block in kept for line in block)
+    used = set(re.findall(r"\*\d+", text))
+    with open(out, "w") as copy:
+        copy.writelines(header)
+        copy.write("\n*NAME_MAP\n\n")
+        copy.writelines(f"{key} {names[key]}\n" for key in sorted(used & set(names), key=lambda key: int(key[1:])))
+        copy.write("\n*PORTS\n\n")
+        copy.writelines(line for key, line in port_lines.items() if names.get(key, key) in found)
+        copy.write("\n")
+        copy.write(text)
+    return len(kept)
+
+
+def read_flat_arcs(path):
+    """The model's table points as flat timing measured them."""
+    flat = {"checks": collections.defaultdict(dict), "outputs": collections.defaultdict(dict), "bounded": set(),
+            "constant": set(), "through": [], "slews": None, "clock_slews": None}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        kind = words[0] if words else ""
+        if kind in ("slews", "clock_slews"):
+            flat[kind] = [float(word) for word in words[1:]]
+        elif kind in ("bounded", "constant") and len(words) == 2:
+            flat[kind].add(words[1].strip("{}"))
+        elif kind == "through" and len(words) == 3:
+            flat["through"].append((words[1].strip("{}"), words[2].strip("{}")))
+        elif kind == "table" and len(words) == 9 and words[5] == "rise" and words[6] in ("max", "min"):
+            key = (words[3].strip("{}"), words[4], words[6], words[7])
+            flat["checks"][key][(slew_key(words[1]), slew_key(words[2]))] = float(words[8])
+        elif kind == "output" and len(words) == 9 and words[7] in ("max", "min"):
+            key = (words[3].strip("{}"), words[4], words[5], words[6], words[7])
+            flat["outputs"][key][(slew_key(words[1]), load_key(words[2]))] = float(words[8])
+        else:
+            raise ValueError(f"{path} line {number}: unparsed '{line}'")
+    if flat["slews"] is None or flat["clock_slews"] is None:
+        raise ValueError(f"{path}: no slews line")
+    return flat
+
+
+def compare_top(model, flat):
+    """Rows of model against flat timing at every table point inside the model's limits, with the
+    constraints of flat timing that the model lacks, the points that could not be compared and the
+    model's arcs that this mode compared."""
+    rows = []
+    flat_only = []
+    unevaluated = []
+    compared = set()
+    transitions = model["transitions"]
+
+    for key, measured in sorted(flat["checks"].items()):
+        pin, related, side, edge = key
+        if pin in flat["bounded"]:
+            continue
+        copies = model["checks"].get(key)
+        check = "setup" if side == "max" else "hold"
+        if not copies:
+            flat_only.append(f"{check} {pin} {edge} from {related}")
+            continue
+        compared.add(("check",) + key)
+        points = {}
+        for table, scalar in copies:
+            if table is None:
+                table = {point: (float(point[0]), float(point[1]), scalar) for point in measured}
+            for point, (clock, data, value) in table.items():
+                if within(clock, transitions.get(related)) and within(data, transitions.get(pin)):
+                    points[point] = (clock, data, max(value, points.get(point, (0, 0, value))[2]))
+        for point, (clock, data, value) in sorted(points.items()):
+            if point not in measured:
+                unevaluated.append(f"{check} {pin} {edge} from {related} at {clock:g} / {data:g} ns")
+                continue
+            rows.append({"class": check, "pin": pin, "related": related, "edge": edge,
+                         "at": f"{clock:g}/{data:g}", "model": value, "flat": measured[point],
+                         "difference": value - measured[point]})
+
+    for (pin, related, clock_edge, edge, side), measured in sorted(flat["outputs"].items()):
+        key = (pin, related, clock_edge, edge)
+        copies = model["outputs"].get(key)
+        kind = "late" if side == "max" else "early"
+        if not copies:
+            flat_only.append(f"clock to output {pin} {edge} from the {clock_edge} edge of {related}")
+            continue
+        compared.add(("output",) + key)
+        pick = max if kind == "late" else min
+        table = {}
+        for index, values in copies:
+            for load, value in zip(index, values):
+                external = in_range(load, model["ranges"][pin])
+                if external is not None:
+                    old = table.get(load_key(external), (external, value))[1]
+                    table[load_key(external)] = (external, pick(old, value))
+        slews = [slew for slew in flat["clock_slews"] if within(slew, transitions.get(related))]
+        if not table or not slews:
+            unevaluated.append(f"clock to output {pin} {edge} from {related}: no load or clock slew inside the limits")
+            continue
+        # the spanning loads at the first clock slew, and every clock slew at the first load
+        loads = spanning(sorted(table.values()))
+        wanted = [(slews[0], external, value) for external, value in loads]
+        wanted += [(slew, loads[0][0], loads[0][1]) for slew in slews[1:]]
+        delays = []
+        for slew, external, value in wanted:
+            point = (slew_key(slew), load_key(external))
+            if point not in measured:
+                unevaluated.append(f"clock to output {pin} {edge} from {related} at {slew:g} ns and {external:g} pF")
+                continue
+            if slew == slews[0]:
+                delays.append(measured[point])
+            rows.append({"class": kind if slew == slews[0] else f"slew_{kind}", "pin": pin, "related": related,
+                         "edge": edge, "at": f"{slew:g}/{external:g}",
+                         "slew": slew if external == loads[0][0] else None, "model": value, "flat": measured[point],
+                         "difference": value - measured[point]})
+        if kind == "late" and len(delays) > 1 and delays[-1] <= delays[0] + 1e-6:
+            unevaluated.append(f"clock to output {pin} {edge} from {related}: the port load changed nothing")
+    flat_only += [f"input to output path {start} to {end}" for start, end in flat["through"]]
+    return rows, flat_only, unevaluated, compared, flat["bounded"]
+
+
+def top_report(compared, model_keys):
+    lines = [f"top Liberty against flat timing of the top with the channels' netlists and SPEF, model less flat, "
+             f"in ns",
+             f"{'corner':6} {'mode':6} {'arc':22} {'arcs':>5} {'points':>6} {'max |d|':>8} {'at':40} "
+             f"{'model':>8} {'flat':>8} {'over':>5}  verdict"]
+    failures = []
+    overs = []
+    for (corner, mode), (rows, flat_only, unevaluated, _, _) in compared.items():
+        for kind, title in TOP_CLASSES.items():
+            chosen = [row for row in rows if row["class"] == kind]
+            if not chosen and kind.startswith("slew"):
+                continue
+            if not chosen:
+                lines.append(f"{corner:6} {mode:6} {title:22} {0:5d} {0:6d}  FAIL: nothing compared")
+                failures.append(f"top Liberty, {corner} {mode} {title}: nothing compared")
+                continue
+            worst = max(chosen, key=lambda row: abs(row["difference"]))
+            over = [row for row in chosen if abs(row["difference"]) > TOP_TOLERANCE]
+            arcs = len({(row["pin"], row["related"], row["edge"]) for row in chosen})
+            where = f"{worst['pin']} {worst['edge']} {worst['related']} {worst['at']}"
+            verdict = f"FAIL: {len(over)} over {TOP_TOLERANCE:.3f} ns" if over else "pass"
+            lines.append(f"{corner:6} {mode:6} {title:22} {arcs:5d} {len(chosen):6d} {abs(worst['difference']):8.3f} "
+                         f"{where:40} {worst['model']:8.3f} {worst['flat']:8.3f} {len(over):5d}  {verdict}")
+            if over:
+                ports = sorted({row["pin"] for row in over}, key=port_order)
+                failures.append(f"top Liberty, {corner} {mode} {title}: the model differs from flat timing by more "
+                                f"than {TOP_TOLERANCE:.3f} ns at {bus_groups(ports)}")
+                worst_by_arc = {}
+                for row in over:
+                    arc = (row["pin"], row["related"], row["edge"])
+                    if arc not in worst_by_arc or abs(row["difference"]) > abs(worst_by_arc[arc]["difference"]):
+                        worst_by_arc[arc] = row
+                for row in sorted(worst_by_arc.values(), key=lambda row: -abs(row["difference"]))[:5]:
+                    overs.append(f"{row['pin']} {title} {row['edge']} from {row['related']}, {corner} {mode}, at "
+                                 f"{row['at']}: model {row['model']:.3f}, flat {row['flat']:.3f} ns")
+        if flat_only:
+            failures.append(f"top Liberty, {corner} {mode}: {len(flat_only)} constraints of flat timing have no arc "
+                            f"in the model, such as {', '.join(flat_only[:3])}")
+        if unevaluated:
+            failures.append(f"top Liberty, {corner} {mode}: {len(unevaluated)} points not compared, such as "
+                            f"{', '.join(unevaluated[:3])}")
+    lines.append("at: the clock and data slew in ns for setup and hold, the clock slew in ns and the external load "
+                 "in pF for clock to output")
+    slews = sorted({row["slew"] for rows, *_ in compared.values() for row in rows if row.get("slew") is not None})
+    if slews:
+        lines.append("clock to output by the slew at the clock pin, at the smallest load: worst |d| in ns, late and "
+                     "early")
+        lines.append(f"{'corner':6} {'mode':6} " + " ".join(f"{slew:>7g}" for slew in slews))
+        for (corner, mode), (rows, *_) in compared.items():
+            worst = []
+            for slew in slews:
+                chosen = [abs(row["difference"]) for row in rows if row.get("slew") == slew]
+                worst.append(f"{max(chosen):7.3f}" if chosen else f"{'-':>7}")
+            lines.append(f"{corner:6} {mode:6} " + " ".join(worst))
+    if overs:
+        lines.append(f"arcs over {TOP_TOLERANCE:.3f} ns, each at its worst point, at most five of each corner, mode "
+                     f"and kind of arc")
+        lines += [f"  {entry}" for entry in overs]
+    bounded = set().union(*(entry[4] for entry in compared.values()))
+    if bounded:
+        lines.append(f"note: the arcs of {', '.join(sorted(bounded))} are not compared, because the mode SDCs bound "
+                     f"their paths by set_max_delay and the model keeps write_timing_model's arcs for them")
+    for corner, keys in model_keys.items():
+        seen = set().union(*(entry[3] for (done, _), entry in compared.items() if done == corner))
+        unused = sorted(key for key in keys - seen if key[1] not in bounded)
+        if unused:
+            names = sorted({f"{key[1]} {'setup' if key[3] == 'max' else 'hold'} from {key[2]}" if key[0] == "check"
+                            else f"{key[1]} clock to output from {key[2]}" for key in unused}, key=port_order)
+            lines.append(f"note: {corner}: {len(unused)} arcs of the model on {len(names)} ports and clocks have no "
+                         f"counterpart in flat timing in the modes compared, such as {', '.join(names[:4])}")
+    return lines, failures
+
+
+def write_top_listing(path, rows):
+    with open(path, "w") as stream:
+        stream.write(f"{'arc':10} {'pin':22} {'edge':4} {'related':9} {'at':18} {'model':>9} {'flat':>9} {'d':>9}\n")
+        for row in sorted(rows, key=lambda row: -abs(row["difference"])):
+            stream.write(f"{row['class']:10} {row['pin']:22} {row['edge']:4} {row['related']:9} {row['at']:18} "
+                         f"{row['model']:9.5f} {row['flat']:9.5f} {row['difference']:9.5f}\n")
+
+
 def main():
     options = arguments()
     started = time.monotonic()
@@ -629,6 +1042,7 @@ def main():
     lines = []
     failures = []
     notes = []
+    load_views = not (options.arcs_only or options.top_model_only)
 
     macros = {}
     liberty = {}
@@ -642,7 +1056,9 @@ def main():
     loads = {}
     if options.arcs_only and "channel" not in options.levels:
         failures.append("--arcs-only compares the channel's Liberty, so the channel level must be checked")
-    if "channel" in options.levels:
+    if options.top_model_only and "top" not in options.levels:
+        failures.append("--top-model-only compares the top's Liberty, so the top level must be checked")
+    if "channel" in options.levels and not options.top_model_only:
         for corner in options.corners:
             try:
                 arcs, ranges, _ = liberty_arcs(liberty[corner])
@@ -659,22 +1075,60 @@ def main():
             except (OSError, ValueError) as error:
                 failures.append(f"channel Liberty at {corner}: {error}")
 
-    jobs = []
+    # the top's table points and the parasitics of the flat design, prepared once for every mode
+    models = {}
+    flat_files = {}
+    flat_options = argparse.Namespace(out=str(Path(options.flat_arcs or out / "top_flat").resolve()),
+                                      corners=options.corners, jobs=options.jobs, sdc=None,
+                                      top_netlist=options.top_netlist, channel_netlist=options.channel_netlist,
+                                      top_spef=options.top_spef, channel_spef=options.channel_spef)
+    if "top" in options.levels and not options.arcs_only:
+        for corner in options.corners:
+            try:
+                models[corner] = top_model(views / f"dpdcap_top/dpdcap_top_{corner}.lib")
+            except (OSError, ValueError) as error:
+                failures.append(f"top Liberty at {corner}: {error}")
+        if models and not options.flat_arcs:
+            flat = Path(flat_options.out)
+            flat.mkdir(parents=True, exist_ok=True)
+            try:
+                prepared = flat_timing.prepare(flat_options)
+                for corner, model in models.items():
+                    slews, clock_slews, port_loads = top_points(model)
+                    points = flat / f"loads_{corner}.txt"
+                    points.write_text("".join(f"{pin} {' '.join(f'{load:.6g}' for load in values)}\n"
+                                              for pin, values in sorted(port_loads.items())))
+                    spef = flat / f"outputs_{corner}.spef"
+                    output_nets_spef(prepared[("top", corner)][0], port_loads, spef)
+                    flat_files[corner] = {"FLAT_VIEWS_SLEWS": " ".join(f"{slew:g}" for slew in slews),
+                                          "FLAT_VIEWS_CLOCK_SLEWS": " ".join(f"{slew:g}" for slew in clock_slews),
+                                          "FLAT_VIEWS_LOADS": str(points.resolve()),
+                                          "FLAT_VIEWS_SPEF": str(spef.resolve())}
+            except (OSError, ValueError, SystemExit) as error:
+                failures.append(f"top Liberty: flat design not prepared: {error}")
+
+    # the flat sessions take longest, so they start first
+    jobs = [("flat", "top", corner, mode) for corner in flat_files for mode in options.modes]
     for corner in loads:
         for mode in options.modes:
             jobs.append(("arcs", "channel", corner, mode))
-    for level in [] if options.arcs_only else options.levels:
+    for level in options.levels if load_views else []:
         for corner in options.corners:
             for mode in options.modes:
                 jobs.append(("timing", level, corner, mode))
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = {job: pool.submit(run_session, options, *job, macros[job[1]], loads.get(job[2]))
-                   for job in jobs}
+        futures = {}
+        for job in jobs:
+            if job[0] == "flat":
+                futures[job] = pool.submit(flat_timing.run, flat_options, prepared, job[3], job[2], "views",
+                                           flat_files[job[2]])
+            else:
+                futures[job] = pool.submit(run_session, options, *job, macros[job[1]], loads.get(job[2]))
         results = {job: future.result() for job, future in futures.items()}
 
     # loading and worst slack
-    if options.arcs_only:
-        notes.append("note: the views were not loaded as an integrator loads them (--arcs-only)")
+    if options.arcs_only or options.top_model_only:
+        notes.append("note: the views were not loaded as an integrator loads them")
     else:
         lines.append("views loaded as an integrator loads them, worst slack in ns")
         lines.append(f"{'level':7} {'corner':6} {'mode':6} {'setup':>8} {'hold':>8} {'seconds':>7}  verdict")
@@ -694,7 +1148,7 @@ def main():
         where = ("every corner and mode" if len(sessions) == len(options.corners) * len(options.modes)
                  else ", ".join(sessions))
         failures.append(f"{level}, {where}: {detail}")
-    if not options.arcs_only:
+    if load_views:
         lines.append("")
 
     # channel pins in the top against flat timing
@@ -735,6 +1189,43 @@ def main():
         if failed:
             failures.append(f"channel Liberty at {corner} differs from the channel's own timing or misses arcs")
 
+    # the top's own Liberty
+    compared_top = collections.OrderedDict()
+    for corner, model in models.items():
+        for mode in options.modes:
+            stem = Path(flat_options.out) / f"{mode}_{corner}"
+            if options.flat_arcs:
+                code, fields = 0, flat_timing.read_summary(Path(f"{stem}.txt"))
+            elif ("flat", "top", corner, mode) in results:
+                code, fields = results[("flat", "top", corner, mode)]
+            else:
+                continue
+            if code != 0 or (fields or {}).get("status") != "pass":
+                failures.append(f"top Liberty, {corner} {mode}: flat session failed "
+                                f"(status {(fields or {}).get('status')} in {(fields or {}).get('stage', '-')}, "
+                                f"exit {code}, see {stem}.log)")
+                continue
+            try:
+                compared_top[(corner, mode)] = compare_top(model, read_flat_arcs(f"{stem}.arcs"))
+            except (OSError, ValueError) as error:
+                failures.append(f"top Liberty, {corner} {mode}: {error}")
+                continue
+            write_top_listing(out / f"top_{corner}_{mode}.txt", compared_top[(corner, mode)][0])
+        for entry in model["uncompared"]:
+            failures.append(f"top Liberty at {corner}: not compared: {entry}")
+        if model["outside"]:
+            notes.append(f"note: {corner}: {len(model['outside'])} arcs of the top's Liberty are of a type that is not "
+                         f"compared, such as {model['outside'][0]}")
+    if compared_top:
+        model_keys = {corner: {("check",) + key for key in model["checks"]} | {("output",) + key
+                                                                                for key in model["outputs"]}
+                      for corner, model in models.items()}
+        report, top_failures = top_report(compared_top, model_keys)
+        lines += report + [""]
+        failures += top_failures
+    if options.flat_arcs:
+        notes.append(f"note: the flat timing of the top's table points was taken from {options.flat_arcs}")
+
     lines.append(f"tolerance {TOLERANCE:.3f} ns for the clock-to-output arcs: each is compared at the model's own "
                  f"table points, so no interpolation error enters, and this is the hold uncertainty, the least margin "
                  f"that the top keeps at a partition port")
@@ -743,6 +1234,11 @@ def main():
     lines.append(f"tolerance {BOUNDARY_TOLERANCE:.3f} ns for the channel pins in the top: the top's sign-off reads "
                  f"the setup and hold arcs at the slews and loads of the top, with its derates, and flat timing must "
                  f"see the same slack")
+    if models:
+        lines.append(f"tolerance {TOP_TOLERANCE:.3f} ns for the top's own Liberty: each arc is compared at its table "
+                     f"points inside the declared max_transition and max_capacitance, on the flat design timed with "
+                     f"the mode SDC's case analysis and derates, ideal edges at the ports, every pair of clocks cut "
+                     f"and no uncertainty; clock to output without derates")
     lines.append("note: output transitions are not compared, and the GDS is not read")
     lines += sorted(set(notes))
     minutes = (time.monotonic() - started) / 60
