@@ -704,9 +704,16 @@ Not checked or not met
   in ``wide``, where flat timing leaves +0.003 ns, so the top's sign-off
   misses setup there by 0.004 ns.
 * The views assume drivers like the top's at every pin (Hand-off views), and
-  the top's own views assume the same at the block's ports. The top's own
-  Liberty was compared with flat timing only at ``cnv_tx_1[20]``, where it
-  agrees within 0.005 ns at the slow and fast corners.
+  the top's own views assume the same at the block's ports. On release 1.2's
+  layout rebuilt, the top's own Liberty agrees with flat timing within
+  0.018 ns at every setup and hold arc and within 0.015 ns at every
+  clock-to-output arc with a sharp edge at the clock pin, in every mode and
+  at every corner (Verification, Top timing model). Its clock-to-output
+  tables carry no clock slew. Flat timing's clock to output is up to
+  0.040 ns later than the model's with a 0.0966 ns edge at the clock pin
+  (0.035 ns at the fast corner) and up to 0.218 ns later with a 0.6408 ns
+  edge, so a chip that drives the block's clocks with slow edges must allow
+  for that.
 * The open keep-out and the TopMetal2 strap ends have been tried only in
   the abstract check's small chip floorplan. No chip grid has been joined
   to the straps, and no chip signal has been routed past the keep-out.

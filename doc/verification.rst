@@ -102,8 +102,8 @@ must reject, and those runs stay in the targets.
      - the top's final netlist with delays written from the routed database and the corner's own SPEF at the slow and the fast corner, the channels as RTL: 16 live rate switches at random relative phases of ``smp_w`` and ``smp_n``, every high and low phase at the mux output and at ``u_channel_0/smp_clk`` against the same phase of ``smp_w`` there, and each capture after a switch against the reference model, in Icarus
      - the same netlist with the mux enables taken straight from their synchronizers' inputs, at each corner, which must fail on a short phase at the mux output
    * - ``views-check``
-     - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, and worst setup and hold per mode and corner. The slack through every channel pin in the top's sessions against flat timing's slack through the same pin, within 0.02 ns at the inputs (0.1 ns where a latch drives the pin) and 0.05 ns at the outputs. The channel's clock-to-output arcs against its own timing at the table points inside each output's declared ``max_capacitance``, within 0.05 ns
-     - a fast Liberty that carries the slow corner's clock-to-output, and a slow Liberty whose ``cnv_*`` setup and hold tables ask 0.03 ns less
+     - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, and worst setup and hold per mode and corner. The slack through every channel pin in the top's sessions against flat timing's slack through the same pin, within 0.02 ns at the inputs (0.1 ns where a latch drives the pin) and 0.05 ns at the outputs. The channel's clock-to-output arcs against its own timing at the table points inside each output's declared ``max_capacitance``, within 0.05 ns. The top's own Liberty against flat timing of both final netlists, within 0.02 ns (Top timing model, below)
+     - a fast Liberty that carries the slow corner's clock-to-output, a slow Liberty whose ``cnv_*`` setup and hold tables ask 0.03 ns less, and a slow top Liberty that asks 0.05 ns less setup at ``cnv_tx_1[20]`` and gives 0.05 ns less clock to output at ``m_axis_tdata[0]``, where both ports must be named
    * - ``scan-flush``
      - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, every scan flop on a chain but the spare flops whose inputs are all tied and whose output drives nothing, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
      - a channel netlist with one scan flop's scan enable tied low, one with a flop's data input moved onto ``scan_in[0]``, and one in which a spare flop takes a functional data input
@@ -259,6 +259,170 @@ phase after 4 of its 8 switches to wide at each corner (shortest low 0.387
 ns slow and 0.422 ns fast at the mux output). With seeds 2 to 5 at each
 corner (run switchover-catch-3) it gave one after 3 or 4 of the 8 in every
 run.
+
+Top timing model
+^^^^^^^^^^^^^^^^
+
+The chip times the block with ``dpdcap_top_slow.lib``, ``dpdcap_top_typ.lib``
+and ``dpdcap_top_fast.lib``, so ``views-check`` compares their setup, hold
+and clock-to-output arcs with flat timing of both final netlists, loaded as
+``flat-timing`` loads them (``scripts/flat_timing.py``, with the session's
+work in ``scripts/views_flat.tcl``). Every mode at every corner is a session
+of its own, and four run at a time on one thread each.
+
+The session reads the mode SDC as the views were written from the flow SDC,
+with each port delay named by its clock alone and without the port driving
+cells. Every input then gets a zero delay from every clock, every pair of
+clocks is cut and the uncertainty is zero, while the mode's case analysis and
+derates stay. Setup and hold are read from the required times at each input,
+as ``flow/common/view_tables.tcl`` reads them for the model, at every pair of
+the tables' slews (0.0186 to 0.6408 ns) set as ideal edges at the clock port
+and at the input. The model declares no ``max_transition`` on its inputs, so
+the tables' range is the limit. Clock to output is read without derates at
+three external loads of each output's table (the smallest, the middle one and
+the largest up to its ``max_capacitance``, each less the pin's own
+capacitance) with the smallest slew at the clock port, and then at the
+smallest load for each of the other slews. A port load takes effect only
+when the output nets are read again, from a copy of the top's SPEF that holds
+those nets alone, and every such reading times the whole design again (17 s
+at the slow corner), so the loads are not crossed with the clock slews.
+
+Each arc is compared at its table's own points, so no interpolation enters,
+and must agree within 0.02 ns. The check also fails where flat timing times
+an input or output that the model has no arc for, where a point inside the
+limits was not timed, where a kind of arc has nothing compared in a mode and
+where a port load changes no delay. Inputs that the mode's case analysis
+holds constant are left out. So are the three reset ports, which the mode
+SDCs bound by ``set_max_delay`` and whose arcs the model keeps as
+``write_timing_model`` wrote them (Integration notes, Hand-off views). The
+summary lists the arcs of the model that no mode times, those of ``scan_en``
+and ``scan_mode`` among them, and the clock tree path arcs of the clock pins
+are not compared. The bad input reuses the flat timing of the full run
+(``--flat-arcs``), which depends on the model's table points but not on its
+values.
+
+On release 1.2's layout rebuilt the nine sessions took 10.6 min, and the
+whole views check 15.0 min for its 36 sessions. The table gives the largest
+difference of each kind in ns, with clock to output at the smallest clock
+slew (0.0186 ns) and, at the smallest load, at two larger ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - setup
+     - hold
+     - clock to output, late / early
+     - at a 0.0966 ns clock edge
+     - at a 0.6408 ns clock edge
+   * - slow
+     - ``wide``
+     - 0.016
+     - 0.018
+     - 0.009 / 0.015
+     - 0.040
+     - 0.215
+   * - slow
+     - ``narrow``
+     - 0.016
+     - 0.018
+     - 0.008 / 0.014
+     - 0.040
+     - 0.215
+   * - slow
+     - ``shift``
+     - 0.011
+     - 0.012
+     - 0.011 / 0.014
+     - 0.039
+     - 0.218
+   * - typical
+     - ``wide``
+     - 0.011
+     - 0.012
+     - 0.007 / 0.006
+     - 0.040
+     - 0.171
+   * - typical
+     - ``narrow``
+     - 0.011
+     - 0.012
+     - 0.007 / 0.006
+     - 0.040
+     - 0.171
+   * - typical
+     - ``shift``
+     - 0.009
+     - 0.010
+     - 0.002 / 0.003
+     - 0.040
+     - 0.168
+   * - fast
+     - ``wide``
+     - 0.007
+     - 0.008
+     - 0.008 / 0.007
+     - 0.035
+     - 0.128
+   * - fast
+     - ``narrow``
+     - 0.007
+     - 0.008
+     - 0.008 / 0.007
+     - 0.035
+     - 0.128
+   * - fast
+     - ``shift``
+     - 0.007
+     - 0.007
+     - 0.004 / 0.003
+     - 0.035
+     - 0.126
+
+Every setup and hold arc (580 in ``wide`` and ``narrow`` and 596 in
+``shift``, at 25 points each) and every clock-to-output arc at the sharp
+clock edge agrees within the tolerance. The clock-to-output tables have no
+clock slew axis. ``write_timing_model`` writes them over the load alone, and
+``view_tables.tcl`` measures them with an ideal edge at the clock port and
+shifts them for an ``sg13g2_buf_16`` there. Flat timing's clock to output grows with
+the slew at the clock port while the model's stays, so every output misses
+from 0.0966 ns on, in every mode and at every corner, and ``views-check``
+fails (``signoff/pending``). The worst arcs read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - corner and modes
+     - clock edge (ns)
+     - model (ns)
+     - flat (ns)
+   * - ``m_axis_tdata[17]``
+     - rise from ``lnk_clk``, late
+     - slow, ``wide`` and ``narrow``
+     - 0.6408
+     - 1.873
+     - 2.089
+   * - ``apb_prdata[2]``
+     - rise from ``scan_clk``, late
+     - slow, ``shift``
+     - 0.6408
+     - 4.181
+     - 4.399
+   * - ``m_axis_tdata[22]``
+     - rise from ``lnk_clk``, late
+     - typical, ``wide`` and ``narrow``
+     - 0.6408
+     - 1.154
+     - 1.325
+   * - ``m_axis_tdata[22]``
+     - rise from ``lnk_clk``, late
+     - fast, ``wide`` and ``narrow``
+     - 0.6408
+     - 0.785
+     - 0.913
 
 Mutant survivors
 ----------------
@@ -545,7 +709,12 @@ Known weaknesses
   register arrival, which the top's sessions and flat timing take over
   different registers, so the check moves the converter pins' slack back by
   the difference at the converter ports before comparing.
-* The top's own Liberty is not compared with flat timing by any check.
+* The top's own Liberty is compared with ideal edges at its ports. The
+  shielding of a pin's net behind a real driver, which its tables allow for
+  with an ``sg13g2_buf_16`` at each clock pin and an ``sg13g2_buf_8`` at each
+  input, is not exercised. Its output transitions and clock tree path arcs
+  are not compared, and clock to output is timed at three loads with the
+  sharpest clock edge and at the smallest load with the others.
 * Gate simulation of the synthesized channel had once failed from a random
   start, because the top's result registers, behind clock gates that
   stayed closed during reset, missed their reset in RTL simulation. The

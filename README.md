@@ -98,6 +98,12 @@ each corner.
 - A stage's stamp hashes its configuration by absolute path, so a checkout
   at another path rebuilds every stage on the same build folder.
 - The design is about 2 times the estimate of 79,000 placed cells.
+- The top's clock-to-output tables carry no clock slew, so `make views-check`
+  fails: flat timing's clock to output is up to 0.040 ns later than the
+  model's with a 0.0966 ns edge at the clock pin and up to 0.218 ns later
+  with a 0.6408 ns edge (release 1.2's layout rebuilt). Setup, hold and
+  clock to output at a sharp clock edge agree within 0.018 ns (Verification,
+  Top timing model).
 
 ## Tools and commands
 
