@@ -126,6 +126,12 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   the padding of an open frame loads its last word sends a frame of zeros
   (Verification, Known weaknesses). Neither has a test.
 - The design is about 2 times the estimate of 79,000 placed cells.
+- The top's clock-to-output tables carry no clock slew, so `make views-check`
+  fails: flat timing's clock to output is up to 0.040 ns later than the
+  model's with a 0.0966 ns edge at the clock pin and up to 0.218 ns later
+  with a 0.6408 ns edge (release 1.2's layout rebuilt). Setup, hold and
+  clock to output at a sharp clock edge agree within 0.018 ns (Verification,
+  Top timing model).
 
 ## Tools and commands
 
