@@ -178,7 +178,7 @@ $(STAMPS)/top.fixsynth: $(STAMPS)/channel.abstract $(STAMPS)/eco.source FORCE
 
 $(STAMPS)/top.fix: $(STAMPS)/top.finish $(STAMPS)/top.fixsynth FORCE
 	$(call run_stage,top,fix,$(PYTHON) flow/common/eco_fix.py --orfs "$(top_FIX)" --libraries $(FIX_LIBRARIES) && \
-	  $(top_FIX) do-6_final.sdc do-6_report && $(top_FIX) do-gds,$^ $(top_CONFIG) $(FIX_FILES) $(top_MODE_SDC))
+	  $(top_FIX) do-6_final.sdc do-6_report && $(top_FIX) do-gds,$(filter-out FORCE,$^) $(top_CONFIG) $(FIX_FILES) $(top_MODE_SDC))
 
 # checks
 check-floorplan: place-channel place-top
