@@ -598,6 +598,17 @@ the last sign-off run of each level.
      -
      -
      - stamp_paths_1
+   * - release-1-3
+     - both
+     - GDS with the ECO, sign-off: channel PASS, top all checks but mutants
+     - +0.665
+     -
+     -
+     - +0.103
+     - 0
+     - 0
+     - 233,707
+     - release_1_3
    * - slew-check-1
      - both
      - none, the layout of closure-3 timed against the SDC slew limits

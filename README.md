@@ -13,10 +13,13 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.2 is the layout of run closure-5, built by `make signoff` from an
-empty build folder at commit 55b7f05, where both levels said SIGNOFF PASS
-and every own check passed (runs/closure_5.rst). Release 1.1 (run
-closure-3) is the previous signed-off layout.
+Release 1.3 is release 1.2's layout with a functional ECO of the top in
+the metal and via layers, built by `make signoff` from an empty build
+folder at commit 2486cf4 (run release-1-3, runs/release_1_3.rst). The
+channel said SIGNOFF PASS. The top failed sign-off on one check only, the
+mutants of its patched RTL (24 of 30 caught, 26 needed), which now stands
+in signoff/pending, so release 1.3 is not signed off. Release 1.2 (run
+closure-5, commit 55b7f05) is the last signed-off layout.
 
 ## Targets
 
@@ -26,27 +29,28 @@ through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
 each corner.
 
-| target | limit | closure-5 (release 1.2) | closure-3 (release 1.1) |
+| target | limit | release-1-3 (release 1.3) | closure-5 (release 1.2) |
 |---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns | channel +0.546 ns, top +0.457 ns; flat +0.003 ns |
-| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns | channel +0.043 ns, top +0.067 ns; flat +0.038 ns |
-| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns | setup +0.003 ns |
-| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.236 ns, 4.664 ns |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow | flat 0.532 ns, 0.319 ns; 0.548 ns |
-| stages of the sample tree, slow / fast | | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns | mux 0.76 / 0.32 ns, trunk 1.04 to 1.11 / 0.44 to 0.49 ns, channel 1.73 to 2.27 / 0.82 to 1.07 ns |
-| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass | passed Liberty's limits; 103 and 44 nets over 0.86 ns |
-| clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | 15 over at slow (0.409 ns) |
+| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.665 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
+| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.103 ns (fast); flat +0.063 ns | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns |
+| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast) | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns |
+| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.482 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
+| stages of the sample tree, slow / fast |  | unchanged by the ECO | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns |
+| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass | both levels pass |
+| clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | none over (worst 0.241 ns, slow) |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
-| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03% VSS, 0.02% VDD; top 0.09% on each | channel 0.029% VSS, 0.027% VDD; top 0.116% VSS, 0.081% VDD |
+| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03%, top 0.09% | channel 0.03% VSS, 0.02% VDD; top 0.09% on each |
 | DRC, LVS, antenna | clean | both levels clean | both levels clean |
-| die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | the same |
-| placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 | 4 x 36,084 + 10,676 = 155,012 |
-| spare cells | about 1% of each level | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top | none |
-| mutants at the top | 26 of 30, 14 of 20 in control logic | passes (mutants check of the top's sign-off) | 26 of 30, 17 of 20 |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners | shortest low 4.290 ns slow, 4.325 ns fast |
+| die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | 1,309,961 and 7,309,764 um2 |
+| placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) | 4 x 36,970 + 11,216 = 159,096 |
+| spare cells | about 1% of each level | 5 of the top's spare gates used (group 5), 139 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
+| mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on the patched RTL: fails (run mutants-eco-1); control passes | passes (mutants check of the top's sign-off) |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | the routed top passes; the check failed on its simulation time limit (run release-1-3) | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
-| SRAMs | 18 | 18 (16 single-port, 2 two-port) | 18 |
+| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round | 32, two handshakes (run clear-overlap-1) |
+| SRAMs | 18 | 18 | 18 (16 single-port, 2 two-port) |
 
 ## What changed for release 1.3
 
@@ -125,6 +129,11 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   still runs a second clear handshake, and a second clear that starts as
   the padding of an open frame loads its last word sends a frame of zeros
   (Verification, Known weaknesses). Neither has a test.
+- The top's mutants check on release 1.3's RTL catches 24 of 30 (85%
+  needed). No test was found for the six survivors, which change nothing
+  that the ports show after a reset (run mutants-eco-1).
+- The switchover simulation takes about as long as its 1,500 s limit, and
+  it timed out in run release-1-3.
 - The design is about 2 times the estimate of 79,000 placed cells.
 - The top's clock-to-output tables carry no clock slew, so `make views-check`
   fails: flat timing's clock to output is up to 0.040 ns later than the
@@ -171,6 +180,17 @@ patches there, then drops them from `eco/`, together with the fix stage
 and `signoff/dpdcap_top_eco.toml`.
 
 ## Releases
+
+Release 1.3 is release 1.2's layout with the functional ECO of the top:
+`make signoff` from a fresh clone with an empty build folder at commit
+2486cf4 (runs/release_1_3.rst). The channel said SIGNOFF PASS, with its
+GDS, netlist and views equal to a rebuild of release 1.2's commit. The top
+passed every check but its mutants (24 of 30 caught), so it said SIGNOFF
+FAIL and release 1.3 is not signed off. `frozen` and `equiv` passed. The
+switchover check failed on its simulation time limit. Later commits change
+no flow input: they add records, documents, the views check of the top's
+model and the pending rows for the mutants, the switchover time limit and
+that views check.
 
 Release 1.2 is the layout of run closure-5: `make signoff` from a fresh
 clone with an empty build folder at commit 55b7f05 (runs/closure_5.rst).
