@@ -588,8 +588,8 @@ the last sign-off run of each level.
      -
      - mutants_eco_1
    * - stamp-paths-1
-     - channel
-     - none, a second checkout at another path on the same build folder: every stage unchanged
+     - both
+     - none, a second checkout at another path on the same build folder: every stage of both levels unchanged
      -
      -
      -

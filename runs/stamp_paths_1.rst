@@ -28,3 +28,19 @@ It took 0.5 s. ``make eco-source`` there also found the ECO's copy
 unchanged. The top's stages of that build folder were not used for this,
 because a second ``make`` started by mistake in /work/main while the top's
 tree was built had left their stamps out of step with their results.
+
+After run release-1-3, a clone of commit d735749 at
+/var/cache/dpdcap/clone3, with ``build`` linked to that run's build folder
+(made from a clone of commit 2486cf4 at /var/cache/dpdcap/final), ran
+``make fix-top`` and found all twenty stages of both levels unchanged, the
+ECO's copy, synthesis and ECO stage included::
+
+   channel synth: inputs unchanged
+   ...
+   top finish: inputs unchanged
+   eco source: inputs unchanged
+   top fixsynth: inputs unchanged
+   top fix: inputs unchanged
+
+So the later commit builds the same layout as the release run, from
+another path.
