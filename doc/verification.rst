@@ -196,7 +196,10 @@ phase at the mux output. The delays of each corner come from the routed
 database, the corner's Liberty views and ``6_final_slow.spef`` or
 ``6_final_fast.spef``, which the top's abstract writes, so ``own-checks``
 builds ``abstract-top`` ahead of ``switchover``. A corner SPEF older than
-the nominal one fails the run.
+the nominal one fails the run. Each simulation stops after 3,600 s. One
+took 958 s alone (run switchover-catch-2) and 1,460 to 1,512 s beside the
+top's sign-off (run release-1-3), so the limit catches a hung simulation
+without cutting off a slow one.
 
 The switches alternate, starting with a switch to narrow. Before each apply
 the testbench stretches one low phase of a generator so that ``smp_n``

@@ -616,7 +616,7 @@ def main():
                         help="folder with the channel's Liberty views")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--switches", type=int, default=16)
-    parser.add_argument("--timeout", type=int, default=1500, help="time-out of each simulation in seconds")
+    parser.add_argument("--timeout", type=int, default=3600, help="time-out of each simulation in seconds")
     options = parser.parse_args()
     for name in ("out", "netlist", "odb", "spef", "channel_results"):
         setattr(options, name, str(Path(getattr(options, name)).resolve()))
