@@ -675,6 +675,9 @@ What the chip must guarantee
   ``wide`` and ``narrow``.
 * ``smp_w`` and ``smp_n`` come from the clock generator's PLL and run
   whenever the sample domain is out of reset.
+* ``lnk_clk`` and ``pclk`` may stop at any time other than the release of
+  their own reset. The block then waits, and carries on when the clock runs
+  again.
 * ``cnv_*`` meet the 0.4 ns and 4.3 ns budget against the selected sample
   clock at the block's pin, in both modes and at every corner.
 * Nothing is placed or routed in the keep-out but the PLL, and no chip

@@ -438,7 +438,9 @@ Trigger and start
 ^^^^^^^^^^^^^^^^^
 
 A strobe is a rising edge of ``cnv_frame``: the edge at which the port
-register first samples it high is the strobe's edge 0. The strobe count
+register first samples it high is the strobe's edge 0. A ``cnv_frame`` that
+is high at the first edge that samples the ports after a sample reset
+(edge 7) is a strobe, with that edge as its edge 0. The strobe count
 (header word 2) counts every strobe since the sample reset. A separate
 divider count restarts at 0 at every apply, and with the trigger divider
 ``div`` every ``(div+1)``-th strobe after an apply is a counted strobe. A counted strobe starts a
@@ -451,8 +453,13 @@ capture set when all of the following hold in the cycle after edge 0:
 * no capture was started in the previous 8 sample clocks.
 
 Otherwise the counted strobe is dropped: ``DROP_COUNT`` increments (it
-wraps at 256) and ``IRQ_STATUS.drop`` is set. With the trigger mode off,
-counted strobes are neither started nor dropped.
+wraps at 256) and ``IRQ_STATUS.drop`` is set. ``DROP_COUNT`` includes a
+dropped strobe within 2 sample clocks and 3 ``pclk`` periods after its
+edge 0, and ``IRQ_STATUS.drop`` is set within 10 sample clocks and 10
+``pclk`` periods. With the trigger mode off, counted strobes are neither
+started nor dropped, also while an apply is pending and in the cycle in
+which it is accepted, since the old trigger mode still applies in that
+cycle.
 
 A start is broadcast to all four channels at once. Strobe to first SRAM
 write latency is 6 sample clocks in every channel and in both modes:
@@ -599,8 +606,9 @@ available, and a word is transferred on an edge with ``m_axis_tvalid`` and
 ``m_axis_tready`` high. ``m_axis_tdata`` and ``m_axis_tlast`` are held while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
-In wide mode, with ``m_axis_tready`` high, a set of 4,112 words leaves
-within 4,200 link clocks from its first word to its last.
+In wide mode, with ``m_axis_tready`` high and ``cnv_valid`` high in every
+channel on every sample clock of the set's captures, a set of 4,112 words
+leaves within 4,200 link clocks from its first word to its last.
 
 APB
 ---
@@ -707,7 +715,8 @@ Register map
 
 Trigger modes are 0 off, 1 single and 2 continuous. ``CTRL`` bit 0 reads
 back the applied rate, not the written one. Every other RW field reads back
-what was written. ``apb_irq`` is the registered OR of ``IRQ_STATUS`` and
+what was written. Bits that the map does not list read 0, and writes to them
+are ignored. ``apb_irq`` is the registered OR of ``IRQ_STATUS`` and
 ``IRQ_ENABLE``.
 
 Apply
@@ -746,20 +755,23 @@ The top holds one set of results for all four channels. When all four
 channels have shown ``res_valid`` since the last load and the holding
 registers are free, the top reads all four channels' results over their
 result buses, one word of each per cycle, and then sets
-``STATUS.results_ready`` and ``IRQ_STATUS.results``. The ``RES_*`` registers
-are stable while ``STATUS.results_ready`` is high. Writing 1 to
-``IRQ_STATUS.results`` releases them: the bit and ``STATUS.results_ready``
-clear once the sample domain has seen the release. If all four channels
-show new results while the registers are not free, those results are lost
-and ``IRQ_STATUS.results_overrun`` is set.
+``STATUS.results_ready`` and ``IRQ_STATUS.results``. Both are set within
+2N + 20 sample clocks and 4 ``pclk`` periods after the last channel's
+capture of the set is complete, if the holding registers are free. The
+``RES_*`` registers are stable while ``STATUS.results_ready`` is high.
+Writing 1 to ``IRQ_STATUS.results`` releases them: the bit and
+``STATUS.results_ready`` clear once the sample domain has seen the
+release. If all four channels show new results while the registers are
+not free, those results are lost, also after a later release, and
+``IRQ_STATUS.results_overrun`` is set.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
 
 * A hardware set of an ``IRQ_STATUS`` bit in the cycle of a write that
   clears it wins, so the bit stays set.
-* A counted strobe in the cycle in which an apply is accepted is dropped,
-  and the divider count then restarts at 0.
+* A counted strobe in the cycle in which an apply is accepted is dropped
+  unless the trigger mode is off, and the divider count then restarts at 0.
 * Writes to settings during an apply take effect at the next apply.
 * A start never meets a readout of the same bank, since a bank that holds
   an unread capture is not written.
@@ -813,7 +825,8 @@ until its domain has left reset:
 
 A reset of one domain alone does the following to the others.
 
-* ``rst_smp_n`` alone: captures, unread banks and held results are lost.
+* ``rst_smp_n`` alone: captures, unread banks and held results are lost,
+  and ``STATUS.results_ready`` and ``IRQ_STATUS.results`` then read 0.
   If a frame is open on the stream, the link side completes it to its full
   1,028 words with zero words, ``m_axis_tlast`` on the last, and then sends
   nothing until the FIFO has been cleared. The next frame is channel 0 of
@@ -821,16 +834,21 @@ A reset of one domain alone does the following to the others.
   has not acknowledged before the reset is carried out after it, with the
   same settings. An apply that it has acknowledged is lost with the other
   applied settings, and ``STATUS`` then shows the applied rate as wide.
-* ``rst_lnk_n`` alone: the FIFO is cleared. The framer stops writing and
-  reads and discards the rest of the set that it was writing, up to
-  ``rd_last`` of channel 3, so the next frame on the stream is channel 0 of
-  a later set, complete. Captures, the applied settings and the clock mux
-  are not affected.
+* ``rst_lnk_n`` alone: the FIFO is cleared by one handshake, however long
+  the reset is held. The framer stops writing and reads and discards the
+  rest of the set that it was writing (the set whose first frame it had
+  begun when the write side stopped writing, if any), up to ``rd_last`` of
+  channel 3. A set whose first frame it had not begun by then is written
+  whole after the clear, so the next frame on the stream is channel 0 of a
+  complete set. Captures, the applied settings and the clock mux are not
+  affected.
 * ``rst_apb_n`` alone: the sample domain keeps its applied settings,
   captures and results. An apply whose handshake has not ended is either
   carried out in full with the settings of the apply or not at all; which
   one is free. ``STATUS.apply_busy`` reads 1 after the reset until any
-  handshake in progress has ended.
+  handshake in progress has ended. A release of the results that has not
+  reached the sample domain is either carried out or lost; which one is
+  free, and ``STATUS.results_ready`` shows the outcome.
 
 The FIFO is cleared by a four-phase handshake between the two sides, which
 either reset starts. Each side stops using the other side's pointer before

@@ -54,21 +54,21 @@ but its switch times are the testbench's, not those of the apply handshake
 inside the design. A threshold set above 4.34 ns made the run fail, which
 shows that the measurement is live.
 
-Only ``smp_w`` and ``smp_n`` must run when ``rst_smp_n`` is released
-(Integration notes, Resets), so ``lnk_clk`` may stand still across a sample
-reset. The sample reset run ends with 16 rounds. In round N a sample reset is
-released, ``lnk_clk`` stops low after its Nth edge from that release, and a
-second sample reset, an apply and one capture set follow while it stands. When
-``lnk_clk`` runs again, the set must be the next four frames on the stream,
-checked whole. Over the rounds the clock stands still in each step of the FIFO
-clear handshake that the first reset starts, including the steps after the
-read side has acknowledged, where the second reset finds the write side
-waiting. The rounds add about 800 us of simulated time and 1 to 2 s to the
-run. A copy of the framer that lets the write side write in the cycle before
-it starts the clear that a sample reset asked for passed every run of the
-previous testbench. It lost the set in round 6 with the listed seed, and
-first in round 6 or 7 with seeds 1 to 7.
-The rounds stop at the first error, so a failing run ends early.
+``lnk_clk`` may stop at any time other than the release of ``rst_lnk_n``
+(Integration notes, What the chip must guarantee), so it may stand still
+across a sample reset. The sample reset run ends with 16 rounds. In round N a
+sample reset is released, ``lnk_clk`` stops low after its Nth edge from that
+release, and a second sample reset, an apply and one capture set follow while
+it stands. When ``lnk_clk`` runs again, the set must be the next four frames
+on the stream, checked whole. Over the rounds the clock stands still in each
+step of the FIFO clear handshake that the first reset starts, including the
+steps after the read side has acknowledged, where the second reset finds the
+write side waiting. The rounds add about 800 us of simulated time and 1 to 2 s
+to the run. A copy of the framer that lets the write side write in the cycle
+before it starts the clear that a sample reset asked for passed every run of
+the previous testbench. It lost the set in round 6 with the listed seed, and
+first in round 6 or 7 with seeds 1 to 7. The rounds stop at the first error,
+so a failing run ends early.
 
 In release 1.3, whose testbench is tb/ with ``eco/release_1_3_test.patch``
 applied, the link reset run ends with 8 rounds in which a sample reset meets the FIFO
@@ -733,10 +733,6 @@ Known weaknesses
   flat design. No repair or ECO edit acts on it, and the channel's own
   network behind the SDC's port driver, which reads 0.506 ns at its root
   input at the slow corner in run slew-check-1, is judged by no check.
-* The sample reset run's rounds with ``lnk_clk`` stopped rest on reading the
-  clock table of the Integration notes (Resets) as allowing ``lnk_clk`` to
-  stand still across a sample reset. The specification does not say so in
-  as many words.
 * The switchover simulation checks no timing. Its slices of the period
   guarantee only that a range of phases wider than two slices (2.17 ns) is
   met in every run. The mutant's range is about twice that, but a fault
