@@ -327,7 +327,7 @@ Its findings and what the design now does:
    * - E3
      - A second ``clear_start`` in the cycle in which the link side loads the last padding word sets ``padding`` again, and a 1,028-word frame of zeros without a header follows. Seen once on the changed framer and three times on release 1.2's, only after a second clear.
      - medium
-     - Not changed. With E1 only the case of E2, or a link reset held over a whole handshake, still gives a second clear. Listed in Verification, Known weaknesses.
+     - On a clear, the padding is decided from the frame count as it stands after that edge's own load, so no padding starts when that word ends the frame. A link reset of any length runs one handshake, because the link side keeps the acknowledge high until its flag has dropped after the reset. Only the case of E2 gives a second clear.
      - none
    * - E4
      - The write side is correct: at 1,517 first writes after a sample reset both pointers were zero and no frame was open.

@@ -881,7 +881,7 @@ the change that it waits for.
      - next sample clock edge
    * - read
      - lowers its acknowledge
-     - third ``lnk_clk`` edge after the request falls
+     - third ``lnk_clk`` edge after the request falls, or after a link reset the fourth ``lnk_clk`` edge after ``rst_lnk_n`` rises if that comes later
    * - write
      - resumes
      - third sample clock edge after the acknowledge falls

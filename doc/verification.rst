@@ -688,20 +688,13 @@ Not checked
 Known weaknesses
 ----------------
 
-* A sample reset asserted while the write side is in ``CLEAR_RELEASE``
-  still runs a second clear handshake after the reset, because the state
-  machine leaves that state on the edges that come while the reset still
-  holds the write side's flag, which then asks for a new clear. No word is
-  lost. Release 1.3 removes the second handshake only
-  while the clear waits for its acknowledge or the pointer stands at zero,
-  and for the link side's flag, since a fix of this case lies in the state
-  machine's own cone. It was found by a review harness and has no test.
-* If a second clear starts on the link side in the cycle in which the
-  padding of an open frame loads its last word, the padding is set again
-  and a frame of 1,028 zero words without a header follows. It needs a
-  second clear handshake, which after release 1.3 only the case above or a
-  link reset held over a whole handshake gives. It was found by the same
-  harness and has no test.
+* A sample reset asserted while the write side is in ``CLEAR_RELEASE`` runs
+  a second clear handshake after the reset if the acknowledge falls in time
+  for the state machine to leave that state on an edge of the restarted
+  sample clock that comes while the reset still holds the write side's flag
+  (edges 4 to 6). The flag then asks for a new clear. No word is lost and
+  no extra frame is sent, but the first set after the reset leaves one
+  handshake later. It was found by a review harness and has no test.
 * The channel's east input diodes have been placed and routed on a copy of
   run closure-3's channel only. The abstract check of the channel
   fails on run closure-3's views, with six of the top's nets into the
