@@ -3,6 +3,8 @@
 the released and the fixed synthesis get their fixed cones rebuilt from spare gates on the routed top."""
 
 import argparse
+import hashlib
+import itertools
 import json
 import os
 import random
@@ -14,8 +16,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco  # noqa: E402
 
-WORDS = 1024
+BLOCK = 256
+# each block of patterns draws a leaf as the AND or OR of several random words, so that wide
+# conditions such as a counter at one value also come up
+BLOCKS = [(0, 0), (0, 0), (0, 0), (0, 0), (1, 0), (0, 1), (2, 0), (0, 2)]
 SPARE_KINDS = {"$_NAND_": "nand", "$_NOR_": "nor", "$_NOT_": "inv"}
+GROUP_KINDS = {"nand": 2, "nor": 2, "inv": 2}
+CANDIDATES = 48
+SUPPORT_MAX = 4
 
 
 def run(command, log, env=None):
@@ -110,6 +118,7 @@ class Design:
         self.driver = {}
         self.leaves = {}
         self.roots = {}
+        self.leaf_net = {}
         for cell in cells:
             combinational = cell["type"] in functions
             for pin, nets in cell["pins"].items():
@@ -136,13 +145,14 @@ class Design:
                     self.roots[f"port:{name}"] = net
                 else:
                     sys.exit(f"eco_fix: port {port} is {direction}")
+        self.leaf_net = {name: net for net, name in self.leaves.items()}
 
-    def values(self, seed):
-        mask = (1 << WORDS) - 1
+    def evaluate(self, patterns):
+        mask = patterns.mask()
         memo = {"0": 0, "1": mask, "x": 0, "z": 0}
         compiled = {}
         for net, leaf in self.leaves.items():
-            memo[net] = random.Random(f"{seed}:{leaf}").getrandbits(WORDS)
+            memo[net] = patterns.leaf(leaf)
 
         def value(net):
             stack = [net]
@@ -171,7 +181,39 @@ class Design:
                 stack.pop()
             return memo[net]
 
-        return {root: value(net) for root, net in self.roots.items()}
+        for net in list(self.driver):
+            value(net)
+        for net in self.roots.values():
+            value(net)
+        return memo
+
+    def values(self, patterns):
+        memo = self.evaluate(patterns)
+        return {root: memo[net] for root, net in self.roots.items()}
+
+    # the net's driver as the ECO names it: a cell pin or a port
+    def signal(self, net):
+        if net in self.leaves:
+            leaf = self.leaves[net]
+            return leaf if leaf.startswith("port:") else f"leaf:{leaf}"
+        cell, pin = self.driver[net]
+        return f"leaf:{cell['name']}/{pin}"
+
+    def fanin(self, net, limit):
+        order, depth, queue = [], {net: 0}, [net]
+        while queue and len(order) < limit:
+            current = queue.pop(0)
+            if isinstance(current, str):
+                continue
+            order.append(current)
+            if current in self.leaves:
+                continue
+            cell, _ = self.driver[current]
+            for name, nets in cell["pins"].items():
+                if cell["directions"][name] == "input" and nets[0] not in depth:
+                    depth[nets[0]] = depth[current] + 1
+                    queue.append(nets[0])
+        return order
 
     def cone(self, net):
         gates, leaves, seen, stack = [], set(), set(), [net]
@@ -188,98 +230,296 @@ class Design:
             stack.extend(nets[0] for name, nets in cell["pins"].items() if cell["directions"][name] == "input")
         return gates, leaves
 
+    # the cones of nets as assignments over named leaves
+    def cone_lines(self, nets, prefix, leaf_name):
+        names = {"0": "1'b0", "1": "1'b1", "x": "1'b0", "z": "1'b0"}
+        lines, seen = [], set()
+        for net in nets:
+            gates, leaves = self.cone(net)
+            for bit in leaves:
+                names[bit] = leaf_name(self.leaves[bit])
+            for _, _, output in gates:
+                names[output] = f"{prefix}{output}"
+            for cell, pin, output in reversed(gates):
+                if output in seen:
+                    continue
+                seen.add(output)
+                expression = self.functions[cell["type"]][pin]
+                if expression in ("0", "1"):
+                    lines.append(f"  wire {names[output]} = 1'b{expression};")
+                    continue
+                inputs = {name: names[bits[0]] for name, bits in cell["pins"].items()
+                          if cell["directions"][name] == "input"}
+                expression = re.sub(r"\b\w+\b", lambda match: inputs.get(match.group(0), match.group(0)), expression)
+                lines.append(f"  wire {names[output]} = "
+                             f"{expression.replace('!', '~').replace('*', '&').replace('+', '|')};")
+        return lines, [names[net] if not isinstance(net, str) else names[net] for net in nets]
 
-def changed_roots(base, fix):
-    changed = sorted(set(base.roots) ^ set(fix.roots))
+    # a hash of each root's cone, by cell type, pin and leaf name
+    def structure(self):
+        memo = {"0": "0", "1": "1", "x": "x", "z": "z"}
+        for net, leaf in self.leaves.items():
+            memo[net] = leaf
+        for root in self.roots.values():
+            stack = [root]
+            while stack:
+                top = stack[-1]
+                if top in memo:
+                    stack.pop()
+                    continue
+                cell, pin = self.driver[top]
+                inputs = sorted((name, bits[0]) for name, bits in cell["pins"].items()
+                                if cell["directions"][name] == "input")
+                missing = [bit for _, bit in inputs if bit not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                text = cell["type"] + "." + pin + "(" + ",".join(f"{name}={memo[bit]}" for name, bit in inputs) + ")"
+                memo[top] = hashlib.sha1(text.encode()).hexdigest()
+                stack.pop()
+        return {root: memo[net] for root, net in self.roots.items()}
+
+
+def leaf_namer(leaf_ids):
+    return lambda name: leaf_ids.setdefault(name, f"leaf_{len(leaf_ids)}")
+
+
+# yosys's SAT solver on a miter module: None when proven, else the counterexample over the leaves
+def solve(lines, leaf_ids, work, tag):
+    header = "module miter (" + ", ".join([f"input {name}" for name in leaf_ids.values()] + ["output bad"]) + ");"
+    with open(f"{work}/{tag}.v", "w") as out:
+        out.write("\n".join([header] + lines + ["endmodule"]) + "\n")
+    log = f"{work}/{tag}.log"
+    with open(log, "w") as out:
+        subprocess.run(["yosys", "-p", f"read_verilog {work}/{tag}.v; proc; opt_clean; "
+                        "sat -prove bad 0 -show-inputs miter"], stdout=out, stderr=subprocess.STDOUT)
+    text = open(log).read()
+    if "SAT proof finished - no model found: SUCCESS!" in text:
+        return None
+    if "SAT proof finished - model found: FAIL!" not in text:
+        sys.exit(f"eco_fix: the proof {tag} neither passed nor failed, see {log}")
+    values = dict(re.findall(r"^\s*\\(leaf_\d+)\s+(\d+)\s", text, flags=re.M))
+    names = {ident: name for name, ident in leaf_ids.items()}
+    return {names[ident]: int(value) for ident, value in values.items()}
+
+
+class Patterns:
+    def __init__(self, seed, blocks=BLOCKS):
+        self.seed = seed
+        self.blocks = blocks
+        self.extra = []
+
+    def width(self):
+        return BLOCK * len(self.blocks) + len(self.extra)
+
+    def mask(self):
+        return (1 << self.width()) - 1
+
+    def leaf(self, name):
+        draw = random.Random(f"{self.seed}:{name}")
+        value = 0
+        for index, (ands, ors) in enumerate(self.blocks):
+            word = draw.getrandbits(BLOCK)
+            for _ in range(ands):
+                word &= draw.getrandbits(BLOCK)
+            for _ in range(ors):
+                word |= draw.getrandbits(BLOCK)
+            value |= word << (index * BLOCK)
+        for index, assignment in enumerate(self.extra):
+            if assignment.get(name):
+                value |= 1 << (BLOCK * len(self.blocks) + index)
+        return value
+
+
+# Random patterns find most changed pins, but a change under a wide condition (a counter at one
+# value) can hide from them, so every pin whose cone differs in structure is also proven unchanged.
+def changed_roots(base, fix, work):
+    changed = set(base.roots) ^ set(fix.roots)
     for seed in ("first", "second"):
-        base_values, fix_values = base.values(seed), fix.values(seed)
-        changed += [root for root in base_values if root in fix_values and base_values[root] != fix_values[root]]
-    return sorted(set(changed))
+        base_values, fix_values = base.values(Patterns(seed)), fix.values(Patterns(seed))
+        changed |= {root for root in base_values if root in fix_values and base_values[root] != fix_values[root]}
+    base_shape, fix_shape = base.structure(), fix.structure()
+    suspects = sorted(root for root in base.roots if root in fix.roots and root not in changed
+                      and base_shape[root] != fix_shape[root])
+    proofs = 0
+    while suspects:
+        leaf_ids = {}
+        base_lines, base_names = base.cone_lines([base.roots[root] for root in suspects], "b_", leaf_namer(leaf_ids))
+        fix_lines, fix_names = fix.cone_lines([fix.roots[root] for root in suspects], "f_", leaf_namer(leaf_ids))
+        differences = " | ".join(f"({first} ^ {second})" for first, second in zip(base_names, fix_names))
+        counterexample = solve(base_lines + fix_lines + [f"  assign bad = {differences};"], leaf_ids, work,
+                               f"unchanged_{proofs}")
+        proofs += 1
+        if counterexample is None:
+            break
+        patterns = Patterns("none", blocks=[])
+        patterns.extra.append(counterexample)
+        base_values, fix_values = base.values(patterns), fix.values(patterns)
+        found = {root for root in suspects if base_values[root] != fix_values[root]}
+        if not found:
+            sys.exit("eco_fix: a counterexample of the unchanged proof changes no pin in simulation")
+        changed |= found
+        suspects = [root for root in suspects if root not in found]
+    return sorted(changed), len(base.roots) - len(suspects), proofs
 
 
-# the cone of the changed pins as a small module, mapped by ABC onto the spare kinds
-def map_cone(fix, roots, work):
-    leaves, gates, seen = set(), [], set()
-    for root in roots:
-        cone_gates, cone_leaves = fix.cone(fix.roots[root])
-        leaves |= cone_leaves
-        for gate in cone_gates:
-            if gate[2] not in seen:
-                seen.add(gate[2])
-                gates.append(gate)
-    names = {net: f"leaf_{index}" for index, net in enumerate(sorted(leaves))}
-    for gate in gates:
-        names[gate[2]] = f"node_{gate[2]}"
-    names.update({"0": "1'b0", "1": "1'b1", "x": "1'b0", "z": "1'b0"})
-    outputs = {root: f"root_{index}" for index, root in enumerate(roots)}
-    lines = ["module eco_cone (" + ", ".join([f"input {names[net]}" for net in sorted(leaves)] +
-                                              [f"output {name}" for name in outputs.values()]) + ");"]
-    for cell, pin, net in gates:
-        expression = fix.functions[cell["type"]][pin]
-        if expression in ("0", "1"):
-            lines.append(f"  wire {names[net]} = 1'b{expression};")
-            continue
-        inputs = {name: names[nets[0]] for name, nets in cell["pins"].items() if cell["directions"][name] == "input"}
-        expression = re.sub(r"\b\w+\b", lambda match: inputs.get(match.group(0), match.group(0)), expression)
-        lines.append(f"  wire {names[net]} = {expression.replace('!', '~').replace('*', '&').replace('+', '|')};")
-    for root, name in outputs.items():
-        lines.append(f"  assign {name} = {names[fix.roots[root]]};")
-    lines.append("endmodule")
-    with open(f"{work}/cone.v", "w") as out:
-        out.write("\n".join(lines) + "\n")
+# the target's value in each class of the support's values, or None if some class holds both
+def table_of(target, vectors, mask):
+    classes = [(mask, ())]
+    for vector in vectors:
+        split = []
+        for members, key in classes:
+            high, low = members & vector, members & ~vector & mask
+            if high:
+                split.append((high, key + (1,)))
+            if low:
+                split.append((low, key + (0,)))
+        classes = split
+    table = {}
+    for members, key in classes:
+        hits = target & members
+        if hits and hits != members:
+            return None
+        table[key] = 1 if hits else 0
+    return table
 
-    mapped = f"{work}/cone_mapped.json"
-    run(["yosys", "-q", "-p", f"read_verilog {work}/cone.v; hierarchy -top eco_cone; proc; opt; techmap; opt; "
-         f"abc -g cmos2; opt_clean -purge; stat; write_verilog -noattr {work}/cone_mapped.v; write_json {mapped}"],
-        f"{work}/cone_map.log")
-    module = json.load(open(mapped))["modules"]["eco_cone"]
-    port_of = {}
-    for port, data in module["ports"].items():
-        for bit in data["bits"]:
-            port_of.setdefault(bit, port)
-    leaf_names = {f"leaf_{index}": fix.leaves[net] for index, net in enumerate(sorted(leaves))}
-    root_names = {name: root for root, name in outputs.items()}
 
-    def signal(bit):
-        if isinstance(bit, str):
-            return f"const:{bit}"
-        port = port_of.get(bit)
-        if port in leaf_names:
-            leaf = leaf_names[port]
-            return leaf if leaf.startswith("port:") else f"leaf:{leaf}"
-        return f"node:{bit}"
+def truth_module(name, size, table, default):
+    terms = []
+    for key in itertools.product((0, 1), repeat=size):
+        if table.get(key, default):
+            terms.append("(" + " & ".join(f"{'' if bit else '~'}s{index}" for index, bit in enumerate(key)) + ")"
+                         if size else "1'b1")
+    ports = [f"input s{index}" for index in range(size)] + ["output y"]
+    expression = " | ".join(terms) if terms else "1'b0"
+    return f"module {name} ({', '.join(ports)});\n  assign y = {expression};\nendmodule\n"
 
-    plan_gates = []
-    for name, cell in sorted(module["cells"].items()):
-        kind = SPARE_KINDS.get(cell["type"])
-        if kind is None:
-            sys.exit(f"eco_fix: ABC gave {cell['type']}, which no spare cell provides")
-        inputs = [signal(cell["connections"][pin][0]) for pin in ("A", "B") if pin in cell["connections"]]
-        plan_gates.append((kind, inputs, signal(cell["connections"]["Y"][0])))
-    plan_roots = []
-    for port, data in module["ports"].items():
-        if port in root_names:
-            plan_roots.append((root_names[port], signal(data["bits"][0])))
 
-    # gates that feed the same roots form one cone, built from one spare group near its flops
-    driver = {output: index for index, (_, _, output) in enumerate(plan_gates)}
-    owner = list(range(len(plan_gates)))
+# modules mapped by ABC onto the spare kinds, as gates over the inputs s0, s1 ...
+def map_modules(modules, work, tag):
+    with open(f"{work}/{tag}.v", "w") as out:
+        out.write("".join(modules.values()))
+    run(["yosys", "-q", "-p", f"read_verilog {work}/{tag}.v; proc; opt; techmap; opt; abc -g cmos2; "
+         f"opt_clean -purge; write_json {work}/{tag}.json"], f"{work}/{tag}.log")
+    mapped = {}
+    for name, module in json.load(open(f"{work}/{tag}.json"))["modules"].items():
+        inputs = {}
+        for port, data in module["ports"].items():
+            if port != "y":
+                inputs[data["bits"][0]] = int(port[1:])
 
-    def find(index):
-        while owner[index] != index:
-            index = owner[index]
-        return index
+        def signal(bit):
+            if isinstance(bit, str):
+                return ("const", bit)
+            if bit in inputs:
+                return ("in", inputs[bit])
+            return ("node", bit)
 
-    for index, (_, inputs, _) in enumerate(plan_gates):
-        for source in inputs:
-            if source in driver:
-                owner[find(driver[source])] = find(index)
-    cones = {}
-    for index in range(len(plan_gates)):
-        cones.setdefault(find(index), len(cones))
-    plan_gates = [(str(cones[find(index)]), kind, inputs, output)
-                  for index, (kind, inputs, output) in enumerate(plan_gates)]
-    return gates, plan_gates, plan_roots
+        gates, feasible = [], True
+        for cell in module["cells"].values():
+            kind = SPARE_KINDS.get(cell["type"])
+            if kind is None:
+                feasible = False
+                continue
+            gates.append((kind, [signal(cell["connections"][pin][0]) for pin in ("A", "B")
+                                 if pin in cell["connections"]], signal(cell["connections"]["Y"][0])))
+        counts = {kind: sum(1 for gate in gates if gate[0] == kind) for kind in GROUP_KINDS}
+        feasible = feasible and all(counts[kind] <= GROUP_KINDS[kind] for kind in GROUP_KINDS)
+        mapped[name] = (gates, signal(module["ports"]["y"]["bits"][0]), feasible)
+    return mapped
+
+
+# a SAT proof that the patch over the layout's nets equals the fixed synthesis at the root
+def prove(root, fix, layout, support, gates, output, work, tag):
+    leaf_ids = {}
+    lines, (fix_out,) = fix.cone_lines([fix.roots[root]], "f_", leaf_namer(leaf_ids))
+    more, support_names = layout.cone_lines(support, "l_", leaf_namer(leaf_ids))
+    lines += more
+
+    def name_of(signal):
+        kind, value = signal
+        if kind == "in":
+            return support_names[value]
+        if kind == "const":
+            return "1'b1" if value == "1" else "1'b0"
+        return f"p_{value}"
+
+    operators = {"nand": "~({0} & {1})", "nor": "~({0} | {1})", "inv": "~{0}"}
+    for kind, inputs, out in gates:
+        lines.append(f"  wire {name_of(out)} = {operators[kind].format(*[name_of(item) for item in inputs])};")
+    lines.append(f"  assign bad = {fix_out} ^ {name_of(output)};")
+    return solve(lines, leaf_ids, work, tag)
+
+
+# the smallest patch for one changed pin over nets that the layout already has: the pin's old net,
+# nets equal to a node of the fixed cone or to its complement, the fixed cone's leaves and the old
+# cone near the pin, tried as supports of growing size and mapped onto the spare kinds
+def find_patch(root, fix, layout, memos, patterns, work, tag):
+    fix_memo, layout_memo, signatures = memos
+    mask = patterns.mask()
+    target = fix_memo[fix.roots[root]]
+    old = layout.roots[root]
+    candidates = []
+
+    def add(net):
+        if not isinstance(net, str) and net not in candidates and layout_memo.get(net, 0) not in (0, mask):
+            candidates.append(net)
+
+    add(old)
+    gates, leaves = fix.cone(fix.roots[root])
+    for _, _, output in gates:
+        for value in (fix_memo[output], ~fix_memo[output] & mask):
+            if value in signatures:
+                add(signatures[value])
+    for net in sorted(leaves, key=str):
+        if fix.leaves[net] in layout.leaf_net:
+            add(layout.leaf_net[fix.leaves[net]])
+    for net in layout.fanin(old, 400):
+        add(net)
+    candidates = candidates[:CANDIDATES]
+
+    found = []
+    for size in range(SUPPORT_MAX + 2):
+        forced = size > SUPPORT_MAX
+        pool = range(1, len(candidates)) if forced else range(len(candidates))
+        for combo in itertools.combinations(pool, size - 1 if forced else size):
+            combo = (0,) + combo if forced else combo
+            table = table_of(target, [layout_memo[candidates[index]] for index in combo], mask)
+            if table is not None:
+                found.append((combo, table))
+                if len(found) >= 32:
+                    break
+        if found:
+            break
+    if not found:
+        return None
+
+    modules = {}
+    for number, (combo, table) in enumerate(found):
+        for default in (0, 1):
+            modules[f"patch_{number}_{default}"] = truth_module(f"patch_{number}_{default}", len(combo), table, default)
+    mapped = map_modules(modules, work, f"{tag}_map")
+    ranked = sorted(mapped.items(), key=lambda item: (not item[1][2], len(item[1][0]),
+                                                      sum(found[int(item[0].split("_")[1])][0])))
+    name, (patch_gates, output, feasible) = ranked[0]
+    combo = found[int(name.split("_")[1])][0]
+    support = [candidates[index] for index in combo]
+    return support, patch_gates, output, feasible
+
+
+def check_patched(fix, patched):
+    missing = sorted(set(fix.roots) - set(patched.roots))
+    if missing:
+        sys.exit(f"eco_fix: the patched layout lacks {len(missing)} pins of the fixed synthesis, such as {missing[0]}")
+    differing = set()
+    for seed in ("check_first", "check_second"):
+        fix_values, patched_values = fix.values(Patterns(seed)), patched.values(Patterns(seed))
+        differing |= {root for root in fix.roots if fix_values[root] != patched_values[root]}
+    if differing:
+        sys.exit(f"eco_fix: the patched layout differs from the fixed synthesis at {len(differing)} pins: "
+                 + " ".join(sorted(differing)[:10]))
+    return (f"patched layout: all {len(fix.roots)} register and macro input pins equal the fixed synthesis "
+            f"over {2 * Patterns('size').width()} random patterns")
 
 
 def tcl_list(items):
@@ -293,6 +533,8 @@ def main():
     parser.add_argument("--plan-only", action="store_true")
     parser.add_argument("--results", help="results folder of the top, for a plan from other netlists")
     parser.add_argument("--top", default="dpdcap_top")
+    parser.add_argument("--layout", help="netlist of the routed top, for a plan from other netlists")
+    parser.add_argument("--check", help="compare this netlist with the fixed synthesis and stop")
     args = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -309,8 +551,12 @@ def main():
         functions.update(liberty_functions(library))
     base = Design(*read_netlist(f"{results}/base/1_2_yosys.v", args.libraries, args.top, work, "base"), functions)
     fix = Design(*read_netlist(f"{results}/fix/1_2_yosys.v", args.libraries, args.top, work, "fix"), functions)
-    roots = changed_roots(base, fix)
+    if args.check:
+        print(check_patched(fix, Design(*read_netlist(args.check, args.libraries, args.top, work, "check"), functions)))
+        return
+    roots, unchanged, proofs = changed_roots(base, fix, work)
     report = [f"registers and outputs compared: {len(base.roots)} released, {len(fix.roots)} fixed",
+              f"unchanged: {unchanged}, those whose cone changed in structure proven in {proofs} SAT runs",
               f"changed: {' '.join(roots) if roots else 'none'}"]
     if not roots:
         sys.exit("eco_fix: the fixed synthesis changes no register, nothing to build")
@@ -318,14 +564,51 @@ def main():
     if unmatched:
         sys.exit(f"eco_fix: changed pins that are not register or macro inputs of both netlists: {' '.join(unmatched)}")
 
-    gates, plan_gates, plan_roots = map_cone(fix, roots, work)
-    report.append(f"cone in the fixed synthesis: {len(gates)} gates, "
-                  + " ".join(sorted(f"{cell['name']}({cell['type']})" for cell, _, _ in gates)))
-    report.append(f"cone mapped for the spares: {len(plan_gates)} gates")
-    for cone, kind, inputs, output in plan_gates:
-        report.append(f"  cone {cone}: {kind} {' '.join(inputs)} -> {output}")
-    for root, source in plan_roots:
-        report.append(f"  {root} <- {source}")
+    layout_path = args.layout or f"{results}/base/6_final.v"
+    layout = Design(*read_netlist(layout_path, args.libraries, args.top, work, "layout"), functions)
+    missing = [root for root in roots if root not in layout.roots]
+    if missing:
+        sys.exit(f"eco_fix: changed pins that the layout does not have: {' '.join(missing)}")
+    patterns = Patterns("patch")
+    plan_gates, plan_roots = [], []
+    for number, root in enumerate(roots):
+        for attempt in range(8):
+            fix_memo, layout_memo = fix.evaluate(patterns), layout.evaluate(patterns)
+            base_memo = base.evaluate(patterns)
+            if layout_memo[layout.roots[root]] != base_memo[base.roots[root]]:
+                sys.exit(f"eco_fix: the layout's {root} differs from the released synthesis")
+            signatures = {}
+            for net, value in layout_memo.items():
+                if not isinstance(net, str):
+                    signatures.setdefault(value, net)
+            patch = find_patch(root, fix, layout, (fix_memo, layout_memo, signatures), patterns, work, f"patch_{number}")
+            if patch is None:
+                break
+            support, gates, output, feasible = patch
+            counterexample = prove(root, fix, layout, support, gates, output, work, f"proof_{number}_{attempt}")
+            if counterexample is None:
+                break
+            report.append(f"{root}: a patch over {len(support)} nets failed its proof, the counterexample joins the patterns")
+            patterns.extra.append(counterexample)
+            patch = None
+        if patch is None:
+            sys.exit(f"eco_fix: no proven patch for {root}")
+
+        def name(signal):
+            kind, value = signal
+            if kind == "in":
+                return layout.signal(support[value])
+            if kind == "const":
+                return f"const:{value}"
+            return f"node:{number}_{value}"
+
+        report.append(f"{root}: {len(gates)} gates over " + " ".join(layout.signal(net) for net in support)
+                      + ", proven equal to the fixed synthesis" + ("" if feasible else ", more than one spare group holds"))
+        for kind, inputs, out in gates:
+            plan_gates.append((str(number), kind, [name(item) for item in inputs], name(out)))
+            report.append(f"  cone {number}: {kind} {' '.join(name(item) for item in inputs)} -> {name(out)}")
+        plan_roots.append((root, name(output)))
+        report.append(f"  {root} <- {name(output)}")
     with open(f"{work}/plan.tcl", "w") as out:
         out.write(f"set ::fix_gates {tcl_list(plan_gates)}\n")
         out.write(f"set ::fix_roots {tcl_list(plan_roots)}\n")
@@ -344,6 +627,11 @@ def main():
         f"{work}/eco_fix_flow.log", flow)
     shutil.copyfile(f"{fixed}/6_0_release.sdc", f"{fixed}/6_1_fill.sdc")
     report += open(f"{work}/spares.txt").read().splitlines()
+
+    # the patched layout against the fixed synthesis at every register and macro input
+    patched_netlist = Design(*read_netlist(f"{fixed}/6_1_fill.v", args.libraries, args.top, work, "patched"),
+                             functions)
+    report.append(check_patched(fix, patched_netlist))
 
     # timing of the patched top as sign-off reads it, before the final report
     patched = f"{fixed}/6_1_fill.odb"

@@ -237,4 +237,5 @@ set out [open $::env(ECO_REPORT) w]
 puts $out [join $report \n]
 close $out
 puts [join $report \n]
+write_verilog $::env(RESULTS_DIR)/6_1_fill.v
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
