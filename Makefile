@@ -173,8 +173,10 @@ FIX_LIBRARIES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
   $(channel_RESULTS)/dpdcap_channel_slow.lib
 FIX_FILES := $(addprefix flow/common/,eco_fix.py eco_fix.tcl eco.py eco_timing.tcl eco_extract.tcl)
 
+# the patched RTL's content, read once the copy is made, so that a change to the testbench alone
+# leaves the synthesis and the ECO as they are
 $(STAMPS)/top.fixsynth: $(STAMPS)/channel.abstract $(STAMPS)/eco.source FORCE
-	$(call run_stage,top,fixsynth,$(top_FIX) clean_synth synth,$< $(STAMPS)/eco.source $(top_CONFIG) $(top_SDC))
+	$(call run_stage,top,fixsynth,$(top_FIX) clean_synth synth,$< $(sort $(wildcard $(ECO_COPY)/rtl/*)) $(top_CONFIG) $(top_SDC))
 
 $(STAMPS)/top.fix: $(STAMPS)/top.finish $(STAMPS)/top.fixsynth FORCE
 	$(call run_stage,top,fix,$(PYTHON) flow/common/eco_fix.py --orfs "$(top_FIX)" --libraries $(FIX_LIBRARIES) && \
