@@ -48,7 +48,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover bench-correlators synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top fix-top eco-source abstract-top views views-check
 
@@ -390,6 +390,23 @@ reset-xcheck:
 	! $(PYTHON) scripts/reset_xcheck.py --work $(TESTS_OUT)/reset_skip --seeds 1 --skip-reset rst_lnk_n \
 	  $(top_FINAL)/6_final.v $(channel_RESULTS)/6_final.v
 
+# the ECO's top with eight correlators against the lag mapping, in a testbench of its own because the
+# sign-off bench overrides no parameter
+CORRELATORS_OUT := build/correlators
+STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CORRELATORS_MODELS := $(STDCELL_MODELS)/sg13g2_udp.v $(STDCELL_MODELS)/sg13g2_stdcell.v \
+  $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+bench-correlators: eco-source
+	rm -rf $(CORRELATORS_OUT) && mkdir -p $(CORRELATORS_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --Mdir $(CORRELATORS_OUT)/obj \
+	  --top-module correlators_tb -o correlators_tb $(CORRELATORS_MODELS) $(call sources,dpdcap_top_eco) \
+	  $(ECO_COPY)/tb/correlators_tb.sv > $(CORRELATORS_OUT)/build.log 2>&1 || { tail -20 $(CORRELATORS_OUT)/build.log; exit 1; }
+	$(CORRELATORS_OUT)/obj/correlators_tb > $(CORRELATORS_OUT)/run.log 2>&1; status=$$?; cat $(CORRELATORS_OUT)/run.log; \
+	  [ $$status = 0 ] && grep -q "^BENCH PASS" $(CORRELATORS_OUT)/run.log
+
 # CI: the channel through global placement and the resizer, which adds the spare cells, in a folder of its own
 CI_WORK := $(CURDIR)/$(BUILD)/ci
 CI_CORES ?= 8
@@ -409,7 +426,7 @@ ci-place:
 CI_JOBS ?= 8
 CI_OUT := build/ci
 
-ci: ci-function ci-early-top ci-place ci-early-channel ci-floorplan-fault
+ci: ci-function ci-early-top ci-place ci-early-channel ci-floorplan-fault bench-correlators
 
 ci-function: eco-source
 	signoff run signoff/dpdcap_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_top

@@ -30,8 +30,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the ECO touches 14 nets: 5 new ones, 2 that lost a flop's D pin, 5 that gained a spare input and 2 tie
+# the ECO touches 24 nets: 8 new ones, 2 that lost a flop's D pin, 9 that gained a spare input and 5 tie
 # nets; the rest allows for neighbours that the detailed router moves
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 30
