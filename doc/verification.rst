@@ -34,7 +34,7 @@ Runs
    * - ``test=switch``
      - 16 live rate switches with traffic, each following capture against the model; a second instance of ``top_clocking`` in the testbench, fed with the same ``smp_w`` and ``smp_n`` and switched 16 times at random times, has every high and low phase of its mux output measured against 4.34 ns
    * - ``test=reset_smp``, ``test=reset_lnk``, ``test=reset_apb``
-     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole; ``test=reset_smp`` then stops ``lnk_clk`` across sample resets, and ``test=reset_lnk`` asserts a sample reset while the FIFO clear of a link reset waits for its acknowledge
+     - each reset alone at its minimum length from a random time in mid-traffic, with an access in the first cycle after it ends, and the following frames checked whole; ``test=reset_smp`` then stops ``lnk_clk`` across sample resets and meets the padding's last word with a second sample reset, and ``test=reset_lnk`` asserts a sample reset while the FIFO clear of a link reset waits for its acknowledge and holds long link resets over a completing capture
    * - ``test=reset_all``
      - all resets together at their minimum lengths, then normal operation
    * - ``test=backpressure``
@@ -104,6 +104,30 @@ stands at zero passed all 8 rounds of each of those seeds, with 150 or
 160 ns and 17 to 19 sample clocks (run clear-overlap-1). The rounds add
 about 420 us of simulated time and 1 to 1.5 s to the run, and all twelve
 runs took 18.3 s together, one after another.
+
+Release 1.4's tests are ``eco/release_1_4_test.patch``. The link reset run
+ends with 5 rounds at the wide rate with every ``cnv_valid`` high and the
+stream idle. ``rst_lnk_n`` is held low for 150, 300, 450, 600 and 750 ns
+over the edge at which a capture set completes (strobe edge 0 plus 517,
+checked afterwards), and stays low at least 100 ns past it. The set must
+then arrive whole with the next set number. The sample reset run ends with
+20 tries. In each, while frame 0 of a new set has 36 words left, a 70 ns
+sample reset is followed by one of 80 ns whose start comes 135 to 230 ns
+after the first in 5 ns steps. After the padded frame nothing may arrive
+until the FIFO has been cleared, and the next frame must be the header of
+channel 0 of the next set. The second reset reaches the padding's last
+word only when it finds the write side in ``CLEAR_RELEASE``, so these tries
+rest on the second handshake of the first known weakness below. Release
+1.3's RTL failed both runs, with seeds 1 to 24 (run tests-1-4).
+
+``NUM_CORRELATORS`` sizes the correlators, and the sign-off bench cannot
+override it, so ``make bench-correlators`` builds a testbench of its own
+(``tb/correlators_tb.sv``, added by the same patch) with the top at eight
+correlators in Verilator, with the kit's cell and SRAM models. It checks
+``ID`` and that ``WINDOW`` rejects 4 and 15, and runs four sets at windows
+1, 2, 3 and 0 with loop delays 0, 5, 11 and 16. Every ``RES_K_CORR_j`` is
+compared with the testbench's own correlation at lag -16 + 8w + j, and both
+sums and the window with its own figures. It is part of ``make ci``.
 
 The cycle in which an apply is accepted cannot be seen at the ports. In the
 contention run both settings count every strobe and ``cnv_valid`` is held low
@@ -697,7 +721,11 @@ Known weaknesses
   sample clock that comes while the reset still holds the write side's flag
   (edges 4 to 6). The flag then asks for a new clear. No word is lost and
   no extra frame is sent, but the first set after the reset leaves one
-  handshake later. It was found by a review harness and has no test.
+  handshake later. It was found by a review harness. The padding tries of
+  the sample reset run pass through it and check that no frame follows, but
+  no test checks when the first set leaves. If it is mended, those tries no
+  longer reach the padding's last word unless the frame has about 40 words
+  left when the first reset comes.
 * The channel's east input diodes have been placed and routed on a copy of
   run closure-3's channel only. The abstract check of the channel
   fails on run closure-3's views, with six of the top's nets into the
