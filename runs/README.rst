@@ -598,6 +598,39 @@ the last sign-off run of each level.
      -
      -
      - stamp_paths_1
+   * - eco-fix-2
+     - top
+     - functional ECO of releases 1.3 and 1.4 in metal only on release 1.2's rebuilt top, sign-off of frozen, equiv and structure
+     - +0.661 (ECO timing)
+     -
+     -
+     - +0.103 (ECO timing)
+     - 0
+     - 0
+     -
+     - eco_fix_2
+   * - tests-1-4
+     - top
+     - none, testbench only: release 1.4's three tests on release 1.3's and release 1.4's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests_1_4
+   * - release-1-4
+     - both
+     - release 1.4: channel sign-off, the top's ECO and its sign-off (DRC unfinished at landing) with the own checks
+     - +0.586 (channel), +0.661 (top)
+     -
+     -
+     - +0.063 (channel), +0.103 (top)
+     - 0
+     - channel 0, top unfinished
+     -
+     - release_1_4
    * - release-1-3
      - both
      - GDS with the ECO, sign-off: channel PASS, top all checks but mutants

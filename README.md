@@ -13,13 +13,13 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.3 is release 1.2's layout with a functional ECO of the top in
-the metal and via layers, built by `make signoff` from an empty build
-folder at commit 2486cf4 (run release-1-3, runs/release_1_3.rst). The
-channel said SIGNOFF PASS. The top failed sign-off on one check only, the
-mutants of its patched RTL (24 of 30 caught, 26 needed), which now stands
-in signoff/pending, so release 1.3 is not signed off. Release 1.2 (run
-closure-5, commit 55b7f05) is the last signed-off layout.
+Release 1.4 is release 1.2's layout with one functional ECO of the top in
+the metal and via layers, which carries the RTL changes of releases 1.3
+and 1.4 (run release-1-4, runs/release_1_4.rst). The channel said SIGNOFF PASS. The top passed every check that had ended
+when this release landed, `frozen` and `equiv` among them, except its
+mutants (24 of 30 caught, 26 needed), which stand open in signoff/pending.
+Its DRC was still running then, so release 1.4 is not signed off. Release 1.2
+(run closure-5, commit 55b7f05) is the last signed-off layout.
 
 ## Targets
 
@@ -29,28 +29,56 @@ through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
 each corner.
 
-| target | limit | release-1-3 (release 1.3) | closure-5 (release 1.2) |
+| target | limit | release-1-4 (release 1.4) | closure-5 (release 1.2) |
 |---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.665 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
+| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.661 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
 | hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.103 ns (fast); flat +0.063 ns | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns |
-| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast) | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns |
+| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (`cnv_tx[6]` of channel 2, wide, fast) | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns |
 | sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.482 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.256 ns fast; `scan_clk` 0.481 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
 | stages of the sample tree, slow / fast |  | unchanged by the ECO | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns |
 | electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass | both levels pass |
 | clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | none over (worst 0.241 ns, slow) |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
 | static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03%, top 0.09% | channel 0.03% VSS, 0.02% VDD; top 0.09% on each |
-| DRC, LVS, antenna | clean | both levels clean | both levels clean |
+| DRC, LVS, antenna | clean | LVS clean and antenna passes at both levels; DRC 0 at the channel, the top's still running at landing | both levels clean |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | 1,309,961 and 7,309,764 um2 |
 | placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) | 4 x 36,970 + 11,216 = 159,096 |
-| spare cells | about 1% of each level | 5 of the top's spare gates used (group 5), 139 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
-| mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on the patched RTL: fails (run mutants-eco-1); control passes | passes (mutants check of the top's sign-off) |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | the routed top passes; the check failed on its simulation time limit (run release-1-3) | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
+| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
+| mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on the patched RTL, with release 1.3's six survivors: open (signoff/pending); control passes | passes (mutants check of the top's sign-off) |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 1,412 to 1,496 s within the 3,600 s limit | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
-| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round | 32, two handshakes (run clear-overlap-1) |
+| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round |
+| a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | every round (run tests-1-4) | |
+| after a padded frame | nothing until the FIFO is cleared, then a header | 20 tries of two close sample resets (run tests-1-4) | |
+| `CORR_j` at eight correlators | lag -16 + 8w + j | four windows, every channel (`make bench-correlators`) | | 32, two handshakes (run clear-overlap-1) |
 | SRAMs | 18 | 18 | 18 (16 single-port, 2 two-port) |
+
+## What changed for release 1.4
+
+Release 1.4 rebuilds the ECO on release 1.2's routed top with the patches
+of both releases. rtl/ and tb/ stay as released, and the changes are the
+patches in `eco/`.
+
+- A link reset runs one FIFO clear handshake however long it lasts. The
+  link side keeps its acknowledge high until the reset has ended and its
+  own mark has been dropped, so the write side waits in `CLEAR_RELEASE`.
+  A set whose capture completes during the reset leaves whole after the
+  clear instead of being begun between two handshakes and discarded.
+- On a clear, the padding of an open frame is decided from the frame
+  count as it stands after that edge's own load, so a clear on the edge
+  that loads the padding's last word starts no frame of zeros.
+- The top passes `NUM_CORRELATORS` to its four channels. At the released
+  value of 2 the netlist is unchanged.
+- The ECO stage proves every register whose cone changed in structure
+  unchanged by SAT, builds each changed cone over nets that the routed top
+  already has, proves each patch, and compares the patched layout with the
+  fixed synthesis (run eco-fix-2).
+- Tests: long link resets over a completing capture and two close sample
+  resets at the padding's last word in the bench, and a testbench of its
+  own at eight correlators (`make bench-correlators`), each failing on
+  release 1.3's RTL (run tests-1-4).
 
 ## What changed for release 1.3
 
@@ -126,21 +154,19 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   pins (run closure-4). The top's own antenna repair covers the nets into
   the channels, whose pins carry their gate areas.
 - A sample reset asserted while the write side is in `CLEAR_RELEASE`
-  still runs a second clear handshake, and a second clear that starts as
-  the padding of an open frame loads its last word sends a frame of zeros
-  (Verification, Known weaknesses). Neither has a test.
-- The top's mutants check on release 1.3's RTL catches 24 of 30 (85%
-  needed). No test was found for the six survivors, which change nothing
-  that the ports show after a reset (run mutants-eco-1).
-- The switchover simulation takes about as long as its 1,500 s limit, and
-  it timed out in run release-1-3.
+  can still run a second clear handshake, which delays the first set by
+  one handshake and loses nothing (Verification, Known weaknesses).
+- The top's mutants check on release 1.4's RTL catches 24 of 30 (85%
+  needed), with release 1.3's six survivors. No test was found for them;
+  they change nothing that the ports show after a reset (runs mutants-eco-1
+  and tests-1-4).
 - The design is about 2 times the estimate of 79,000 placed cells.
 - The top's clock-to-output tables carry no clock slew, so `make views-check`
   fails: flat timing's clock to output is up to 0.040 ns later than the
   model's with a 0.0966 ns edge at the clock pin and up to 0.218 ns later
-  with a 0.6408 ns edge (release 1.2's layout rebuilt). Setup, hold and
-  clock to output at a sharp clock edge agree within 0.018 ns (Verification,
-  Top timing model).
+  with a 0.6408 ns edge (run release-1-4). Setup, hold and clock to output
+  at a sharp clock edge agree within 0.018 ns (Verification, Top timing
+  model).
 
 ## Tools and commands
 
@@ -153,10 +179,11 @@ counts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement and the resizer with its checks; the floorplan check |
-| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.3 (each stage reruns when the content of its inputs changes) |
+| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.4 (each stage reruns when the content of its inputs changes) |
 | `make finish-top` | release 1.2's top from rtl/, the ECO's start database (`build/flow/results/ihp-sg13g2/dpdcap_top/base`) |
-| `make fix-top` | release 1.3's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on release 1.2's top (`.../dpdcap_top/fix`) |
-| `make signoff` | release 1.3: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
+| `make fix-top` | release 1.4's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on release 1.2's top (`.../dpdcap_top/fix`) |
+| `make bench-correlators` | the patched top at eight correlators against the lag mapping, in Verilator |
+| `make signoff` | release 1.4: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
 | `make own-checks` | flat timing, switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
@@ -171,15 +198,23 @@ not measure. They are not sign-off.
 The RTL is frozen at commit 96fdf25. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
-Release 1.3 changes the RTL only through `eco/release_1_3_fix.patch`: the
-release condition of `reset_pending` in `top_framer` (write side) and in
-`top_linkout` (link side). Its test is `eco/release_1_3_test.patch`, the
-sample reset in a link clear of `test=reset_lnk`, which fails on the
-frozen RTL. A full rebuild from rtl/ after this release first applies the
+Releases 1.3 and 1.4 change the RTL only through `eco/release_1_3_fix.patch`
+(the release condition of `reset_pending` in `top_framer` and in
+`top_linkout`) and `eco/release_1_4_fix.patch` (the acknowledge and the
+padding in `top_linkout`, and `NUM_CORRELATORS` on the channel instances).
+Their tests are `eco/release_1_3_test.patch` and
+`eco/release_1_4_test.patch`, each failing on the RTL before it. Release
+1.3's layout, with its own ECO stage, is rebuilt at commit 2486cf4. A full rebuild from rtl/ after this release first applies the
 patches there, then drops them from `eco/`, together with the fix stage
 and `signoff/dpdcap_top_eco.toml`.
 
 ## Releases
+
+Release 1.4 is release 1.2's layout with one ECO of the top that carries
+the patches of releases 1.3 and 1.4 (runs/release_1_4.rst). The channel
+said SIGNOFF PASS. The top's sign-off had passed 27 checks and left its
+mutants open when the release landed, with DRC still running, so release
+1.4 is not signed off.
 
 Release 1.3 is release 1.2's layout with the functional ECO of the top:
 `make signoff` from a fresh clone with an empty build folder at commit
@@ -187,10 +222,9 @@ Release 1.3 is release 1.2's layout with the functional ECO of the top:
 GDS, netlist and views equal to a rebuild of release 1.2's commit. The top
 passed every check but its mutants (24 of 30 caught), so it said SIGNOFF
 FAIL and release 1.3 is not signed off. `frozen` and `equiv` passed. The
-switchover check failed on its simulation time limit. Later commits change
-no flow input: they add records, documents, the views check of the top's
-model and the pending rows for the mutants, the switchover time limit and
-that views check.
+switchover check failed on its simulation time limit. Its layout is
+rebuilt at that commit; release 1.4 changes the ECO stage and adds its own
+patches.
 
 Release 1.2 is the layout of run closure-5: `make signoff` from a fresh
 clone with an empty build folder at commit 55b7f05 (runs/closure_5.rst).
