@@ -225,12 +225,21 @@ images: finish-channel fix-top
 	  -rd png=runs/dpdcap_top.png -rd width=1500 -rd small_png=runs/dpdcap_top_small.png -rd small_width=600
 
 # the top's own abstract, for the hand-off views
+# Each corner's clock-to-output tables get their clock slew axis in a second session, which reads what
+# the abstract session wrote. The channel's views keep tables over the load alone, and the writers that
+# the channel's abstract stage hashes stay as they are, because the top's synthesis follows that stamp.
+CLOCK_SLEWS = RUN_SCRIPT=$(CURDIR)/flow/common/clock_slew_tables.tcl run
+CLOCK_SLEW_WRITERS := flow/common/clock_slew_tables.tcl flow/common/views_clock_slews.py
 abstract-top: $(STAMPS)/top.abstract
 $(STAMPS)/top.abstract: $(STAMPS)/top.fix FORCE
 	$(call run_stage,top,abstract,$(top_FIX) CORNERS=fast RUN_LOG_NAME_STEM=generate_abstract_fast $(ABSTRACT) && \
+	  $(top_FIX) CORNERS=fast RUN_LOG_NAME_STEM=clock_slew_tables_fast $(CLOCK_SLEWS) && \
 	  $(top_FIX) CORNERS=typ RUN_LOG_NAME_STEM=generate_abstract_typ $(ABSTRACT) && \
+	  $(top_FIX) CORNERS=typ RUN_LOG_NAME_STEM=clock_slew_tables_typ $(CLOCK_SLEWS) && \
 	  $(top_FIX) CORNERS=slow RUN_LOG_NAME_STEM=generate_abstract_slow $(ABSTRACT) && \
-	  $(ABSTRACT_LEF) top $(top_FINAL)/6_final.odb $(top_FINAL)/dpdcap_top.lef,$< $(VIEW_WRITERS) scripts/abstract_lef.py)
+	  $(top_FIX) CORNERS=slow RUN_LOG_NAME_STEM=clock_slew_tables_slow $(CLOCK_SLEWS) && \
+	  $(ABSTRACT_LEF) top $(top_FINAL)/6_final.odb $(top_FINAL)/dpdcap_top.lef,$< $(VIEW_WRITERS) \
+	  $(CLOCK_SLEW_WRITERS) scripts/abstract_lef.py)
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
 VIEWS := build/views
@@ -254,7 +263,8 @@ views: $(STAMPS)/channel.abstract $(STAMPS)/top.abstract
 # the channel pins in the top against flat timing, and the top's own Liberty against flat timing
 # a fast Liberty carrying the slow clock-to-output must fail where the same ports of the real one pass, a
 # slow Liberty whose converter pins ask 30 ps less setup and hold must fail against flat timing, and so
-# must a slow top Liberty with 50 ps less setup at one input and 50 ps less clock to output at one output.
+# must a slow top Liberty with 50 ps less setup at one input and 50 ps less clock to output at one output,
+# and one whose clock-to-output tables hold the sharpest clock edge's delays at every clock slew.
 # The bad inputs reuse the flat timing of the top's table points from the full run, whose verdict is
 # read last so that they run also when it fails.
 VIEWS_FLAT_ARCS := build/views_check/top_flat
@@ -277,6 +287,12 @@ views-check: views flat-timing
 	grep -q -F "cnv_tx_1[20] setup rise from smp_w, slow wide" $(TESTS_OUT)/views_top_shifted_check/summary.txt
 	grep -q -F "m_axis_tdata[0] clock to output, late rise from lnk_clk, slow wide" \
 	  $(TESTS_OUT)/views_top_shifted_check/summary.txt
+	$(PYTHON) tests/cases/views_top_sharp_clock.py $(VIEWS) $(TESTS_OUT)/views_top_sharp_clock
+	! $(PYTHON) scripts/views_check.py $(TESTS_OUT)/views_top_sharp_clock --levels top --top-model-only --corners slow \
+	  --modes wide --flat-arcs $(VIEWS_FLAT_ARCS) --out $(TESTS_OUT)/views_top_sharp_clock_check
+	grep -q "top Liberty, slow wide clock slew, late: the model differs" $(TESTS_OUT)/views_top_sharp_clock_check/summary.txt
+	! grep -q "top Liberty, slow wide clock to output, late: the model differs" \
+	  $(TESTS_OUT)/views_top_sharp_clock_check/summary.txt
 	grep -q "^views check: PASS" build/views_check/summary.txt
 
 # each abstract loaded by its parent: the top's in a chip floorplan with a PLL-sized cell in the keep-out,
