@@ -653,6 +653,7 @@ TOP_CLASSES = {
     "slew_early": "clock slew, early",
 }
 SLEW_AXES = {"related_pin_transition": "clock", "constrained_pin_transition": "data"}
+OUTPUT_AXES = {"input_net_transition": "clock", "total_output_net_capacitance": "load"}
 
 
 def table_grid(group, templates):
@@ -699,9 +700,22 @@ def slew_key(value):
     return f"{float(value):.6g}"
 
 
+def output_table(group, templates):
+    """(clock slews, loads, rows) of a clock-to-output table, with a row for each clock slew. A table over
+    the load alone has no clock slews and one row, which holds at every slew."""
+    axes, indexes, rows = table_grid(group, templates)
+    if axes == ["total_output_net_capacitance"]:
+        return None, indexes[0], rows
+    if sorted(axes) != sorted(OUTPUT_AXES):
+        raise ValueError(f"a clock-to-output table on the axes {axes or 'none'}")
+    if OUTPUT_AXES[axes[0]] == "load":
+        return indexes[1], indexes[0], [list(column) for column in zip(*rows)]
+    return indexes[0], indexes[1], rows
+
+
 def top_model(path):
     """Setup and hold arcs {(pin, related, side, data edge): [(points, scalar)]}, clock-to-output arcs
-    {(pin, related, clock edge, data edge): [(loads, values)]}, the transition limit of each input, the
+    {(pin, related, clock edge, data edge): [(clock slews, loads, rows)]}, the transition limit of each input, the
     capacitance and limit of each output, the arcs that the check cannot compare and those outside it."""
     library, cell = read_library(path, "dpdcap_top")
     templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
@@ -741,10 +755,8 @@ def top_model(path):
                     for edge in ("rise", "fall"):
                         if f"cell_{edge}" not in tables:
                             continue
-                        axes, indexes, rows = table_grid(tables[f"cell_{edge}"], templates)
-                        if axes != ["total_output_net_capacitance"]:
-                            raise ValueError(f"a clock-to-output table on the axes {axes or 'none'}")
-                        model["outputs"][(name, related, EDGE_TYPES[timing_type], edge)].append((indexes[0], rows[0]))
+                        model["outputs"][(name, related, EDGE_TYPES[timing_type], edge)].append(
+                            output_table(tables[f"cell_{edge}"], templates))
                 else:
                     model["uncompared"].append(f"{name} {timing_type} from {related}")
             except ValueError as error:
@@ -765,8 +777,9 @@ def spanning(loads):
 
 
 def top_points(model):
-    """The slews at which the flat design is timed, the clock slews of the output arcs and the
-    external loads of each output, all inside the limits that the model declares."""
+    """The slews at which the flat design is timed, the clock slews of the output arcs (those of the check
+    tables where an output table has none) and the external loads of each output, all inside the limits
+    that the model declares."""
     slews = set()
     for (pin, related, _, _), copies in model["checks"].items():
         for points, _ in copies:
@@ -777,17 +790,18 @@ def top_points(model):
                     slews.add(data)
     if not slews:
         raise ValueError("no check table point inside the declared transitions")
-    clock_slews = {}
+    clock_slews = set()
     loads = collections.defaultdict(set)
     for (pin, related, _, _), copies in model["outputs"].items():
-        clock_slews[related] = sorted(slew for slew in slews if within(slew, model["transitions"].get(related)))
-        for index, _ in copies:
+        for own_slews, index, _ in copies:
+            clock_slews.update(slew for slew in (slews if own_slews is None else own_slews)
+                               if within(slew, model["transitions"].get(related)))
             for load in index:
                 external = in_range(load, model["ranges"][pin]) if pin in model["ranges"] else None
                 if external is not None:
                     loads[pin].add(external)
-    every = sorted({slew for values in clock_slews.values() for slew in values})
-    return sorted(slews), every, {pin: spanning(sorted(values)) for pin, values in loads.items() if values}
+    return sorted(slews), sorted(clock_slews), {pin: spanning(sorted(values)) for pin, values in loads.items()
+                                                if values}
 
 
 def output_nets_spef(source, ports, out):
@@ -919,33 +933,37 @@ def compare_top(model, flat):
             continue
         compared.add(("output",) + key)
         pick = max if kind == "late" else min
+        # {(clock slew, load): (clock slew, external load, value)} at the table's own points, where a table
+        # over the load alone holds at every clock slew that flat timing timed
         table = {}
-        for index, values in copies:
-            for load, value in zip(index, values):
-                external = in_range(load, model["ranges"][pin])
-                if external is not None:
-                    old = table.get(load_key(external), (external, value))[1]
-                    table[load_key(external)] = (external, pick(old, value))
-        slews = [slew for slew in flat["clock_slews"] if within(slew, transitions.get(related))]
-        if not table or not slews:
+        for own_slews, index, values in copies:
+            for number, slew in enumerate(flat["clock_slews"] if own_slews is None else own_slews):
+                if not within(slew, transitions.get(related)):
+                    continue
+                for load, value in zip(index, values[0 if own_slews is None else number]):
+                    external = in_range(load, model["ranges"][pin])
+                    if external is not None:
+                        point = (slew_key(slew), load_key(external))
+                        old = table.get(point, (slew, external, value))[2]
+                        table[point] = (slew, external, pick(old, value))
+        if not table:
             unevaluated.append(f"clock to output {pin} {edge} from {related}: no load or clock slew inside the limits")
             continue
-        # the spanning loads at the first clock slew, and every clock slew at the first load
-        loads = spanning(sorted(table.values()))
-        wanted = [(slews[0], external, value) for external, value in loads]
-        wanted += [(slew, loads[0][0], loads[0][1]) for slew in slews[1:]]
+        # the spanning loads at every clock slew
+        loads = {load_key(external) for external in spanning(sorted({entry[1] for entry in table.values()}))}
+        first = min(entry[0] for entry in table.values())
         delays = []
-        for slew, external, value in wanted:
-            point = (slew_key(slew), load_key(external))
+        for point, (slew, external, value) in sorted(table.items(), key=lambda item: item[1][:2]):
+            if point[1] not in loads:
+                continue
             if point not in measured:
                 unevaluated.append(f"clock to output {pin} {edge} from {related} at {slew:g} ns and {external:g} pF")
                 continue
-            if slew == slews[0]:
+            if slew == first:
                 delays.append(measured[point])
-            rows.append({"class": kind if slew == slews[0] else f"slew_{kind}", "pin": pin, "related": related,
-                         "edge": edge, "at": f"{slew:g}/{external:g}",
-                         "slew": slew if external == loads[0][0] else None, "model": value, "flat": measured[point],
-                         "difference": value - measured[point]})
+            rows.append({"class": kind if slew == first else f"slew_{kind}", "pin": pin, "related": related,
+                         "edge": edge, "at": f"{slew:g}/{external:g}", "slew": slew, "model": value,
+                         "flat": measured[point], "difference": value - measured[point]})
         if kind == "late" and len(delays) > 1 and delays[-1] <= delays[0] + 1e-6:
             unevaluated.append(f"clock to output {pin} {edge} from {related}: the port load changed nothing")
     flat_only += [f"input to output path {start} to {end}" for start, end in flat["through"]]
@@ -997,8 +1015,8 @@ def top_report(compared, model_keys):
                  "in pF for clock to output")
     slews = sorted({row["slew"] for rows, *_ in compared.values() for row in rows if row.get("slew") is not None})
     if slews:
-        lines.append("clock to output by the slew at the clock pin, at the smallest load: worst |d| in ns, late and "
-                     "early")
+        lines.append("clock to output by the slew at the clock pin, at every load compared: worst |d| in ns, late "
+                     "and early")
         lines.append(f"{'corner':6} {'mode':6} " + " ".join(f"{slew:>7g}" for slew in slews))
         for (corner, mode), (rows, *_) in compared.items():
             worst = []

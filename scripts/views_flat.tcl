@@ -203,18 +203,14 @@ proc measure_top_model {stem slews clock_slews loads_path outputs_spef} {
     set points [expr {max($points, [llength $list])}]
   }
 
-  # Every load is timed at the first clock slew and every clock slew at the first load. Each reading
-  # of the output nets times the whole design again (17 s at the slow corner), so the loads are
-  # stepped down to the first one, which the other clock slews then keep.
+  # every load at every clock slew, the output nets read once for each load
   set arrivals 0
-  set_input_transition [lindex $clock_slews 0] $clock_ports
   for {set point [expr {$points - 1}]} {$point >= 0} {incr point -1} {
     set loaded [load_outputs $loads $point $outputs_spef $nets]
-    incr arrivals [read_arrivals $stream [lindex $clock_slews 0] $loaded]
-  }
-  foreach clock_slew [lrange $clock_slews 1 end] {
-    set_input_transition $clock_slew $clock_ports
-    incr arrivals [read_arrivals $stream $clock_slew $loaded]
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_ports
+      incr arrivals [read_arrivals $stream $clock_slew $loaded]
+    }
   }
   close $stream
   return [dict create inputs [llength $inputs] constant_inputs [llength $constants] outputs [llength $outputs] \

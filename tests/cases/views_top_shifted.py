@@ -51,6 +51,18 @@ def lower_tables(pin, timing_types, tables):
     return re.sub(r"timing\s*\(\s*\)\s*\{(?:[^{}]|\{[^{}]*\})*\}", lower_timing, pin), count
 
 
+def link_views(views, out):
+    """The views folder copied by links, all but the top's slow Liberty."""
+    for level in ("dpdcap_channel", "dpdcap_top"):
+        target = out / level
+        if target.exists():
+            shutil.rmtree(target)
+        target.mkdir(parents=True)
+        for source in sorted((views / level).iterdir()):
+            if not (level == "dpdcap_top" and source.name == BAD):
+                (target / source.name).symlink_to(source)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copies a views folder by links, with the top's slow Liberty asking "
                                                  "50 ps less setup at one input and giving 50 ps less clock to output "
@@ -62,15 +74,7 @@ def main():
     options = parser.parse_args()
     views = Path(options.views).resolve()
     out = Path(options.out)
-
-    for level in ("dpdcap_channel", "dpdcap_top"):
-        target = out / level
-        if target.exists():
-            shutil.rmtree(target)
-        target.mkdir(parents=True)
-        for source in sorted((views / level).iterdir()):
-            if not (level == "dpdcap_top" and source.name == BAD):
-                (target / source.name).symlink_to(source)
+    link_views(views, out)
 
     text = (views / "dpdcap_top" / BAD).read_text()
     changes = [(options.input, ("setup_rising",), ("rise_constraint", "fall_constraint")),
