@@ -56,7 +56,7 @@ views are delivered for reference and for flat timing.
      - the flow's abstract (``write_abstract_lef -bloat_occupied_layers``), then ``scripts/abstract_lef.py`` for the antenna areas, the open keep-out and the strap ends
    * - Liberty
      - ``dpdcap_top_slow.lib`` (1.08 V, 125 C), ``dpdcap_top_typ.lib`` (1.20 V, 25 C), ``dpdcap_top_fast.lib`` (1.32 V, -40 C)
-     - the flow's abstract (``write_timing_model``) with measured check and output tables, one session per corner
+     - the flow's abstract (``write_timing_model``) with measured check and output tables, one session per corner, and for the top a second session per corner that gives the clock-to-output tables their clock slew axis
    * - netlist
      - ``dpdcap_top.v``
      - the flow's final Verilog, with the channels as instances of ``dpdcap_channel``
@@ -83,7 +83,20 @@ of it are then replaced by what the same session measures.
   and an ``sg13g2_buf_8`` at each input, each with 0.05 ns of input slew.
 * Clock-to-output is measured at the port with the route from the driver in
   place. The load index of each output is its pin capacitance plus the
-  external load, because the parent's timer adds the two.
+  external load, because the parent's timer adds the two. The top's tables
+  are two-dimensional, over the slew at the related clock pin
+  (``index_1``, ``input_net_transition``, the check tables' five slews) and
+  the load (``index_2``), on a template of their own
+  (``clock_output_slews``). They are measured in a second session of the
+  corner (``flow/common/clock_slew_tables.tcl``), which reads the abstract
+  session's constraints, parasitics and load points and must agree with it
+  at zero clock slew within 0.5 ps. Each table is shifted by the
+  difference that an ``sg13g2_buf_16`` at the clock port makes at the first
+  load, read at the slew that the buffer gives at the pin, as the check
+  tables are. The channel's tables stay over the load alone, with that
+  difference taken at zero clock slew, because the top drives the channel's
+  clock pins from its own tree, which the comparison of the channel pins in
+  the top covers.
 * Each output declares the ``max_capacitance`` and ``max_transition`` of the
   cell pin that drives it, so a parent's timer flags a load beyond them.
   The pin capacitance counts against the limit.
@@ -707,16 +720,13 @@ Not checked or not met
   in ``wide``, where flat timing leaves +0.003 ns, so the top's sign-off
   misses setup there by 0.004 ns.
 * The views assume drivers like the top's at every pin (Hand-off views), and
-  the top's own views assume the same at the block's ports. On release 1.2's
-  layout rebuilt, the top's own Liberty agrees with flat timing within
-  0.018 ns at every setup and hold arc and within 0.015 ns at every
-  clock-to-output arc with a sharp edge at the clock pin, in every mode and
-  at every corner (Verification, Top timing model). Its clock-to-output
-  tables carry no clock slew. Flat timing's clock to output is up to
-  0.040 ns later than the model's with a 0.0966 ns edge at the clock pin
-  (0.035 ns at the fast corner) and up to 0.218 ns later with a 0.6408 ns
-  edge, so a chip that drives the block's clocks with slow edges must allow
-  for that.
+  the top's own views assume the same at the block's ports. On release
+  1.4's layout (run views-slew-1), the top's own Liberty agrees with flat timing within
+  0.018 ns at every setup and hold arc and within 0.017 ns at every
+  clock-to-output arc, at each clock slew from 0.0186 to 0.6408 ns, in every
+  mode and at every corner (Verification, Top timing model). A clock edge
+  slower than 0.6408 ns at the block's pins is extrapolated from the
+  tables.
 * The open keep-out and the TopMetal2 strap ends have been tried only in
   the abstract check's small chip floorplan. No chip grid has been joined
   to the straps, and no chip signal has been routed past the keep-out.

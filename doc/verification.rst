@@ -162,7 +162,7 @@ must reject, and those runs stay in the targets.
      - the same netlist with the mux enables taken straight from their synchronizers' inputs, at each corner, which must fail on a short phase at the mux output
    * - ``views-check``
      - each level's hand-off views (LEF, Liberty per corner, netlist, SPEF, mode SDCs) loaded in fresh sessions, every net annotated, and worst setup and hold per mode and corner. The slack through every channel pin in the top's sessions against flat timing's slack through the same pin, within 0.02 ns at the inputs (0.1 ns where a latch drives the pin) and 0.05 ns at the outputs. The channel's clock-to-output arcs against its own timing at the table points inside each output's declared ``max_capacitance``, within 0.05 ns. The top's own Liberty against flat timing of both final netlists, within 0.02 ns (Top timing model, below)
-     - a fast Liberty that carries the slow corner's clock-to-output, a slow Liberty whose ``cnv_*`` setup and hold tables ask 0.03 ns less, and a slow top Liberty that asks 0.05 ns less setup at ``cnv_tx_1[20]`` and gives 0.05 ns less clock to output at ``m_axis_tdata[0]``, where both ports must be named
+     - a fast Liberty that carries the slow corner's clock-to-output, a slow Liberty whose ``cnv_*`` setup and hold tables ask 0.03 ns less, and a slow top Liberty that asks 0.05 ns less setup at ``cnv_tx_1[20]`` and gives 0.05 ns less clock to output at ``m_axis_tdata[0]``, where both ports must be named, and a slow top Liberty whose clock-to-output tables hold the sharpest clock edge's delays at every clock slew, which must fail at the other clock slews alone
    * - ``scan-flush``
      - each chain traced from ``scan_in`` to ``scan_out`` through scan data inputs and lockup latches, no functional load on a scan input, every scan flop on a chain but the spare flops whose inputs are all tied and whose output drives nothing, then a pattern longer than the chain shifted through every chain in Icarus and compared bit for bit after the traced number of cycles, for the channel and for the top with its four channels
      - a channel netlist with one scan flop's scan enable tied low, one with a flop's data input moved onto ``scan_in[0]``, and one in which a spare flop takes a functional data input
@@ -343,11 +343,11 @@ and at the input. The model declares no ``max_transition`` on its inputs, so
 the tables' range is the limit. Clock to output is read without derates at
 three external loads of each output's table (the smallest, the middle one and
 the largest up to its ``max_capacitance``, each less the pin's own
-capacitance) with the smallest slew at the clock port, and then at the
-smallest load for each of the other slews. A port load takes effect only
-when the output nets are read again, from a copy of the top's SPEF that holds
-those nets alone, and every such reading times the whole design again (17 s
-at the slow corner), so the loads are not crossed with the clock slews.
+capacitance), each at every clock slew of the table. A port load takes effect
+only when the output nets are read again, from a copy of the top's SPEF that
+holds those nets alone, so each load is read once and the clock slews are
+stepped under it. Every load and every clock slew times the whole design
+again.
 
 Each arc is compared at its table's own points, so no interpolation enters,
 and must agree within 0.02 ns. The check also fails where flat timing times
@@ -363,10 +363,12 @@ are not compared. The bad input reuses the flat timing of the full run
 (``--flat-arcs``), which depends on the model's table points but not on its
 values.
 
-On release 1.2's layout rebuilt the nine sessions took 10.6 min, and the
-whole views check 15.0 min for its 36 sessions. The table gives the largest
-difference of each kind in ns, with clock to output at the smallest clock
-slew (0.0186 ns) and, at the smallest load, at two larger ones.
+On release 1.4's layout (run views-slew-1) the nine sessions took 13.8 min
+and the whole views check 16.3 min for its 36 sessions, on a machine shared
+with the top's sign-off. A slow-corner session alone took
+7.1 min. The table gives the largest difference of each kind in ns, with
+clock to output at the sharpest clock slew (0.0186 ns) and at the four
+others, each over the three loads.
 
 .. list-table::
    :header-rows: 1
@@ -376,71 +378,73 @@ slew (0.0186 ns) and, at the smallest load, at two larger ones.
      - setup
      - hold
      - clock to output, late / early
-     - at a 0.0966 ns clock edge
-     - at a 0.6408 ns clock edge
+     - at the other clock slews, late / early
    * - slow
      - ``wide``
      - 0.016
      - 0.018
-     - 0.009 / 0.015
-     - 0.040
-     - 0.215
+     - 0.017 / 0.016
+     - 0.017 / 0.016
    * - slow
      - ``narrow``
      - 0.016
      - 0.018
-     - 0.008 / 0.014
-     - 0.040
-     - 0.215
+     - 0.017 / 0.016
+     - 0.017 / 0.016
    * - slow
      - ``shift``
      - 0.011
      - 0.012
-     - 0.011 / 0.014
-     - 0.039
-     - 0.218
+     - 0.005 / 0.004
+     - 0.005 / 0.006
    * - typical
      - ``wide``
      - 0.011
      - 0.012
-     - 0.007 / 0.006
-     - 0.040
-     - 0.171
+     - 0.012 / 0.010
+     - 0.012 / 0.010
    * - typical
      - ``narrow``
      - 0.011
      - 0.012
-     - 0.007 / 0.006
-     - 0.040
-     - 0.171
+     - 0.012 / 0.010
+     - 0.012 / 0.010
    * - typical
      - ``shift``
      - 0.009
      - 0.010
-     - 0.002 / 0.003
-     - 0.040
-     - 0.168
+     - 0.004 / 0.002
+     - 0.004 / 0.005
    * - fast
      - ``wide``
      - 0.007
      - 0.008
      - 0.008 / 0.007
-     - 0.035
-     - 0.128
+     - 0.008 / 0.008
    * - fast
      - ``narrow``
      - 0.007
      - 0.008
      - 0.008 / 0.007
-     - 0.035
-     - 0.128
+     - 0.008 / 0.006
    * - fast
      - ``shift``
      - 0.007
      - 0.007
-     - 0.004 / 0.003
-     - 0.035
-     - 0.126
+     - 0.003 / 0.002
+     - 0.003 / 0.005
+
+Clock to output grows by 0.21 to 0.22 ns from the sharpest to the slowest
+clock edge at the slow corner, 0.15 to 0.17 ns at the typical corner and
+0.11 to 0.12 ns at the fast corner. The late arcs keep their difference at
+the sharpest edge within 0.001 ns at every clock slew, apart from the
+``scan_out`` arcs of ``smp_w`` in ``wide``, which move by up to 0.008 ns.
+That difference is the allowance for the driver at the clock pin, which the
+check's ideal edges do not exercise. At the slow corner it puts the model
+0.017 ns earlier than flat timing at every ``pclk`` arc, 0.008 ns at
+``lnk_clk`` and 0.005 ns at ``scan_clk``. The early arcs read the same
+table, which is measured on the latest path, and move by up to 0.010 ns
+over the clock slews.
 
 Every setup and hold arc (580 in ``wide`` and ``narrow`` and 596 in
 ``shift``, at 25 points each) and every clock-to-output arc at the sharp
@@ -775,9 +779,11 @@ Known weaknesses
 * The top's own Liberty is compared with ideal edges at its ports. The
   shielding of a pin's net behind a real driver, which its tables allow for
   with an ``sg13g2_buf_16`` at each clock pin and an ``sg13g2_buf_8`` at each
-  input, is not exercised. Its output transitions and clock tree path arcs
-  are not compared, and clock to output is timed at three loads with the
-  sharpest clock edge and at the smallest load with the others.
+  input, is not exercised. That allowance alone puts the ``pclk``
+  clock-to-output arcs 0.017 ns earlier than flat timing at the slow corner,
+  0.003 ns inside the check's tolerance. Its output transitions and clock
+  tree path arcs are not compared, and clock to output is timed at three of
+  the seven loads of each table.
 * Gate simulation of the synthesized channel had once failed from a random
   start, because the top's result registers, behind clock gates that
   stayed closed during reset, missed their reset in RTL simulation. The

@@ -664,6 +664,17 @@ the last sign-off run of each level.
      -
      -
      - views_ocv
+   * - views-slew-1
+     - top
+     - none, the top's timing views written again with a clock slew axis on clock to output
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_slew_1
 
 The WNS column is the worst setup slack of the register paths of the
 sample clock (``smp_w``) in the channel and of all clocks but the channel

@@ -122,7 +122,8 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   notes, Spare cells).
 - The top's frame strobe padding times the strobe as sign-off does
   (Verification, Frame strobe hold).
-- The timing views carry the OCV derates and slew tables and declare each
+- The timing views carry the OCV derates and slew tables, the top's
+  clock-to-output tables over the clock slew as well, and declare each
   output's limits; the views check compares them with flat timing under
   the top's conditions. The abstracts carry antenna areas, and the top's
   LEF leaves the PLL keep-out open (Integration notes, Hand-off views).
@@ -161,12 +162,6 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   they change nothing that the ports show after a reset (runs mutants-eco-1
   and tests-1-4).
 - The design is about 2 times the estimate of 79,000 placed cells.
-- The top's clock-to-output tables carry no clock slew, so `make views-check`
-  fails: flat timing's clock to output is up to 0.040 ns later than the
-  model's with a 0.0966 ns edge at the clock pin and up to 0.218 ns later
-  with a 0.6408 ns edge (run release-1-4). Setup, hold and clock to output
-  at a sharp clock edge agree within 0.018 ns (Verification, Top timing
-  model).
 
 ## Tools and commands
 
