@@ -75,6 +75,9 @@ patches in `eco/`.
   unchanged by SAT, builds each changed cone over nets that the routed top
   already has, proves each patch, and compares the patched layout with the
   fixed synthesis (run eco-fix-2).
+- The top's hand-off Liberty gives clock to output over the clock slew as
+  well as the load, and the views check passes on release 1.4's layout
+  (run views-slew-1).
 - Tests: long link resets over a completing capture and two close sample
   resets at the padding's last word in the bench, and a testbench of its
   own at eight correlators (`make bench-correlators`), each failing on
@@ -122,8 +125,7 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   notes, Spare cells).
 - The top's frame strobe padding times the strobe as sign-off does
   (Verification, Frame strobe hold).
-- The timing views carry the OCV derates and slew tables, the top's
-  clock-to-output tables over the clock slew as well, and declare each
+- The timing views carry the OCV derates and slew tables and declare each
   output's limits; the views check compares them with flat timing under
   the top's conditions. The abstracts carry antenna areas, and the top's
   LEF leaves the PLL keep-out open (Integration notes, Hand-off views).
