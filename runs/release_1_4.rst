@@ -75,7 +75,9 @@ Own checks
 ----------
 
 ``make -k own-checks`` failed only on ``views-check``, on its known miss
-(the top's clock-to-output tables have no clock-slew axis; signoff/pending):
+(the top's clock-to-output tables had no clock-slew axis). Run views-slew-1
+later gave the tables that axis on this layout, and the views check then
+passed; the figures below are from before that change:
 
 * ``flat-timing``: 9 of 9 pass. Setup +0.586 ns (wide, slow), hold
   +0.063 ns (shift, fast), sample insertion 4.319 ns, skew 0.448 ns
