@@ -30,8 +30,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the ECO touches 24 nets: 8 new ones, 2 that lost a flop's D pin, 9 that gained a spare input and 5 tie
-# nets; the rest allows for neighbours that the detailed router moves
+# the ECO touches 27 nets: 8 new ones, 3 that only lost a flop's D pin, 11 that gained a spare input (one
+# of them also lost a D pin) and 5 tie nets; the supports whose drivers can take the wire to the spare
+# groups need 3 more than the 24 of the first plan, whose weak driver broke the slew limit; the rest
+# allows for neighbours that the detailed router moves (2 in the first plan)
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 34

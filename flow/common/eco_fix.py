@@ -24,6 +24,12 @@ SPARE_KINDS = {"$_NAND_": "nand", "$_NOR_": "nor", "$_NOT_": "inv"}
 GROUP_KINDS = {"nand": 2, "nor": 2, "inv": 2}
 CANDIDATES = 48
 SUPPORT_MAX = 4
+# Drive of a cell's output at the slow corner, as the growth of its output transition from 39 to 108 fF
+# of load, in ns/pF. A spare group stands 350 um or more from the logic of some cones, and an
+# sg13g2_o21ai_1 (14.5) on 550 um of wire gave a 1.37 ns transition against the Liberty limit of
+# 0.86 ns (run eco-fix-3), so a patch reads only nets whose drivers are at least as strong as an
+# sg13g2_inv_1 (6.2) wherever such a patch exists.
+DRIVE_BOUND = 7.0
 
 
 def run(command, log, env=None):
@@ -61,6 +67,28 @@ def python_expression(function):
     if re.search(r"[^\w\s!*+&|^()]", function) or re.search(r"\w\s+\w", function):
         sys.exit(f"eco_fix: liberty function not understood: {function}")
     return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+# liberty: the drive of each cell's outputs, the steepest slope of its transition tables between
+# the third and fifth load points
+def liberty_drives(path):
+    text = open(path).read()
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)', text)]
+    drives = {}
+    table = re.compile(r'(?:rise|fall)_transition\s*\([^)]*\)\s*\{\s*index_1\s*\("[^"]*"\);\s*'
+                       r'index_2\s*\("([^"]*)"\);\s*values\s*\(\s*\\?\s*"([^"]*)"')
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        slopes = []
+        for match in table.finditer(text, start, end):
+            loads = [float(item) for item in match.group(1).split(",")]
+            row = [float(item) for item in match.group(2).split(",")]
+            if len(loads) < 5 or len(row) != len(loads):
+                sys.exit(f"eco_fix: transition table of {name} not understood")
+            slopes.append((row[4] - row[2]) / (loads[4] - loads[2]))
+        if slopes:
+            drives[name] = max(slopes)
+    return drives
 
 
 # netlist: yosys reads it with the libraries as black boxes, and the hierarchy is flattened here
@@ -116,6 +144,7 @@ class Design:
         self.cells = cells
         self.functions = functions
         self.driver = {}
+        self.driver_type = {}
         self.leaves = {}
         self.roots = {}
         self.leaf_net = {}
@@ -126,6 +155,7 @@ class Design:
                 for index, net in enumerate(nets):
                     name = bit_name(cell["name"], pin, len(nets), index)
                     if direction == "output":
+                        self.driver_type[net] = cell["type"]
                         if combinational:
                             if pin not in functions[cell["type"]]:
                                 sys.exit(f"eco_fix: {cell['type']} output {pin} has no function")
@@ -454,7 +484,7 @@ def prove(root, fix, layout, support, gates, output, work, tag):
 # the smallest patch for one changed pin over nets that the layout already has: the pin's old net,
 # nets equal to a node of the fixed cone or to its complement, the fixed cone's leaves and the old
 # cone near the pin, tried as supports of growing size and mapped onto the spare kinds
-def find_patch(root, fix, layout, memos, patterns, work, tag):
+def find_patch(root, fix, layout, memos, patterns, work, tag, drives):
     fix_memo, layout_memo, signatures = memos
     mask = patterns.mask()
     target = fix_memo[fix.roots[root]]
@@ -477,20 +507,30 @@ def find_patch(root, fix, layout, memos, patterns, work, tag):
     for net in layout.fanin(old, 400):
         add(net)
     candidates = candidates[:CANDIDATES]
+    strong = [drives.get(layout.driver_type.get(net), float("inf")) <= DRIVE_BOUND for net in candidates]
 
-    found = []
+    # the smallest supports whose nets all have strong drivers; if there are none, the smallest supports
+    found, weak, weak_size = [], [], None
     for size in range(SUPPORT_MAX + 2):
         forced = size > SUPPORT_MAX
         pool = range(1, len(candidates)) if forced else range(len(candidates))
         for combo in itertools.combinations(pool, size - 1 if forced else size):
             combo = (0,) + combo if forced else combo
+            if not all(strong[index] for index in combo) and weak_size is not None and size > weak_size:
+                continue
             table = table_of(target, [layout_memo[candidates[index]] for index in combo], mask)
             if table is not None:
-                found.append((combo, table))
-                if len(found) >= 32:
-                    break
+                if all(strong[index] for index in combo):
+                    found.append((combo, table))
+                    if len(found) >= 32:
+                        break
+                elif len(weak) < 32:
+                    weak.append((combo, table))
+                    weak_size = size
         if found:
             break
+    weak_support = not found
+    found = found or weak
     if not found:
         return None
 
@@ -504,7 +544,7 @@ def find_patch(root, fix, layout, memos, patterns, work, tag):
     name, (patch_gates, output, feasible) = ranked[0]
     combo = found[int(name.split("_")[1])][0]
     support = [candidates[index] for index in combo]
-    return support, patch_gates, output, feasible
+    return support, patch_gates, output, feasible, weak_support
 
 
 # Scan stitching makes the released layout differ from its synthesis at the scan pins, so the pins
@@ -540,6 +580,7 @@ def main():
     parser.add_argument("--top", default="dpdcap_top")
     parser.add_argument("--layout", help="netlist of the routed top, for a plan from other netlists")
     parser.add_argument("--check", help="compare this netlist with the fixed synthesis and stop")
+    parser.add_argument("--judge", help="time this patched database against the released top and stop")
     args = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -551,9 +592,10 @@ def main():
     env.setdefault("RCX_RULES", f"{env['FLOW_HOME']}/platforms/ihp-sg13g2/rcx_patterns.rules")
 
     # changed registers, by random simulation of every register's inputs in both netlists
-    functions = {}
+    functions, drives = {}, {}
     for library in args.libraries:
         functions.update(liberty_functions(library))
+        drives.update(liberty_drives(library))
     base = Design(*read_netlist(f"{results}/base/1_2_yosys.v", args.libraries, args.top, work, "base"), functions)
     fix = Design(*read_netlist(f"{results}/fix/1_2_yosys.v", args.libraries, args.top, work, "fix"), functions)
     layout_path = args.layout or f"{results}/base/6_final.v"
@@ -561,6 +603,12 @@ def main():
     if args.check:
         print(check_patched(base, layout, fix,
                             Design(*read_netlist(args.check, args.libraries, args.top, work, "check"), functions)))
+        return
+    if args.judge:
+        lines, problems = judge(project, results, args.judge, work, env)
+        print("\n".join(lines))
+        if problems:
+            sys.exit("eco_fix: the patched top misses timing or a slew or capacitance limit")
         return
     roots, unchanged, proofs = changed_roots(base, fix, work)
     report = [f"registers and outputs compared: {len(base.roots)} released, {len(fix.roots)} fixed",
@@ -576,7 +624,7 @@ def main():
     if missing:
         sys.exit(f"eco_fix: changed pins that the layout does not have: {' '.join(missing)}")
     patterns = Patterns("patch")
-    plan_gates, plan_roots = [], []
+    plan_gates, plan_roots, plan_drives = [], [], {}
     for number, root in enumerate(roots):
         for attempt in range(8):
             fix_memo, layout_memo = fix.evaluate(patterns), layout.evaluate(patterns)
@@ -587,10 +635,11 @@ def main():
             for net, value in layout_memo.items():
                 if not isinstance(net, str):
                     signatures.setdefault(value, net)
-            patch = find_patch(root, fix, layout, (fix_memo, layout_memo, signatures), patterns, work, f"patch_{number}")
+            patch = find_patch(root, fix, layout, (fix_memo, layout_memo, signatures), patterns, work, f"patch_{number}",
+                               drives)
             if patch is None:
                 break
-            support, gates, output, feasible = patch
+            support, gates, output, feasible, weak_support = patch
             counterexample = prove(root, fix, layout, support, gates, output, work, f"proof_{number}_{attempt}")
             if counterexample is None:
                 break
@@ -609,7 +658,14 @@ def main():
             return f"node:{number}_{value}"
 
         report.append(f"{root}: {len(gates)} gates over " + " ".join(layout.signal(net) for net in support)
-                      + ", proven equal to the fixed synthesis" + ("" if feasible else ", more than one spare group holds"))
+                      + ", proven equal to the fixed synthesis" + ("" if feasible else ", more than one spare group holds")
+                      + (f", with a driver weaker than {DRIVE_BOUND} ns/pF, since no support of strong ones was found"
+                         if weak_support else ""))
+        for net in support:
+            drive = drives.get(layout.driver_type.get(net))
+            plan_drives[layout.signal(net)] = DRIVE_BOUND if drive is None else drive
+            report.append(f"  support {layout.signal(net)}: {layout.driver_type.get(net)}, "
+                          + ("drive unknown" if drive is None else f"{drive:.2f} ns/pF"))
         for kind, inputs, out in gates:
             plan_gates.append((str(number), kind, [name(item) for item in inputs], name(out)))
             report.append(f"  cone {number}: {kind} {' '.join(name(item) for item in inputs)} -> {name(out)}")
@@ -618,6 +674,8 @@ def main():
     with open(f"{work}/plan.tcl", "w") as out:
         out.write(f"set ::fix_gates {tcl_list(plan_gates)}\n")
         out.write(f"set ::fix_roots {tcl_list(plan_roots)}\n")
+        out.write(f"set ::fix_drives {tcl_list([[name, f'{drive:.3f}'] for name, drive in sorted(plan_drives.items())])}\n")
+        out.write(f"set ::spare_drive {drives['sg13g2_nand2_2']:.3f}\n")
     if args.plan_only:
         print("\n".join(report))
         return
@@ -640,22 +698,35 @@ def main():
     report.append(check_patched(base, layout, fix, patched_netlist))
 
     # timing of the patched top as sign-off reads it, before the final report
-    patched = f"{fixed}/6_1_fill.odb"
+    lines, problems = judge(project, results, f"{fixed}/6_1_fill.odb", work, env)
+    report += lines
+    with open(f"{work}/eco_fix_report.txt", "w") as out:
+        out.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    if problems:
+        sys.exit("eco_fix: the patched top misses timing or a slew or capacitance limit")
+
+
+# the patched top against the released one, each extracted and timed one corner and mode a session:
+# a slack below zero, or a pin over a Liberty slew or capacitance limit that the released top did not
+# have, is a problem
+def judge(project, results, patched, work, env):
     released = f"{results}/base/6_final.odb"
     before = eco.measure(project, "top", released, eco.extract(project, released, f"{work}/before.spef", work, env),
                          work, "before", env, [])
     after = eco.measure(project, "top", patched, eco.extract(project, patched, f"{work}/after.spef", work, env),
                         work, "after", env, [])
-    report += ["", "released top:"] + eco.table(before, []) + ["", "patched top:"] + eco.table(after, [])
+    lines = ["", "released top:"] + eco.table(before, []) + ["", "patched top:"] + eco.table(after, [])
     problems = [f"{mode} {corner}: setup {figures['setup']:+.3f}, hold {figures['hold']:+.3f}"
                 for (corner, mode), figures in sorted(after.items()) if figures["setup"] < 0 or figures["hold"] < 0]
-    report += [""] + (["still failing:"] + ["  " + line for line in problems] if problems else ["no slack misses"])
-    with open(f"{work}/eco_fix_report.txt", "w") as out:
-        out.write("\n".join(report) + "\n")
-    print("\n".join(report))
-    if problems:
-        sys.exit("eco_fix: the patched top misses timing")
-
+    for (corner, mode), figures in sorted(after.items()):
+        new_pins = sorted(set(figures["limit_pin"]) - set(before[(corner, mode)]["limit_pin"]))
+        if new_pins:
+            problems.append(f"{mode} {corner}: {len(new_pins)} pins over a slew or capacitance limit: "
+                            + " ".join(new_pins[:10]))
+    lines += [""] + (["still failing:"] + ["  " + line for line in problems] if problems
+                     else ["no slack misses and no new pins over a slew or capacitance limit"])
+    return lines, problems
 
 if __name__ == "__main__":
     main()

@@ -55,63 +55,142 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each cone on the group nearest the flops that it feeds and reads
+# Each gate goes on a spare of its kind in one of the four groups nearest the cells that it reads and feeds.
+# Of all such assignments the one is taken whose worst net has the smallest drive times half-perimeter, the
+# estimate of its transition, and then the smallest sum of them: a weak driver gets the short wire.
 set units [$block getDbUnitsPerMicron]
-set cones [lsort -unique [lmap gate $::fix_gates {lindex $gate 0}]]
-set chosen [dict create]
-foreach cone $cones {
-  set wanted [dict create]
-  set anchors {}
-  foreach gate $::fix_gates {
-    lassign $gate gate_cone kind inputs output
-    if {$gate_cone ne $cone} {
+set drives [dict create {*}[concat {*}$::fix_drives]]
+set group_xy [dict create]
+dict for {group kinds} $free {
+  dict set group_xy $group [center [lindex [dict values $kinds] 0 0]]
+}
+set root_iterms {}
+foreach root $::fix_roots {
+  lappend root_iterms [find_iterm [lindex $root 0]]
+}
+
+# every net of the plan: its driver's drive and the points of the pins that stay on it
+set net_drive [dict create]
+set net_points [dict create]
+foreach gate $::fix_gates {
+  lassign $gate cone kind inputs output
+  foreach signal [concat $inputs [list $output]] {
+    if {[dict exists $net_drive $signal]} {
       continue
     }
-    dict incr wanted $kind
-    foreach signal $inputs {
-      if {[string match leaf:* $signal]} {
-        lappend anchors [[find_iterm [string range $signal 5 end]] getInst]
+    set points {}
+    if {[string match leaf:* $signal]} {
+      if {![dict exists $drives $signal]} {
+        error "eco_fix: no drive for $signal"
+      }
+      dict set net_drive $signal [dict get $drives $signal]
+      foreach iterm [[[find_iterm [string range $signal 5 end]] getNet] getITerms] {
+        if {[lsearch -exact $root_iterms $iterm] < 0} {
+          lappend points [center [$iterm getInst]]
+        }
+      }
+    } elseif {[string match node:* $signal]} {
+      dict set net_drive $signal $::spare_drive
+    } else {
+      error "eco_fix: no spare cell reads $signal"
+    }
+    foreach root $::fix_roots iterm $root_iterms {
+      if {[lindex $root 1] eq $signal} {
+        lappend points [center [$iterm getInst]]
       }
     }
-    foreach root $::fix_roots {
-      if {[lindex $root 1] eq $output} {
-        lappend anchors [[find_iterm [lindex $root 0]] getInst]
-      }
-    }
+    dict set net_points $signal $points
   }
-  set anchors [lsort -unique $anchors]
-  set best ""
+}
+
+# each gate's candidate groups, by the distance to the fixed points of its nets weighted by their drives
+set gate_candidates {}
+foreach gate $::fix_gates {
+  lassign $gate cone kind inputs output
+  set ranked {}
   dict for {group kinds} $free {
-    set fits 1
-    dict for {kind count} $wanted {
-      if {![dict exists $kinds $kind] || [llength [dict get $kinds $kind]] < $count} {
-        set fits 0
-      }
-    }
-    if {!$fits} {
+    if {![dict exists $kinds $kind] || ![llength [dict get $kinds $kind]]} {
       continue
     }
-    lassign [center [lindex [dict get $kinds [lindex [dict keys $wanted] 0]] 0]] gx gy
-    set distance 0
-    foreach anchor $anchors {
-      lassign [center $anchor] ax ay
-      incr distance [expr {abs($ax - $gx) + abs($ay - $gy)}]
+    lassign [dict get $group_xy $group] gx gy
+    set cost 0.0
+    foreach signal [concat $inputs [list $output]] {
+      foreach point [dict get $net_points $signal] {
+        lassign $point px py
+        set cost [expr {$cost + [dict get $net_drive $signal] * (abs($px - $gx) + abs($py - $gy))}]
+      }
     }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $group
-      set best_distance $distance
+    lappend ranked [list $cost $group]
+  }
+  lappend gate_candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $item 1}]
+}
+
+proc plan_cost {assignment} {
+  global net_drive net_points group_xy
+  set points $net_points
+  foreach gate $::fix_gates group $assignment {
+    lassign $gate cone kind inputs output
+    foreach signal [concat $inputs [list $output]] {
+      dict lappend points $signal [dict get $group_xy $group]
     }
   }
-  if {$best eq ""} {
-    error "eco_fix: no spare group holds cone $cone ($wanted)"
+  set worst 0.0
+  set sum 0.0
+  set nets {}
+  dict for {signal list} $points {
+    set xs [lmap point $list {lindex $point 0}]
+    set ys [lmap point $list {lindex $point 1}]
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set estimate [expr {[dict get $net_drive $signal] * $hpwl}]
+    set worst [expr {max($worst, $estimate)}]
+    set sum [expr {$sum + $estimate}]
+    lappend nets [list $signal [dict get $net_drive $signal] $hpwl $estimate]
   }
-  lappend report [format "cone %s: spare group %s, %.1f um from the cone's %d flops in sum" $cone $best \
-    [expr {double($best_distance) / $units}] [llength $anchors]]
-  dict for {kind count} $wanted {
-    set list [dict get $free $best $kind]
-    dict set chosen $cone $kind [lrange $list 0 [expr {$count - 1}]]
-    dict set free $best $kind [lrange $list $count end]
+  return [list $worst $sum $nets]
+}
+
+proc plan_search {index assignment used} {
+  global gate_candidates free best best_cost
+  if {$index == [llength $::fix_gates]} {
+    set cost [plan_cost $assignment]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] - 1e-6 ||
+        (abs([lindex $cost 0] - [lindex $best_cost 0]) <= 1e-6 && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set best $assignment
+      set best_cost $cost
+    }
+    return
   }
+  set kind [lindex $::fix_gates $index 1]
+  foreach group [lindex $gate_candidates $index] {
+    set key $group,$kind
+    set count [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+    if {$count >= [llength [dict get $free $group $kind]]} {
+      continue
+    }
+    plan_search [expr {$index + 1}] [concat $assignment [list $group]] [dict replace $used $key [expr {$count + 1}]]
+  }
+}
+
+set best ""
+set best_cost {}
+plan_search 0 {} [dict create]
+if {$best eq ""} {
+  error "eco_fix: the spare groups near the plan's gates do not hold them"
+}
+lappend report [format "spare assignment: worst net %.3f, sum %.3f (drive in ns/pF times half-perimeter in mm)" \
+  [expr {[lindex $best_cost 0] / $units / 1000.0}] [expr {[lindex $best_cost 1] / $units / 1000.0}]]
+foreach item [lsort -real -decreasing -index 3 [lindex $best_cost 2]] {
+  lassign $item signal drive hpwl estimate
+  lappend report [format "  %s: drive %.2f ns/pF, half-perimeter %.1f um, estimate %.3f" $signal $drive \
+    [expr {double($hpwl) / $units}] [expr {$estimate / $units / 1000.0}]]
+}
+set gate_inst {}
+foreach gate $::fix_gates group $best {
+  set kind [lindex $gate 1]
+  set list [dict get $free $group $kind]
+  lappend gate_inst [lindex $list 0]
+  dict set free $group $kind [lrange $list 1 end]
+  lappend report "cone [lindex $gate 0] $kind: spare group $group (candidates [lindex $gate_candidates [expr {[llength $gate_inst] - 1}]])"
 }
 if {[info exists ::env(ECO_DRY_RUN)]} {
   puts [join $report \n]
@@ -148,11 +227,8 @@ proc signal_net {signal} {
 }
 
 # gates on spares: the tie nets give up their inputs
-foreach gate $::fix_gates {
+foreach gate $::fix_gates inst $gate_inst {
   lassign $gate cone kind inputs output
-  set list [dict get $chosen $cone $kind]
-  set inst [lindex $list 0]
-  dict set chosen $cone $kind [lrange $list 1 end]
   $inst setDoNotTouch 0
   set pins {}
   foreach iterm [$inst getITerms] {
