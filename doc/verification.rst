@@ -494,26 +494,44 @@ Mutant survivors
 ----------------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The testbench catches 26 of the 30 (26 are required) and 17 of the 20 (14
-required). The framer's ``!reset_pending`` stuck at 1 in its write permission
-survived the previous testbench and is caught by the rounds of
-``test=reset_smp`` in which ``lnk_clk`` stands still. ``u_apb.res_word`` never
-reset is set aside by the check and redrawn. Each remaining survivor was
-examined against the stimuli that the specification allows, with resets in
-mid-operation and stopped clocks among them, and no test at the ports can
-show it for the reason given.
+On release 1.4's RTL (``rtl/`` with the patches of ``eco/``) the testbench
+catches 24 of the 30, where 26 are required, so the check stays open, and
+17 of the 20 (14 required). Of the first draw, one mutant is proved
+equivalent by the check and four are set aside by its rule and redrawn
+(run release-1-4). On release 1.2's RTL the same draw caught 26 of 30.
+Two survivors are new since then:
+
+* The framer's ``!reset_pending`` stuck at 1 in its write permission was
+  caught on release 1.2's RTL by the rounds of ``test=reset_smp`` in which
+  ``lnk_clk`` stands still, because the mark could then outlive the clear
+  and the write side could come back to ``CLEAR_RUN`` with it set and a
+  set queued. Release 1.3 drops the mark in ``CLEAR_ZERO`` and
+  ``CLEAR_RELEASE``, which removes that state (reason in the table).
+* ``u_channel_1.u_control.held_corr`` never reset had been set aside by the
+  check's rule in a run on the framer's change alone, and is undecided
+  within the check's time on the whole of release 1.3 (run mutants-eco-1).
+
+Each survivor was examined against the stimuli that the specification
+allows, with resets in mid-operation and stopped clocks among them. Copies
+of the RTL with four of them applied by hand ran three reset runs each
+(run mutants-eco-1), release 1.4's new rounds ran on all six in the sign-off
+check, and no test at the ports was found that shows any of them, for the
+reason given. The reasons for the clock gate and for the write permission
+are read from the RTL and not simulated.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port-level test shows it
-   * - ``u_trigger.apply_broadcast``, ``u_channel_3.u_fracfilter.filtered_valid``, ``u_channel_1.u_control.read_request``, ``u_channel_3.u_control.read_credit`` never reset
-     - each copies a register that is reset. The sample clock stops while ``rst_smp_n`` is low and restarts two edges before the retimed reset releases on the third, in the top and in the channels, so each copy holds 0 again before anything that reads it leaves reset, whatever it held when the reset came
+   * - ``u_trigger.apply_broadcast``, ``u_channel_3.u_fracfilter.filtered_valid``, ``u_channel_1.u_control.held_corr``, ``u_channel_1.u_control.read_request``, ``u_channel_3.u_control.read_credit`` never reset
+     - each copies a register that is reset (``held_corr`` through a clock gate that the reset opens). The sample clock stops while ``rst_smp_n`` is low and restarts two edges before the retimed reset releases on the third, in the top and in the channels, so each copy holds 0 again before anything that reads it leaves reset, whatever it held when the reset came. ``held_corr`` is also read only after a new result has overwritten it
    * - ``u_channel_1.u_delay.line`` never reset
      - the line is read only at an integer delay above 0, which needs an apply after the sample reset. No capture can start without that apply either, and its refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
    * - ``smp_w`` side clock gate, CLK pin inverted
      - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns, since the constraints give ``smp_w`` equal phases) and holds the value that the rising edge would take. A stop of ``smp_w`` outside a reset release and a rate change does not help, because the mutant still takes the same inputs in the same order and only takes its last edge before the stop sooner. All other ports are asynchronous to the sample clock, and the specification fixes no cycle in which a word crosses to them
+   * - ``!reset_pending`` stuck at 1 in the framer's ``writing_allowed``
+     - the mark is set only by a sample reset and is dropped in ``CLEAR_ZERO`` and ``CLEAR_RELEASE``. The write side is therefore in ``CLEAR_RUN`` with the mark set only until the first edge of the restarted sample clock that finds it there (edge 4 after a sample reset alone, edge 6 after one that overlaps a link reset, when the FIFO's joint reset releases at edge 5), or for one edge after it leaves ``CLEAR_RELEASE`` on edges 4 to 6 (the first known weakness below). On each of those edges the framer's set queue is empty, since the sample reset emptied it and a capture takes at least 512 samples, so nothing can begin to be written
    * - ``frame_state == FRAME_IDLE`` stuck at 1 in ``framer_empty``
      - the term is implied by an empty set queue, since the state leaves idle only with a queued set and returns to it on the edge that removes the set
 
