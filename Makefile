@@ -217,12 +217,16 @@ SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 channel_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 top_LEFS = $(KIT_LEFS) $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CURDIR)/$(channel_RESULTS)/dpdcap_channel.lef
 
+# the top's ECO: spare groups 2, 4, 5 and 9 and the framer and link output logic that they serve, in um
+ECO_WINDOW := 2580 380 3320 1560
 images: finish-channel fix-top
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(channel_RESULTS)/6_final.def -rd lefs="$(channel_LEFS)" \
 	  -rd png=runs/dpdcap_channel.png -rd width=1600
 	klayout -zz -r flow/floorplan/layout_image.py -rd def=$(top_FINAL)/6_final.def -rd lefs="$(top_LEFS)" \
 	  -rd channel_def=$(channel_RESULTS)/6_final.def -rd channel_lefs="$(channel_LEFS)" \
 	  -rd png=runs/dpdcap_top.png -rd width=1500 -rd small_png=runs/dpdcap_top_small.png -rd small_width=600
+	klayout -zz -r flow/floorplan/eco_image.py -rd def=$(top_FINAL)/6_final.def -rd lefs="$(top_LEFS)" \
+	  -rd report=$(BUILD)/eco/top_fix/eco_fix_report.txt -rd window="$(ECO_WINDOW)" -rd png=runs/eco_fix_3.png -rd width=1100
 
 # the top's own abstract, for the hand-off views
 # Each corner's clock-to-output tables get their clock slew axis in a second session, which reads what

@@ -609,6 +609,17 @@ the last sign-off run of each level.
      - 0
      -
      - eco_fix_2
+   * - eco-fix-3
+     - top
+     - the same ECO with supports of strong drivers and spares chosen by estimated transition, after sign-off's electrical check failed on eco-fix-2
+     - +0.661 (ECO timing)
+     -
+     -
+     - +0.100 (ECO timing)
+     - 0
+     - 0
+     -
+     - eco_fix_3
    * - tests-1-4
      - top
      - none, testbench only: release 1.4's three tests on release 1.3's and release 1.4's RTL
