@@ -133,3 +133,9 @@ on the patched top::
 with cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
 nets_rerouted 26. The goals check failed in that run only on the figures
 that ``--only`` left out. The whole sign-off is in run release-1-4.
+
+Sign-off's electrical check, run on this layout in run eco-fix-3, fails at
+the slow corner: the old D net of ``clear_ack``, which an
+``sg13g2_o21ai_1`` drives, reaches spare group 4 with a 1.37 ns transition
+against 0.86 ns. This stage's own timing sessions reported the two pins,
+and the stage went on. Run eco-fix-3 replaces this layout.
