@@ -529,7 +529,7 @@ are read from the RTL and not simulated.
    * - ``u_channel_1.u_delay.line`` never reset
      - the line is read only at an integer delay above 0, which needs an apply after the sample reset. No capture can start without that apply either, and its refill of 64 valid samples shifts all 16 entries out before any captured or correlated sample uses them
    * - ``smp_w`` side clock gate, CLK pin inverted
-     - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns, since the constraints give ``smp_w`` equal phases) and holds the value that the rising edge would take. Around a reset, a rate change or a stop of ``smp_w`` that ends high, the mutant takes the same inputs in the same order and only takes each edge sooner. Only a stop that ends low would give it one edge more, at the last falling edge, and the specification does not let ``smp_w`` stop while it is selected. All other ports are asynchronous to the sample clock, and the specification fixes no cycle in which a word crosses to them, so the mutant looks like the design with ``smp_w`` half a period later against every other clock
+     - the wide sample clock then runs on the falling edge of ``smp_w``, half a period early. Every ``cnv_*`` input may change only from 0.4 ns to 4.3 ns after the rising edge, so it is stable at that falling edge (4.34 ns, since the constraints give ``smp_w`` equal phases) and holds the value that the rising edge would take. Around a reset, a rate change or a stop of ``smp_w`` that ends high, the mutant takes the same inputs in the same order and only takes each edge sooner. Only a stop that ends low would give it one edge more, at the last falling edge, and the specification provides for no stop of ``smp_w`` while it is selected. All other ports are asynchronous to the sample clock, and the specification fixes no cycle in which a word crosses to them, so the mutant looks like the design with ``smp_w`` half a period later against every other clock
    * - ``!reset_pending`` stuck at 1 in the framer's ``writing_allowed``
      - the mark is set only by a sample reset and is dropped in ``CLEAR_ZERO`` and ``CLEAR_RELEASE``. The write side is therefore in ``CLEAR_RUN`` with the mark set only until the first edge of the restarted sample clock that finds it there (edge 4 after a sample reset alone, edge 6 after one that overlaps a link reset, when the FIFO's joint reset releases at edge 5), or for one edge after it leaves ``CLEAR_RELEASE`` on edges 4 to 6 (the first known weakness below). On each of those edges the framer's set queue is empty, since the sample reset emptied it and a capture takes at least 512 samples, so nothing can begin to be written
    * - ``frame_state == FRAME_IDLE`` stuck at 1 in ``framer_empty``
