@@ -377,7 +377,12 @@ lie a few rows apart in the final layout.
 
 An ECO uses a spare cell as follows.
 
-#. Choose a group near the logic that changes.
+#. Choose a group near the logic that changes, and nets to read whose
+   drivers can take the wire to it. In the top a group can stand 350 um
+   or more from the logic: an ``sg13g2_o21ai_1`` with 580 um of
+   half-perimeter to a group reached 1.37 ns of transition at the slow
+   corner, against the limit of 0.86 ns, while ``sg13g2_inv_1`` nets of
+   600 um stayed under 0.79 ns (runs eco-fix-2 and eco-fix-3).
 #. Clear dont_touch on the spare cell and on the tie net that it leaves.
    OpenROAD refuses to disconnect a pin of a dont_touch cell or net
    (``ODB-0370``, ``ODB-0372``) and to destroy a dont_touch cell
