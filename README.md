@@ -15,11 +15,12 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 Release 1.4 is release 1.2's layout with one functional ECO of the top in
 the metal and via layers, which carries the RTL changes of releases 1.3
-and 1.4 (run release-1-4, runs/release_1_4.rst). The channel said SIGNOFF PASS. The top passed every check that had ended
-when this release landed, `frozen` and `equiv` among them, except its
-mutants (24 of 30 caught, 26 needed), which stand open in signoff/pending.
-Its DRC was still running then, so release 1.4 is not signed off. Release 1.2
-(run closure-5, commit 55b7f05) is the last signed-off layout.
+and 1.4 (runs eco-fix-3 and release-1-4, runs/release_1_4.rst). The
+channel said SIGNOFF PASS. The top said SIGNOFF OPEN: 31 checks passed,
+`frozen`, `equiv`, `electrical` and DRC among them, and its mutants (24 of
+30 caught, 26 needed) stand open in signoff/pending, so release 1.4 is not
+signed off. Release 1.2 (run closure-5, commit 55b7f05) is the last
+signed-off layout.
 
 ## Targets
 
@@ -31,28 +32,28 @@ each corner.
 
 | target | limit | release-1-4 (release 1.4) | closure-5 (release 1.2) |
 |---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.661 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
-| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.103 ns (fast); flat +0.063 ns | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns |
+| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.662 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
+| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.100 ns (shift, fast); flat +0.063 ns | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns |
 | converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (`cnv_tx[6]` of channel 2, wide, fast) | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns |
 | sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.256 ns fast; `scan_clk` 0.481 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.477 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
 | stages of the sample tree, slow / fast |  | unchanged by the ECO | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns |
-| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass | both levels pass |
+| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass; the ECO's worst net 0.781 ns at the slow corner (run eco-fix-3) | both levels pass |
 | clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | none over (worst 0.241 ns, slow) |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
 | static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03%, top 0.09% | channel 0.03% VSS, 0.02% VDD; top 0.09% on each |
-| DRC, LVS, antenna | clean | LVS clean and antenna passes at both levels; DRC 0 at the channel, the top's still running at landing | both levels clean |
+| DRC, LVS, antenna | clean | both levels clean (the top: 862 rules, 0 markers) | both levels clean |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | 1,309,961 and 7,309,764 um2 |
 | placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) | 4 x 36,970 + 11,216 = 159,096 |
-| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
+| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 2, 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
 | mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on the patched RTL, with release 1.3's six survivors: open (signoff/pending); control passes | passes (mutants check of the top's sign-off) |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 1,412 to 1,496 s within the 3,600 s limit | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 1,456 to 1,473 s within the 3,600 s limit | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
-| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round |
+| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round | 32, two handshakes (run clear-overlap-1) |
 | a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | every round (run tests-1-4) | |
 | after a padded frame | nothing until the FIFO is cleared, then a header | 20 tries of two close sample resets (run tests-1-4) | |
-| `CORR_j` at eight correlators | lag -16 + 8w + j | four windows, every channel (`make bench-correlators`) | | 32, two handshakes (run clear-overlap-1) |
+| `CORR_j` at eight correlators | lag -16 + 8w + j | four windows, every channel (`make bench-correlators`) | |
 | SRAMs | 18 | 18 | 18 (16 single-port, 2 two-port) |
 
 ## What changed for release 1.4
@@ -74,7 +75,10 @@ patches in `eco/`.
 - The ECO stage proves every register whose cone changed in structure
   unchanged by SAT, builds each changed cone over nets that the routed top
   already has, proves each patch, and compares the patched layout with the
-  fixed synthesis (run eco-fix-2).
+  fixed synthesis (run eco-fix-2). A patch reads only nets whose drivers
+  are as strong as an `sg13g2_inv_1` where it can, each gate goes on the
+  spare group that keeps the worst estimated transition least, and a new
+  slew or capacitance miss stops the stage (run eco-fix-3).
 - The top's hand-off Liberty gives clock to output over the clock slew as
   well as the load, and the views check passes on release 1.4's layout
   (run views-slew-1).
@@ -142,8 +146,9 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
 
 ## Open
 
-- The skew of `scan_clk` in `shift` is 0.492 ns at the slow corner,
-  over the closure budget of 0.45 ns (limit 0.6 ns): the link tree's delay
+- The skew of `scan_clk` in `shift` is 0.477 ns at the slow corner in
+  flat timing of release 1.4 (0.492 ns in run closure-5), over the closure
+  budget of 0.45 ns (limit 0.6 ns): the link tree's delay
   in front of its scan mux is sized in steps until it is less than 0.15 ns
   early, and stopped 0.045 ns before the sample tree's earliest register.
   `smp_w` and `smp_n` meet the budget at 0.448 ns, 2 ps inside it.
@@ -160,9 +165,14 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   can still run a second clear handshake, which delays the first set by
   one handshake and loses nothing (Verification, Known weaknesses).
 - The top's mutants check on release 1.4's RTL catches 24 of 30 (85%
-  needed), with release 1.3's six survivors. No test was found for them;
-  they change nothing that the ports show after a reset (runs mutants-eco-1
-  and tests-1-4).
+  needed), with release 1.3's six survivors. No test was found for them:
+  five copy or use registers only where a reset or an apply has already
+  cleared what they hold, and the inverted wide clock gate moves the whole
+  sample domain by half a period (Verification, Mutant survivors; runs
+  mutants-eco-1 and tests-1-4). A trial with `patience = 5` gave the same 24 of 30 (run release-1-4).
+- The ECO's nets leave 0.079 ns of the 0.86 ns slew limit on the weakest
+  one, an `sg13g2_inv_1` net of 600 um to spare group 4, since only group 5
+  lies within 350 um of the link output (run eco-fix-3).
 - The design is about 2 times the estimate of 79,000 placed cells.
 
 ## Tools and commands
@@ -208,10 +218,12 @@ and `signoff/dpdcap_top_eco.toml`.
 ## Releases
 
 Release 1.4 is release 1.2's layout with one ECO of the top that carries
-the patches of releases 1.3 and 1.4 (runs/release_1_4.rst). The channel
-said SIGNOFF PASS. The top's sign-off had passed 27 checks and left its
-mutants open when the release landed, with DRC still running, so release
-1.4 is not signed off.
+the patches of releases 1.3 and 1.4 (run eco-fix-3, runs/release_1_4.rst).
+The steps of `make signoff` were run one by one in one build folder, not
+from a fresh clone. The channel said SIGNOFF PASS. The top said SIGNOFF
+OPEN: 31 checks passed, and its mutants stand open, so release 1.4 is not
+signed off. The first layout of this release (run eco-fix-2) failed the
+top's electrical check and was replaced.
 
 Release 1.3 is release 1.2's layout with the functional ECO of the top:
 `make signoff` from a fresh clone with an empty build folder at commit
