@@ -132,5 +132,6 @@ CI
 
 ``.ci/run`` in a fresh clone of commit e3dcce5 with an empty HOME and
 build folder passed in 37 minutes with ``CI_JOBS=4`` and ``CI_CORES=4``
-beside the top's DRC. The top's mutants check in it stands open through
-the pending row.
+beside the top's DRC, and again in a fresh clone of commit 1cdc72b with
+``CI_JOBS=8`` and ``CI_CORES=8`` (exit status 0). The top's mutants check
+in it stands open through the pending row.
