@@ -731,13 +731,14 @@ holding registers until the handshake ends, so the sample domain copies the
 settings exactly as they stood at the apply.
 
 From the moment the sample domain sees the request, no new capture set is
-started (counted strobes are dropped). The request is accepted when every
-set already started, including starts still in the broadcast pipeline, has
-been written to the FIFO or discarded. On acceptance the sample domain
-copies the settings, switches the clock mux if the rate changed and waits
-until the sample clock runs from the new source, sends ``ctl_apply`` with
-the new delay and phase to every channel, restarts the divider count at 0
-and sets the next window index to ``WINDOW``. It then acknowledges.
+started (counted strobes are dropped unless the trigger mode is off). The
+request is accepted when every set already started, including starts
+still in the broadcast pipeline, has been written to the FIFO or
+discarded. On acceptance the sample domain copies the settings, switches
+the clock mux if the rate changed and waits until the sample clock runs
+from the new source, sends ``ctl_apply`` with the new delay and phase to
+every channel, restarts the divider count at 0 and sets the next window
+index to ``WINDOW``. It then acknowledges.
 ``STATUS.apply_busy`` clears and ``IRQ_STATUS.apply_done`` is set when the
 handshake has ended.
 
@@ -751,10 +752,10 @@ set after an apply and advances by one for each following set, wrapping at
 Results
 ^^^^^^^
 
-The top holds one set of results for all four channels. When all four
-channels have shown ``res_valid`` since the last load and the holding
-registers are free, the top reads all four channels' results over their
-result buses, one word of each per cycle, and then sets
+The top holds one set of results for all four channels. When the last of
+the four channels shows ``res_valid`` since the results were last loaded or
+lost, and the holding registers are free, the top reads all four channels'
+results over their result buses, one word of each per cycle, and then sets
 ``STATUS.results_ready`` and ``IRQ_STATUS.results``. Both are set within
 2N + 20 sample clocks and 4 ``pclk`` periods after the last channel's
 capture of the set is complete, if the holding registers are free. The
