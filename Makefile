@@ -20,14 +20,14 @@ channel_SDC := $(wildcard constraints/dpdcap_channel_flow.sdc constraints/dpdcap
   constraints/dpdcap_slew.tcl)
 top_SDC := $(wildcard constraints/dpdcap_top_flow.sdc constraints/dpdcap_top_ports.tcl constraints/dpdcap_slew.tcl)
 channel_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl channel_pins.tcl \
-  scan_replace.tcl scan_stitch.tcl channel_post_place.tcl input_buffers.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl spare_cells.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl channel_post_place.tcl input_buffers.tcl channel_macros.tcl cut_rows.tcl channel_pdn.tcl repair_wires.tcl corner_rc.tcl post_resize.tcl spare_cells.tcl block_diodes.tcl) flow/floorplan/outline.py
 top_HOOKS := $(addprefix flow/common/,make_tracks.tcl fastroute.tcl pins.tcl top_pins.tcl top_column.tcl top_scan_replace.tcl top_scan_stitch.tcl top_clock_mux.tcl \
-  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl spare_cells.tcl) flow/floorplan/outline.py
+  scan_replace.tcl scan_stitch.tcl top_macros.tcl cut_rows.tcl top_pdn.tcl repair_wires.tcl corner_rc.tcl post_resize.tcl spare_cells.tcl block_diodes.tcl) flow/floorplan/outline.py
 
 channel_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl converter_padding.tcl)
 top_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl clock_wires.tcl clock_repeaters.tcl corner_rc.tcl top_cts_prepare.tcl clock_procs.tcl top_scan_root.tcl top_channel_clock.tcl \
   top_clock_balance.tcl top_frame_padding.tcl frame_hold.tcl)
-GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl)
+GRT_HOOKS := $(addprefix flow/common/,post_grt.tcl repair_wires.tcl corner_rc.tcl block_diodes.tcl)
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # detailed routing runs at a fixed eight threads, the rest of the flow at the configuration's four
 ROUTE_CORES := 8
@@ -48,7 +48,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all signoff own-checks abstract-check flat-timing check-tm2 check-utilization scan-flush reset-xcheck switchover bench-correlators synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
+.PHONY: all signoff own-checks abstract-check flat-timing channel-clock-slew check-tm2 antenna-gds check-utilization scan-flush reset-xcheck switchover bench-correlators synth floorplan place abstract check-floorplan check-floorplan-fault reports images ci-place clean FORCE
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel finish-channel abstract-channel
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top fix-top eco-source abstract-top views views-check
 
@@ -144,7 +144,7 @@ $(STAMPS)/top.cts: $(STAMPS)/top.place FORCE
 	$(call run_stage,top,cts,$(top_ORFS) do-cts,$< $(top_CONFIG) $(top_SDC) $(top_CTS_HOOKS))
 
 $(STAMPS)/top.grt: $(STAMPS)/top.cts FORCE
-	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl flow/common/top_antennas.tcl \
+	$(call run_stage,top,grt,$(top_ORFS) do-grt,$< $(top_CONFIG) flow/common/top_pre_grt.tcl \
 	  flow/common/top_post_grt.tcl flow/common/frame_hold.tcl $(GRT_HOOKS))
 
 $(STAMPS)/top.route: $(STAMPS)/top.grt FORCE
@@ -346,7 +346,7 @@ signoff: finish-channel
 
 # own checks, each with the bad input that it must reject
 # The top's abstract writes the corner SPEF that switchover reads, so it is listed ahead of it.
-own-checks: flat-timing check-tm2 check-utilization scan-flush reset-xcheck abstract-top switchover views-check abstract-check
+own-checks: flat-timing channel-clock-slew check-tm2 antenna-gds check-utilization scan-flush reset-xcheck abstract-top switchover views-check abstract-check
 
 flat-timing:
 	mkdir -p $(TESTS_OUT)
@@ -359,11 +359,60 @@ flat-timing:
 	grep -q "clock slew over the limit" $(TESTS_OUT)/flat_timing_slew/summary.txt
 	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
 
+# the channel's clock networks on their own, with smp_clk driven as the channel's constraints state, against
+# the SDC's clock-path limit in every mode and corner; a copy of the wide SDC with a limit of 0.05 ns must fail
+CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_RESULTS=$(channel_RESULTS) openroad -no_init -no_splash -exit \
+  scripts/channel_clock_slew.tcl
+CLOCK_SLEW_OUT := build/channel_clock_slew
+channel-clock-slew:
+	rm -rf $(CLOCK_SLEW_OUT) $(TESTS_OUT)/channel_clock_slew
+	mkdir -p $(CLOCK_SLEW_OUT) $(TESTS_OUT)/channel_clock_slew
+	CLOCK_SLEW_MODE=wide CLOCK_SLEW_CORNER=slow CLOCK_SLEW_SDC=tests/cases/phys_channel_clock_slew.sdc \
+	  CLOCK_SLEW_OUT=$(TESTS_OUT)/channel_clock_slew $(CLOCK_SLEW) > $(TESTS_OUT)/channel_clock_slew/wide_slow.log 2>&1
+	grep -q "^clock slew FAIL wide slow" $(TESTS_OUT)/channel_clock_slew/wide_slow.txt
+	status=0; \
+	for mode in $(MODES); do for corner in slow typ fast; do \
+	  CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_SDC=constraints/dpdcap_channel_$$mode.sdc \
+	    CLOCK_SLEW_OUT=$(CLOCK_SLEW_OUT) $(CLOCK_SLEW) > $(CLOCK_SLEW_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  cat $(CLOCK_SLEW_OUT)/$${mode}_$$corner.txt || status=1; \
+	  grep -q "^clock slew PASS" $(CLOCK_SLEW_OUT)/$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
+
 check-tm2:
 	mkdir -p $(TESTS_OUT)
 	$(PYTHON_EXE) scripts/check_tm2.py $(top_FINAL)/6_final.gds --cell dpdcap_top
 	$(PYTHON_EXE) tests/cases/phys_tm2_bad.py $(TESTS_OUT)/phys_tm2_bad.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(TESTS_OUT)/phys_tm2_bad.gds
+
+# the kit's antenna deck made strict, on each level's GDS with the metal and gates inside its blocks
+# A driver or diode protects a net only from the metal that joins it, and a diode does not raise the limit
+# from Ant.b's to Ant.e's. A GDS with one gate under a Metal2 plate and no diffusion must fail.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT := $(CURDIR)/build/antenna_gds
+ANTENNA_DECK := $(ANTENNA_OUT)/strict.drc
+ANTENNA_RUN = klayout -b -r $(ANTENNA_DECK) -rd threads=4
+antenna-gds:
+	mkdir -p $(ANTENNA_OUT) $(TESTS_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
+	$(PYTHON) scripts/antenna_gds.py --deck $(ANTENNA_DECK)
+	$(PYTHON_EXE) tests/cases/antenna_bad_gds.py $(TESTS_OUT)/antenna_bad.gds
+	$(ANTENNA_RUN) -rd input=$(TESTS_OUT)/antenna_bad.gds -rd topcell=antenna_bad -rd report=$(CURDIR)/$(TESTS_OUT)/antenna_bad.lyrdb \
+	  > $(TESTS_OUT)/antenna_bad.log 2>&1
+	! $(PYTHON) scripts/antenna_gds.py $(TESTS_OUT)/antenna_bad.lyrdb > $(TESTS_OUT)/antenna_bad.txt
+	grep -q "Ant.b_Metal2 in antenna_bad, ratio 4000.4" $(TESTS_OUT)/antenna_bad.txt
+	rm -f $(ANTENNA_OUT)/*.lyrdb
+	status=0; \
+	$(ANTENNA_RUN) -rd input=$(CURDIR)/$(channel_RESULTS)/6_final.gds -rd topcell=dpdcap_channel \
+	  -rd report=$(ANTENNA_OUT)/dpdcap_channel.lyrdb > $(ANTENNA_OUT)/dpdcap_channel.log 2>&1 & channel=$$!; \
+	$(ANTENNA_RUN) -rd input=$(CURDIR)/$(top_FINAL)/6_final.gds -rd topcell=dpdcap_top \
+	  -rd report=$(ANTENNA_OUT)/dpdcap_top.lyrdb > $(ANTENNA_OUT)/dpdcap_top.log 2>&1 || status=1; \
+	wait $$channel || status=1; \
+	$(PYTHON) scripts/antenna_gds.py $(ANTENNA_OUT)/dpdcap_channel.lyrdb $(ANTENNA_OUT)/dpdcap_top.lyrdb \
+	  > $(ANTENNA_OUT)/summary.txt || status=1; \
+	cat $(ANTENNA_OUT)/summary.txt; \
+	exit $$status
 
 check-utilization:
 	mkdir -p $(TESTS_OUT)

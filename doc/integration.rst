@@ -569,12 +569,12 @@ therefore judged against that input's gate area.
 
 The channel's abstract carries the same areas for its own pins, and the
 top is built on it, so the top's antenna repair in the flow judges the
-top's nets into the channels. Each of the channel's 34
-inputs on its east edge has an ``sg13g2_antennanp`` beside its pin, because
-the top's nets to them cross from the top's region and can break the
-cumulative area rule before they reach a diode of the top. The converter
-inputs on its west edge get none, since their nets reach the diffusion of
-their driver in the top's port strip on Metal3.
+top's nets into the channels. Every signal input of the channel has an
+``sg13g2_antennanp`` beside its pin and beside each gate that it drives,
+and every SRAM input of either level has one beside its pin (Design plan,
+Antenna diodes). The kit's rule counts a diode only from the metal that
+joins it, and these join each net on the lowest metals inside the block,
+so a chip net may reach an input on any routing layer.
 
 PLL keep-out
 ------------

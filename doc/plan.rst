@@ -621,10 +621,12 @@ The tree builder leaves the wire from a clock port or a scan mux to its
 root buffers alone. In run closure-3 the channel's ``smp_clk`` pin drove a
 root buffer 1,130 um away, and the link scan mux, an ``sg13g2_mux2_2``,
 drove its tree's roots, at 0.265 and 0.285 ns of transition at the slow
-corner, over the clock figure of 0.25 ns (Slew limits). After the tree, a
-repeater (``sg13g2_buf_16``) now goes every 600 um on a channel's port
-wire, and an ``sg13g2_buf_16`` beside the link and APB scan muxes drives
-their trees.
+corner, over the clock figure of 0.25 ns (Slew limits). After the tree, an
+``sg13g2_buf_16`` beside the channel's ``smp_clk`` pin takes over all its
+loads, so that the ``sg13g2_buf_4`` that the channel's constraints put on
+every input drives one buffer's input. A repeater (``sg13g2_buf_16``) goes
+every 600 um on the wire from that buffer, and an ``sg13g2_buf_16`` beside
+the link and APB scan muxes drives their trees.
 
 After routing, the ECO stage of each level (Verification, ECO stage) times
 the layout as sign-off does and edits it. In the channel it takes out
@@ -835,15 +837,30 @@ leaf nets read 0.24 ns slow, 0.20 ns typical and 0.17 ns fast, and the
 port net of ``scan_clk`` 0.41 ns slow, which the root buffers at its pin
 now take out (Clock trees as built).
 
-The top judges its nets into a channel from the antenna areas in the
-channel's abstract, and it cannot place a diode on the channel's pin. Each
-channel input on the east edge therefore gets an ``sg13g2_antennanp``
-beside its pin before global routing, since the top's nets to those 34
-pins come from the top's region across the 40 um channel. Each diode
-starts at its pin and the legalizer moves only the diodes, at most 24 um on
-run closure-3's placement. Held at the pins instead, they pushed 22 port
-buffers more than 5 um aside. The converter inputs need no diode, because
-their nets reach the diffusion of the top's port buffers on Metal3.
+Antenna diodes
+^^^^^^^^^^^^^^
+
+The kit's antenna rule sums a net's metal, layer by layer, over the gate
+area that the net reaches, and counts a driver or diode only from the metal
+that joins it. The gates inside an SRAM, and inside a channel as the top
+sees it, sit behind wire that the level's router does not see, and an
+SRAM's own wire takes up to 41% of the limit. Each level therefore gives an
+``sg13g2_antennanp`` to every signal input of an SRAM and to every gate that
+an SRAM or channel output drives. The channel gives one to each of its
+signal input pins and to each gate that an input drives, so the top places
+none at a channel's inputs. A diode stands beside its pin or gate, joined to
+the net on the lowest metals, whatever layer the route arrives on.
+
+The diodes are placed after the resizer, so that no repair sees them, and
+held once legalized, since the rows of the converter port registers are
+full and the later placement passes would push them away. Before global
+routing, and again after the repairs on
+the global route, a pass gives a diode to every such pin or gate that has
+none of its own net within 40 um. It covers the SRAM inputs that hold repair
+moved behind a new buffer, and the clock nets. The tree builder's latency
+balancing crashed on a diode in a clock net, so those get theirs after the
+tree. Each pass fails where a diode ends up more than 40 um from what it
+protects.
 
 Skew
 ^^^^

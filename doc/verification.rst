@@ -169,6 +169,12 @@ must reject, and those runs stay in the targets.
    * - ``reset-xcheck``
      - every register unknown, all resets asserted for their minimum lengths with the clocks running at random phases, then no control output unknown and every register with a reset value read back over APB, in Icarus
      - the top with ``rst_lnk_n`` never asserted
+   * - ``channel-clock-slew``
+     - the channel on its own, with ``smp_clk`` driven by the ``sg13g2_buf_4`` of its constraints, its final database and the corner's SPEF: the rising and falling transition at every pin that the timer puts on a clock network against the SDC's clock-path limit, in every mode at the slow, typical and fast corners
+     - a copy of the ``wide`` SDC with a clock-path limit of 0.05 ns, which must fail
+   * - ``antenna-gds``
+     - the kit's KLayout antenna deck made strict by three edits, on each level's GDS with the metal and gates inside its SRAMs and channels: a driver or diode protects a net only from the metal that joins it, and a diode does not raise the limit from Ant.b's 200 to Ant.e's. Every marker fails, as does a report without the deck's last rules
+     - a generated GDS with one 0.5 um2 gate under a 2,000 um2 Metal2 plate and no diffusion, which must fail with a ratio of 4000.4 on Metal2
    * - ``check-tm2``
      - TopMetal2 lines closer than 5 um where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR), in the top's GDS
      - a generated GDS with two such pairs
@@ -775,10 +781,9 @@ Known weaknesses
   then gave final netlists of both levels identical to run closure-3's and
   the same figures, so the present flow did repeat. The ECO stage plans
   from what it measures rather than from a fixed list in either case.
-* The clock-network slew limit is measured only by flat timing, on the
-  flat design. No repair or ECO edit acts on it, and the channel's own
-  network behind the SDC's port driver, which reads 0.506 ns at its root
-  input at the slow corner in run slew-check-1, is judged by no check.
+* The clock-network slew limit is measured by flat timing on the flat
+  design, and by ``channel-clock-slew`` on the channel alone behind the
+  ``sg13g2_buf_4`` of its constraints. No repair or ECO edit acts on it.
 * The switchover simulation checks no timing. Its slices of the period
   guarantee only that a range of phases wider than two slices (2.17 ns) is
   met in every run. The mutant's range is about twice that, but a fault

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/common/corner_rc.tcl
 
+set ::block_diode_nets all
+source $::env(FLOW_DIR)/common/block_diodes.tcl
+
 # clock nets on the upper layers, as the tree was estimated
 set_routing_layers -clock Metal4-Metal5
 

@@ -1,8 +1,8 @@
 # repeaters on long clock wires from the root
-# The tree builder leaves the wire from a clock port or a scan mux to its root buffers alone. In run
-# closure-3 the channel's smp_clk pin drove a root buffer 1,130 um away (0.265 ns of transition at the
-# slow corner) and the link scan mux, an sg13g2_mux2_2, drove its tree's roots at 0.285 ns, both over
-# the SDC's clock figure of 0.25 ns.
+# The tree builder leaves the wire from a clock port or a scan mux to its root buffers alone. The SDC
+# holds every clock pin to 0.25 ns of transition at every corner. The channel's smp_clk pin is driven,
+# as the channel's constraints state for every input, by an sg13g2_buf_4, and the link and APB scan
+# muxes are sg13g2_mux2_2 cells: neither can drive a tree's roots over hundreds of um within that.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -64,10 +64,36 @@ proc buffer_driver {iterm} {
   incr ::clock_repeaters
 }
 
+# a strong buffer beside a clock pin, in front of all its loads, so that the pin carries only its input
+proc buffer_port {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$::repeater_master_global getWidth])}]
+  set y [expr {min(max([$pin yCenter] - [$::repeater_master_global getHeight] / 2, [$core yMin]), \
+    [$core yMax] - [$::repeater_master_global getHeight])}]
+  set output [odb::dbNet_create $block "clock_repeater_${::clock_repeaters}_net"]
+  $output setSigType CLOCK
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  set cell [odb::dbInst_create $block $::repeater_master_global "clock_repeater_$::clock_repeaters"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr ::clock_repeaters
+  return $output
+}
+
 if {$::env(DESIGN_NAME) eq "dpdcap_channel"} {
   set port [$block findBTerm smp_clk]
   lassign [$port getFirstPinLocation] found x y
-  repeat_far_loads [$port getNet] [expr {600 * $units}] $x $y
+  repeat_far_loads [buffer_port $port] [expr {600 * $units}] $x $y
 } else {
   foreach mux {u_clocking/u_lnk_scan_mux/u_cell u_clocking/u_pclk_scan_mux/u_cell} {
     buffer_driver [[$block findInst $mux] findITerm X]

@@ -17,6 +17,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# diodes for the block pins and gates that the repairs moved onto new nets
+set ::block_diode_nets all
+global_route -start_incremental
+source $::env(FLOW_DIR)/common/block_diodes.tcl
+global_route -end_incremental
+
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/corner_rc.tcl
 
-source $::env(FLOW_DIR)/common/top_antennas.tcl
+set ::block_diode_nets all
+source $::env(FLOW_DIR)/common/block_diodes.tcl
 
 # clock nets on the thick and low-resistance layers, as the tree was estimated after the clock tree
 set_routing_layers -clock Metal4-TopMetal1

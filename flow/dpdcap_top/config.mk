@@ -70,7 +70,7 @@ export PLACE_DENSITY = 0.55
 # timing-driven global placement stays off, as scan replacement on this kit requires
 export GPL_TIMING_DRIVEN = 0
 # spare cells for metal-only ECOs, about 1% of the placed cells, after the resizer
-export POST_RESIZE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 export SPARE_GROUPS = 12
 
 # clock tree

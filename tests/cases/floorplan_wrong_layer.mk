@@ -58,5 +58,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 # timing-driven global placement stays off, as scan replacement on this kit requires
 export GPL_TIMING_DRIVEN = 0
-export POST_RESIZE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/post_resize.tcl
 export SPARE_GROUPS = 40
