@@ -569,10 +569,9 @@ therefore judged against that input's gate area.
 
 The channel's abstract carries the same areas for its own pins, and the
 top is built on it, so the top's antenna repair in the flow judges the
-top's nets into the channels. Every signal input of the channel has an
-``sg13g2_antennanp`` beside its pin and beside each gate that it drives,
-and every SRAM input of either level has one beside its pin (Design plan,
-Antenna diodes). The kit's rule counts a diode only from the metal that
+top's nets into the channels. Every gate that a signal input of the
+channel drives has an ``sg13g2_antennanp`` beside it, and every SRAM input
+of either level has one beside its pin (Design plan, Antenna diodes). The kit's rule counts a diode only from the metal that
 joins it, and these join each net on the lowest metals inside the block,
 so a chip net may reach an input on any routing layer.
 
@@ -744,10 +743,7 @@ Not checked or not met
   OpenSTA will not see them. Flat timing measures them on the block.
 * Capture cycles through the chains and the crossings on ``scan_clk`` are
   not timed, and no capture is simulated.
-* The channel's east input diodes are not in the layouts of runs closure-4
-  and closure-5.
-  With them, and with the rows between the last SRAM and the east pins
-  crowded by the slew repair, the channel's global route overflowed there.
-  They were placed and routed on a copy of run closure-3's channel only
-  (run channel-diodes-trial, 0 DRC and 0 antenna violations).
+* The channel's input pins carry no diode of their own. Each gate behind
+  them has one, and the kit's rule judges gates, but a check that asks for
+  diffusion at every block pin will not find it at the pin.
 * No chip-level IR-drop or timing run has been made with these views.

@@ -844,23 +844,31 @@ The kit's antenna rule sums a net's metal, layer by layer, over the gate
 area that the net reaches, and counts a driver or diode only from the metal
 that joins it. The gates inside an SRAM, and inside a channel as the top
 sees it, sit behind wire that the level's router does not see, and an
-SRAM's own wire takes up to 41% of the limit. Each level therefore gives an
-``sg13g2_antennanp`` to every signal input of an SRAM and to every gate that
-an SRAM or channel output drives. The channel gives one to each of its
-signal input pins and to each gate that an input drives, so the top places
-none at a channel's inputs. A diode stands beside its pin or gate, joined to
-the net on the lowest metals, whatever layer the route arrives on.
+SRAM's own wire takes up to 41% of the limit. Each level therefore places
+an ``sg13g2_antennanp`` beside every signal input of an SRAM and beside
+every gate that an SRAM or channel output drives. The channel places one
+beside every gate that a signal input drives, so the top places none at a
+channel's inputs. Each diode joins its net on the lowest metals, whatever
+layer the route arrives on. The input pin itself gets none, because the
+rule judges gates and every gate behind the pin has its own. A diode at
+each east pin as well as at its port buffer crowded the 20 um of rows east
+of the SRAM row, and the channel's global route overflowed there after
+repair.
 
 The diodes are placed after the resizer, so that no repair sees them, and
-held once legalized, since the rows of the converter port registers are
-full and the later placement passes would push them away. Before global
-routing, and again after the repairs on
-the global route, a pass gives a diode to every such pin or gate that has
-none of its own net within 40 um. It covers the SRAM inputs that hold repair
-moved behind a new buffer, and the clock nets. The tree builder's latency
-balancing crashed on a diode in a clock net, so those get theirs after the
-tree. Each pass fails where a diode ends up more than 40 um from what it
-protects.
+are held once legalized, since the rows of the converter port registers
+are full and the later placement passes would push them away. Before
+global routing, and again after the repairs on the global route, a pass
+places a diode beside every such pin or gate that has none of its own net
+within 40 um. It covers the SRAM inputs that hold repair moved behind a
+new buffer, and the clock nets. The tree builder's latency balancing
+crashed on a diode in a clock net, so those get theirs after the tree.
+The passes before global routing fail where a diode ends up more than
+40 um from what it protects. After the repairs on the global route the
+rows east of the SRAM row have no room left beside some gates, so that
+pass lists each diode farther than 40 um as a warning in the global-route
+log, and the strict antenna check of the GDS (Verification, own checks)
+judges those nets.
 
 Skew
 ^^^^
@@ -990,10 +998,19 @@ macro has a halo of 5 um.
 
 The 20 um of rows east of the SRAM row carry the nets of the 60 east pins
 above ``smp_clk`` down past the SRAMs. In run closure-4 the channel's global
-route overflowed there twice: after repair with the input diodes in those
-rows, and at once with the rows widened to 40 um, which drew more readout
-and correlator cells beside the SRAM's edge. The rows stay at 20 um, and
-the input diodes wait for a floorplan that makes room for them.
+route overflowed there twice: after repair with diodes at the input pins in
+those rows, and at once with the rows widened to 40 um, which drew more
+readout and correlator cells beside the SRAM's edge. The rows stay at
+20 um. The pins carry no diode of their own, and each gate behind them
+carries one (Antenna diodes). With those diodes the incremental routes
+after the repairs on the global route overflowed twice, south-east of the
+last SRAM and then over its east edge, where the SRAM leaves no horizontal
+capacity, on nets that start and end in these rows. Global routing
+therefore keeps all of Metal4 and Metal5 in the whole channel, and all of
+Metal2 and Metal3 east of the last SRAM from 60 um below its foot, where
+the rest of the core keeps 0.5 and 0.3 (run diodes-1). The incremental
+routes after the later repairs run the first route's 60 rounds and do not
+stop on overflow; they wrote none in run diodes-1.
 
 Each converter input's port buffer is placed at the core's west edge beside
 its pin after global placement, so that the pin carries one buffer's input

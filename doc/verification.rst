@@ -754,12 +754,10 @@ Known weaknesses
   no test checks when the first set leaves. If it is mended, those tries no
   longer reach the padding's last word unless the frame has about 40 words
   left when the first reset comes.
-* The channel's east input diodes have been placed and routed on a copy of
-  run closure-3's channel only. The abstract check of the channel
-  fails on run closure-3's views, with six of the top's nets into the
-  channels' control inputs over the cumulative area rule, and passes with
-  the antenna areas of that copy. Whether the sign-off antenna check reads
-  the channel pins' areas has not been seen on a rebuilt top.
+* The strict antenna check (``antenna-gds``) edits the kit's deck in three
+  places and is not the kit's own rule. It takes no diode as raising the
+  limit to Ant.e's, so it is stricter there, and it has not been compared
+  with another tool on these layouts.
 * The channel's converter window rests on a band of trunk latency that the
   top's flow holds on its estimate, with 0.15 ns allowed for the routed
   trunk. In run closure-1 the routed pins arrived up to 0.18 ns before the

@@ -20,7 +20,36 @@ foreach net [[ord::get_db_block] getNets] {
 # more of their tracks here than the floorplan's adjustments give them, and the router gets more rounds.
 # With the SDC's 0.86 ns data slew limit and the spare cells, the same rows left 4 to 9 overflows after
 # 60 rounds (run closure-4), so Metal3 and Metal5 keep more of their tracks as well.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+# The strip of rows east of the last SRAM carries the east pins' nets and their port buffers, flops
+# and diodes, and the SRAM beside it has no horizontal capacity. After the repairs on the global route
+# the router overflowed there, over the SRAM's east edge, on nets that start and end in the strip. Its
+# Metal2 and Metal3 therefore keep all their tracks there, from 60 um below the SRAM's foot, where the
+# first overflow of the trials stood, and the rest of the core keeps 0.5 and 0.3.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+# the east edge of the last SRAM and its foot
+set last {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && ($last eq {} || [[$inst getBBox] xMax] > [[$last getBBox] xMax])} {
+    set last $inst
+  }
+}
+set strip_x [[$last getBBox] xMax]
+set strip_y [[$last getBBox] yMin]
+set strip_x [expr {$strip_x / double($units)}]
+set strip_y [expr {$strip_y / double($units) - 60.0}]
+set die_x [expr {[$die xMax] / double($units)}]
+set die_y [expr {[$die yMax] / double($units)}]
+puts [format "global route: Metal2 and Metal3 keep all their tracks east of x = %.2f um above y = %.2f um" $strip_x $strip_y]
+set_global_routing_layer_adjustment Metal2 0
+set_global_routing_layer_adjustment Metal3 0
+foreach region [list [list 0.001 0.001 $strip_x $die_y] [list $strip_x 0.001 $die_x $strip_y]] {
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.5
+  set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.3
+}
+# With the antenna diodes beside the SRAM and east inputs, the stock repair's incremental route left 2
+# overflows south-east of the last SRAM and stopped there, asking for Metal4 and Metal5 at 0. Those
+# layers carry a fifth of their tracks at most.
+set_global_routing_layer_adjustment Metal4 0
+set_global_routing_layer_adjustment Metal5 0
