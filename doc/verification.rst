@@ -576,6 +576,8 @@ session, routes the touched nets incrementally, and times the result again.
      - when
    * - buffer on an output port
      - the port's net reaches other pins, or is driven by anything but a buffer
+   * - ``sg13g2_buf_8`` beside the driver of such an output port
+     - the driver stands more than 150 um from the port (Manhattan), so that a flop's weak output does not drive the wire to the port buffer. In run diodes-1 the channel's ``scan_out[6]`` was driven by an ``sg13g2_sdfrbpq_1`` 400 um away, and the port buffer's input saw 1.357 ns of transition at the slow corner, over the SDC's 0.86 ns
    * - buffer near far clock pins
      - a register clock pin over 0.140 ns of slew at the typical corner
    * - buffer beside a driver

@@ -99,7 +99,39 @@ proc port_buffer {bterm cell} {
   }
   lappend ::eco_nets $net
   puts "eco: port buffer [$buffer getName] on [$bterm getName], [llength $moved] pins moved"
+  # An output whose driver stands far from its pin, such as a scan chain's last flop in the channel,
+  # gets an sg13g2_buf_8 beside that driver as well, so that the flop's weak output does not drive the
+  # wire to the pin. In run diodes-1 an sg13g2_sdfrbpq_1 400 um from scan_out[6] gave 1.357 ns of
+  # transition at the port buffer.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach driver [$inside getITerms] {
+      if {![$driver isOutputSignal] || [$driver getInst] eq $buffer} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double([$::block getDbUnitsPerMicron])}]
+      if {$distance <= $::port_reach} {
+        continue
+      }
+      set far [new_net eco_port_far_$index [$net getSigType]]
+      set carried 0
+      foreach iterm [$inside getITerms] {
+        if {$iterm ne $driver} {
+          $iterm disconnect
+          $iterm connect $far
+          incr carried
+        }
+      }
+      set repeater [new_inst sg13g2_buf_8 eco_port_drive_$index $x $y]
+      [$repeater findITerm A] connect $inside
+      [$repeater findITerm X] connect $far
+      puts [format "eco: port drive [$repeater getName] on [$bterm getName], %d pins moved, driver %.0f um from the pin" \
+        $carried $distance]
+    }
+  }
 }
+# how far an output's driver may stand from its pin before it gets a buffer of its own, in um
+set ::port_reach 150.0
 
 # A buffer near a group of far clock pins, so that the long trunk wire drives one input instead of them.
 proc clock_buffer {net_name pins cell x y} {

@@ -191,7 +191,7 @@ counts.
 | `make fix-top` | release 1.4's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on release 1.2's top (`.../dpdcap_top/fix`) |
 | `make bench-correlators` | the patched top at eight correlators against the lag mapping, in Verilator |
 | `make signoff` | release 1.4: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
-| `make own-checks` | flat timing, switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
+| `make own-checks` | flat timing, the channel's clock-network slew on its own (`make channel-clock-slew`), the kit's antenna deck made strict on both GDS (`make antenna-gds`, over half an hour), switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
