@@ -784,6 +784,13 @@ Known weaknesses
 * The clock-network slew limit is measured by flat timing on the flat
   design, and by ``channel-clock-slew`` on the channel alone behind the
   ``sg13g2_buf_4`` of its constraints. No repair or ECO edit acts on it.
+  In run diodes-1 the channel's leaf net ``clknet_leaf_4_smp_clk`` ran
+  round the last SRAM, about 1,770 um on its global-route guides for
+  310 um between its driver and the readout's output clock gate in the rows
+  east of that SRAM, and the gate's clock pin saw 0.428 ns at the slow
+  corner, over the 0.25 ns limit. Routing that net again in the ECO stage
+  gave the same route (0.341 pF before and after, in a trial of the stage
+  that was not kept).
 * The switchover simulation checks no timing. Its slices of the period
   guarantee only that a range of phases wider than two slices (2.17 ns) is
   met in every run. The mutant's range is about twice that, but a fault

@@ -1,18 +1,18 @@
 name,figure,value
 dpdcap_channel,bench_set_link_cycles,4118
 dpdcap_channel,bench_strobe_latency_cycles,6
-dpdcap_channel,cell_area_um2,601200
+dpdcap_channel,cell_area_um2,605810
 dpdcap_channel,core_area_um2,1.28573e+06
 dpdcap_channel,die_area_um2,1.30996e+06
 dpdcap_channel,excepted_endpoints,0
 dpdcap_channel,exceptions,6
-dpdcap_channel,hold_slack_ns,0.062554
+dpdcap_channel,hold_slack_ns,0.027992
 dpdcap_channel,period_ns,8.68
-dpdcap_channel,power_mw,55.3471
-dpdcap_channel,setup_slack_ns,0.586411
+dpdcap_channel,power_mw,55.3659
+dpdcap_channel,setup_slack_ns,0.45155
 dpdcap_channel,synth_cells,31426
 dpdcap_channel,timed_endpoints,32451
-dpdcap_channel,wire_length_um,1.55252e+06
+dpdcap_channel,wire_length_um,1.53764e+06
 dpdcap_top,bench_clear_first_word_cycles,19
 dpdcap_top,bench_set_link_cycles,4118
 dpdcap_top,bench_strobe_latency_cycles,6
