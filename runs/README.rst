@@ -642,6 +642,17 @@ the last sign-off run of each level.
      - channel 0, top unfinished
      -
      - release_1_4
+   * - diodes-1
+     - both
+     - release 1.5: both levels from rtl/ with the antenna diodes, channel sign-off PASS, the top's ECO and its sign-off without DRC and mutants, own checks
+     - +0.452 (channel), +0.618 (top)
+     -
+     -
+     - +0.028 (channel), +0.055 (top)
+     - 0
+     - channel 0, top not run
+     - 605,810 (channel), 236,004 (top)
+     - diodes_1
    * - release-1-3
      - both
      - GDS with the ECO, sign-off: channel PASS, top all checks but mutants

@@ -48,6 +48,8 @@ def read_nets(lines):
         elif section == "connections" and words[0] == "*I":
             net["drivers" if words[2] == "O" else "loads"].append(words[1])
             net.setdefault("cells", []).append(words[-1])
+            if words[2] != "O":
+                net.setdefault("load_cells", []).append(words[-1])
         elif section == "*RES":
             net["res"].append(number)
     return names, nets
@@ -66,7 +68,13 @@ def make(source, copy):
         return all(cell.startswith("sg13g2_") and "antenna" not in cell and "tie" not in cell
                    for cell in net.get("cells", []))
 
-    inputs = [net for net in nets if net["ports"] and not net["drivers"] and len(net["loads"]) == 1 and logic(net)]
+    # Every gate behind a channel input has an antenna diode beside it, so an input net's loads are one
+    # gate and its diodes; the gate is the load whose annotation the fault takes away.
+    def gate_loads(net):
+        return [load for load, cell in zip(net["loads"], net.get("load_cells", [])) if "antenna" not in cell]
+
+    inputs = [net for net in nets if net["ports"] and not net["drivers"] and len(gate_loads(net)) == 1
+              and all(cell.startswith("sg13g2_") and "tie" not in cell for cell in net.get("cells", []))]
     inside = [net for net in nets if not net["ports"] and len(net["drivers"]) == 1 and net["loads"] and logic(net)]
     if len(inputs) < 1 or len(inside) < 5:
         sys.exit(f"{source}: too few plain nets to plant the faults in")
@@ -93,7 +101,7 @@ def make(source, copy):
 
     faults = {
         "port_net": sta_name(names.get(cut_port["token"], cut_port["token"])),
-        "port_load": pin_name(names, cut_port["loads"][0]),
+        "port_load": pin_name(names, gate_loads(cut_port)[0]),
         "inside_net": sta_name(names.get(cut_inside["token"], cut_inside["token"])),
         "inside_driver": pin_name(names, cut_inside["drivers"][0]),
         "missing_instance": MISSING,
