@@ -181,3 +181,23 @@ must:
   in the top's own cell. The bad GDS failed with a ratio of 4000.4 on
   Metal2.
 * ``check-tm2``, ``check-utilization`` and ``scan-flush`` pass.
+* ``reset-xcheck`` and ``abstract-check`` pass (the abstract check judged
+  396 of the top's inputs into the channels against the antenna rule, none
+  over).
+* ``switchover``: the routed top passes at both corners (shortest low phase
+  at the mux output 4.282 ns slow and 4.326 ns fast, equal to ``smp_w``'s
+  own), the 32 captures match the model, and the mutant fails with a short
+  phase at both corners. The simulations took 578 and 591 s.
+* ``views-check`` is not run by ``make -k own-checks`` while flat timing
+  fails, since flat timing is its prerequisite; it was run by hand with
+  ``make -o flat-timing views-check``. Its first run overlapped the own
+  checks' rebuild of ``build/views`` for the abstract check, and five of
+  the top's sessions stopped with an error; it was run again alone.
+* ``views-check``: FAIL. All 18 sessions load and time (channel +0.452 /
+  +0.028 ns, top +0.618 / +0.055 ns), and the worst converter paths agree
+  with flat timing (setup +1.351 ns at ``u_channel_0/cnv_tx[17]``, wide,
+  slow; hold +0.354 ns at ``u_channel_2/cnv_tx[3]``, wide, fast). In
+  ``shift`` the channel's scan inputs through the model differ from flat
+  timing by up to 0.028 ns at ``u_channel_0/scan_in[3]`` (3 pins over
+  0.020 ns for setup and 2 for hold at the slow corner, and likewise at the
+  typical and fast corners). The cause was not traced.

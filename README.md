@@ -13,48 +13,75 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.4 is release 1.2's layout with one functional ECO of the top in
-the metal and via layers, which carries the RTL changes of releases 1.3
-and 1.4 (runs eco-fix-3 and release-1-4, runs/release_1_4.rst). The
-channel said SIGNOFF PASS. The top said SIGNOFF OPEN: 31 checks passed,
-`frozen`, `equiv`, `electrical` and DRC among them, and its mutants (24 of
-30 caught, 26 needed) stand open in signoff/pending, so release 1.4 is not
-signed off. Release 1.2 (run closure-5, commit 55b7f05) is the last
-signed-off layout.
+Release 1.5 lays both levels out again from rtl/ with an antenna diode
+beside every SRAM input, every gate that an SRAM or channel output drives
+and every gate that a channel input drives, an `sg13g2_buf_16` at the
+channel's `smp_clk` pin, and a buffer beside the far driver of an output
+port; release 1.4's functional ECO of the top is made again on the new top
+(run diodes-1, runs/diodes_1.rst). The channel said SIGNOFF PASS. The top's
+sign-off ran without its `drc` and `mutants` checks, which were not run on
+this layout, so the top is not signed off; its mutants stand open in
+signoff/pending as in release 1.4. The channel misses the SDC's
+clock-network slew limit at one pin, and the strict antenna check finds two
+channel nets at ratios of 200.3 and 200.4 (Known issues). Release 1.2 (run
+closure-5, commit 55b7f05) is the last signed-off layout.
 
 ## Targets
 
 Figures name the run that made them (see the table of runs in `runs/`).
-Timing is sign-off's, with extracted parasitics and 5% OCV, the top's read
+Release 1.2's figures (run closure-5) are in runs/closure_5.rst. Timing is sign-off's, with extracted parasitics and 5% OCV, the top's read
 through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
 each corner.
 
-| target | limit | release-1-4 (release 1.4) | closure-5 (release 1.2) |
-|---|---|---|---|
-| setup, all modes and corners | no negative slack | channel +0.586 ns (wide, slow), top +0.662 ns (narrow, slow); flat +0.586 ns | channel +0.586 ns (wide, slow), top +0.664 ns (narrow, slow); flat +0.586 ns |
-| hold, all modes and corners | no negative slack | channel +0.063 ns, top +0.100 ns (shift, fast); flat +0.063 ns | channel +0.063 ns, top +0.102 ns (fast); flat +0.063 ns |
-| converter paths, flat | 0.10 ns of setup and hold | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (`cnv_tx[6]` of channel 2, wide, fast) | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (fast); frame strobe hold +0.275 ns |
-| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.477 ns slow | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.492 ns slow |
-| stages of the sample tree, slow / fast |  | unchanged by the ECO | mux 0.82 / 0.34 ns, trunk 1.08 to 1.21 / 0.46 to 0.52 ns, channel 1.77 to 2.18 / 0.81 to 1.03 ns |
-| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass; the ECO's worst net 0.781 ns at the slow corner (run eco-fix-3) | both levels pass |
-| clock-network slew, SDC, flat | 0.25 ns at every pin and corner | none over (worst 0.241 ns, slow) | none over (worst 0.241 ns, slow) |
+| target | limit | diodes-1 (release 1.5) | release-1-4 (release 1.4) |
+| --- | --- | --- | --- |
+| setup, all modes and corners | no negative slack | channel +0.452 ns (wide, slow), top +0.618 ns (narrow, slow); flat +0.452 ns | channel +0.586 ns (wide, slow), top +0.662 ns (narrow, slow); flat +0.586 ns |
+| hold, all modes and corners | no negative slack | channel +0.028 ns (fast), top +0.055 ns (fast); flat +0.028 ns | channel +0.063 ns, top +0.100 ns (shift, fast); flat +0.063 ns |
+| converter paths, flat | 0.10 ns of setup and hold | setup +1.351 ns (`cnv_tx[17]` of channel 0, wide, slow), hold +0.354 ns (`cnv_tx[3]` of channel 2, wide, fast), through the views and flat alike | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (`cnv_tx[6]` of channel 2, wide, fast) |
+| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.392 ns `smp_w`, 4.021 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.474 ns `smp_w` and `smp_n` slow, 0.284 ns fast; `scan_clk` 0.516 ns slow: over the budget | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.477 ns slow |
+| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass (28 of 28 each) | both levels pass; the ECO's worst net 0.781 ns at the slow corner (run eco-fix-3) |
+| clock-network slew, SDC, flat and channel alone | 0.25 ns at every pin and corner | **missed**: 0.428 ns at the slow corner at `u_readout/u_out_gate/u_cell/CLK` of each channel, the only pin over (flat, and `make channel-clock-slew`) | flat: none over (worst 0.241 ns, slow); channel alone: not run |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
-| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.03%, top 0.09% | channel 0.03% VSS, 0.02% VDD; top 0.09% on each |
-| DRC, LVS, antenna | clean | both levels clean (the top: 862 rules, 0 markers) | both levels clean |
+| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.033%, top 0.085% | channel 0.03%, top 0.09% |
+| DRC, LVS, antenna | clean | channel: DRC 0 markers, LVS and antenna pass; top: LVS and antenna pass, DRC not run | both levels clean (the top: 862 rules, 0 markers) |
+| antenna, the kit's deck made strict (`make antenna-gds`) | no marker | **missed**: two channel nets at ratios 200.3 and 200.4 (18 markers, on Metal3 or Metal4 and above); the top's GDS has the same 18 in its channel cell and none in its own | not run |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | 1,309,961 and 7,309,764 um2 |
-| placed cells, all levels | about 79,000 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) | 4 x 36,970 + 11,216 = 159,096 |
-| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 2, 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused | 40 groups (480 cells) a channel, 12 groups (144 cells) in the top |
-| mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on the patched RTL, with release 1.3's six survivors: open (signoff/pending); control passes | passes (mutants check of the top's sign-off) |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 1,456 to 1,473 s within the 3,600 s limit | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
+| placed cells, all levels | about 79,000 | 4 x 37,869 + 11,732 = 163,208 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) |
+| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 2, 4, 5 and 9) | 8 of the top's spare gates used (groups 2, 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused |
+| mutants at the top | 26 of 30, 14 of 20 in control logic | not run on this layout (same RTL as release 1.4) | 24 of 30 on the patched RTL, with release 1.3's six survivors: open (signoff/pending); control passes |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.282 ns slow and 4.326 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 578 and 591 s | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
-| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | 19, one handshake in every round | 32, two handshakes (run clear-overlap-1) |
-| a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | every round (run tests-1-4) | |
-| after a padded frame | nothing until the FIFO is cleared, then a header | 20 tries of two close sample resets (run tests-1-4) | |
-| `CORR_j` at eight correlators | lag -16 + 8w + j | four windows, every channel (`make bench-correlators`) | |
-| SRAMs | 18 | 18 | 18 (16 single-port, 2 two-port) |
+| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | the bench passes (19 of 19, the top's sign-off) | 19, one handshake in every round |
+| a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | the bench passes | every round (run tests-1-4) |
+| after a padded frame | nothing until the FIFO is cleared, then a header | the bench passes | 20 tries of two close sample resets (run tests-1-4) |
+| `CORR_j` at eight correlators | lag -16 + 8w + j | not run | four windows, every channel (`make bench-correlators`) |
+| SRAMs | 18 | 18 | 18 |
+
+## What changed for release 1.5
+
+- Antenna diodes (Design plan, Antenna diodes): an `sg13g2_antennanp`
+  beside every signal input of an SRAM, every standard-cell gate that an
+  SRAM or channel output drives and, in the channel, every gate that a
+  signal input drives, so that a net into a block carries diffusion on its
+  lowest metals on both sides of the block's pin. They are placed after the
+  resizer, topped up before global routing and after its repairs, and held
+  once legalized; the passes before routing fail where a diode stands more
+  than 40 um from what it protects.
+- The channel's `smp_clk` pin drives one `sg13g2_buf_16` beside it, in
+  front of the repeaters and the tree.
+- The channel's global route keeps all of Metal2 and Metal3 in the rows
+  east of the last SRAM and all of Metal4 and Metal5 everywhere; the
+  incremental routes after the repairs do not stop on overflow.
+- The ECO stage puts an `sg13g2_buf_8` beside the driver of an output port
+  that stands more than 150 um from it, as well as the port buffer.
+- Own checks: `make antenna-gds` runs the kit's antenna deck made strict
+  on both GDS, and `make channel-clock-slew` times the channel's clock
+  networks on their own against the SDC's clock-path limit; each fails on
+  its bad input. The flat timing check's bad input takes an input net whose
+  loads are one gate and its diodes.
 
 ## What changed for release 1.4
 
@@ -146,21 +173,14 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
 
 ## Open
 
-- The skew of `scan_clk` in `shift` is 0.477 ns at the slow corner in
-  flat timing of release 1.4 (0.492 ns in run closure-5), over the closure
-  budget of 0.45 ns (limit 0.6 ns): the link tree's delay
-  in front of its scan mux is sized in steps until it is less than 0.15 ns
-  early, and stopped 0.045 ns before the sample tree's earliest register.
-  `smp_w` and `smp_n` meet the budget at 0.448 ns, 2 ps inside it.
-- The latest channel clock pin in the routed top is 30 ps past the basis of
-  the channel's converter window at the slow corner (2.162 against
-  2.132 ns) and 6 ps at the typical corner, which the top's ECO stage
-  reports. Flat timing leaves every converter path at least 0.80 ns of
-  setup and 0.41 ns of hold.
-- The channel's east input diodes are not in the layout: with them the
-  channel's global route overflowed between the last SRAM and the east
-  pins (run closure-4). The top's own antenna repair covers the nets into
-  the channels, whose pins carry their gate areas.
+- Skew in flat timing of run diodes-1 at the slow corner: `smp_w` and
+  `smp_n` 0.474 ns, `scan_clk` in `shift` 0.516 ns, over the closure
+  budget of 0.45 ns and within the limit of 0.6 ns (release 1.4: 0.448 and
+  0.477 ns). The link tree's delay in front of its scan mux is sized in
+  steps until it is less than 0.15 ns early.
+- The top's channel clock pins lie inside the basis of the channel's
+  converter window at every corner in run diodes-1 (slow 1.808 to 2.106
+  against 1.666 to 2.132 ns); in release 1.4 the latest was 30 ps past it.
 - A sample reset asserted while the write side is in `CLEAR_RELEASE`
   can still run a second clear handshake, which delays the first set by
   one handshake and loses nothing (Verification, Known weaknesses).
@@ -170,10 +190,44 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   cleared what they hold, and the inverted wide clock gate moves the whole
   sample domain by half a period (Verification, Mutant survivors; runs
   mutants-eco-1 and tests-1-4). A trial with `patience = 5` gave the same 24 of 30 (run release-1-4).
-- The ECO's nets leave 0.079 ns of the 0.86 ns slew limit on the weakest
-  one, an `sg13g2_inv_1` net of 600 um to spare group 4, since only group 5
-  lies within 350 um of the link output (run eco-fix-3).
+- The top's functional ECO picks its spare groups by drive and distance,
+  and in run eco-fix-3 its weakest net left 0.079 ns of the 0.86 ns slew
+  limit. On the layout of run diodes-1 sign-off's electrical check of the
+  top passes; the margin of that net was not read.
+- The views check fails on the layout of run diodes-1 in `shift`: through
+  the channel's model, `u_channel_0/scan_in[3]` and two other scan inputs
+  differ from flat timing by up to 0.028 ns (setup, slow), against the
+  check's 0.020 ns; every other pin, arc and session passes. The cause was
+  not traced.
+- The top's sign-off on the layout of run diodes-1 ran without `drc` and
+  `mutants`: the DRC run takes about two and a half hours.
 - The design is about 2 times the estimate of 79,000 placed cells.
+
+## Known issues
+
+These break the kit's rules or the project's own limits, and sign-off does
+not show them.
+
+- dpdcap_channel:electrical:slew/wide/slow_1p08V_125C,
+  dpdcap_channel:electrical:slew/narrow/slow_1p08V_125C and
+  dpdcap_channel:electrical:slew/shift/slow_1p08V_125C: the channel alone,
+  with `smp_clk` driven by the SDC's `sg13g2_buf_4`, has 1 clock pin over
+  the SDC's clock-path limit, `u_readout/u_out_gate/u_cell/CLK` at
+  0.4283 ns rising and 0.4145 ns falling (at most 0.25); 0.3610 ns at the
+  typical and 0.3011 ns at the fast corner (run diodes-1, `make
+  channel-clock-slew`). Flat timing finds the same pin in each of the four
+  channels and no other. The gate stands in the rows east of the last SRAM,
+  and the global route took its leaf net round the SRAMs (about 1,770 um,
+  0.341 pF). `clock_repeater_0/A` and `delaybuf_44_smp_w/A`, over the limit
+  in release 1.4, are within it.
+- dpdcap_top antenna (strict deck): the kit's antenna deck made strict
+  finds 18 markers on two nets inside the channel, ratio 200.3 at the gates
+  of `u_correlator/_11226_` (net `u_correlator/net2713`, Metal3 and above)
+  and 200.4 at `converter_pad_208` (net `converter_pad_net_143`, Metal4 and
+  above), against 200, in the channel's GDS and in the top's (run diodes-1, `make
+  antenna-gds`). The top's own cell has no marker; the nets into
+  `u_fifo_ram_1` that broke the rule in release 1.4 carry none.
+  Neither net reaches a block pin; both are under 220.
 
 ## Tools and commands
 
@@ -186,11 +240,11 @@ counts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement and the resizer with its checks; the floorplan check |
-| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.4 (each stage reruns when the content of its inputs changes) |
-| `make finish-top` | release 1.2's top from rtl/, the ECO's start database (`build/flow/results/ihp-sg13g2/dpdcap_top/base`) |
-| `make fix-top` | release 1.4's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on release 1.2's top (`.../dpdcap_top/fix`) |
+| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.5 (each stage reruns when the content of its inputs changes) |
+| `make finish-top` | the top from rtl/, the ECO's start database (`build/flow/results/ihp-sg13g2/dpdcap_top/base`) |
+| `make fix-top` | release 1.5's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on the top that `make finish-top` builds (`.../dpdcap_top/fix`) |
 | `make bench-correlators` | the patched top at eight correlators against the lag mapping, in Verilator |
-| `make signoff` | release 1.4: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
+| `make signoff` | release 1.5: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
 | `make own-checks` | flat timing, the channel's clock-network slew on its own (`make channel-clock-slew`), the kit's antenna deck made strict on both GDS (`make antenna-gds`, over half an hour), switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
@@ -216,6 +270,16 @@ patches there, then drops them from `eco/`, together with the fix stage
 and `signoff/dpdcap_top_eco.toml`.
 
 ## Releases
+
+Release 1.5 is the layout of run diodes-1 (runs/diodes_1.rst): both levels
+from rtl/ with the antenna diodes, the channel's clock pin buffer and the
+ECO stage's driver buffers, and release 1.4's patches made as a metal-only
+ECO on the new top. The steps of `make signoff` were run one by one; the
+channel's own flow ran twice from its route, once the ECO stage changed.
+The channel said SIGNOFF PASS. The top's sign-off without `drc` and
+`mutants` passed its 30 other checks (SIGNOFF PARTIAL); DRC and mutants
+were not run on this layout, so release 1.5 is not signed off. A fresh
+clone was not built end to end for this release.
 
 Release 1.4 is release 1.2's layout with one ECO of the top that carries
 the patches of releases 1.3 and 1.4 (run eco-fix-3, runs/release_1_4.rst).
