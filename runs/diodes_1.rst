@@ -26,7 +26,12 @@ flow at four:
    lock check had nothing to compare (N/A), and ``signoff run
    signoff/dpdcap_channel.toml --only lock`` in the checkout, which passed.
 #. ``make -k own-checks`` and ``signoff run signoff/dpdcap_top_eco.toml``
-   without its ``drc`` and ``mutants`` checks, at commit 52069e0.
+   without its ``drc`` and ``mutants`` checks, at commit 52069e0;
+   ``make flat-timing`` again with the bad-input generator of commit
+   2d88fc2, and ``make -o flat-timing views-check``.
+#. ``make images``. It writes the top's ECO picture to
+   ``runs/eco_fix_3.png``, which belongs to run eco-fix-3; this run's copy
+   is ``runs/diodes_1_eco.png`` and the other was put back.
 
 Channel global route
 --------------------
@@ -193,7 +198,7 @@ must:
   ``make -o flat-timing views-check``. Its first run overlapped the own
   checks' rebuild of ``build/views`` for the abstract check, and five of
   the top's sessions stopped with an error; it was run again alone.
-* ``views-check``: FAIL. All 18 sessions load and time (channel +0.452 /
+* ``views-check``: FAIL, 5 failures, 36 sessions in 9.9 minutes. Every session loads and times (channel +0.452 /
   +0.028 ns, top +0.618 / +0.055 ns), and the worst converter paths agree
   with flat timing (setup +1.351 ns at ``u_channel_0/cnv_tx[17]``, wide,
   slow; hold +0.354 ns at ``u_channel_2/cnv_tx[3]``, wide, fast). In
