@@ -1,5 +1,69 @@
 source $::env(FLOW_DIR)/common/corner_rc.tcl
 
+# The rows east of the last SRAM are reached from the rest of the core only through the 30 um between
+# the SRAM's foot and the east edge, and the supply's via stacks take a third of that width. The
+# global route there is full: a clock net that has to cross it may lose and go round the SRAMs. In run
+# diodes-1 the readout's output clock gate stood just above the foot, and its smp_clk leaf came from
+# below and was routed over about 1,770 um round the SRAMs, giving 0.428 ns at its CLK pin against the
+# SDC's 0.25 ns. Such a gate therefore moves down to the rows below the foot, beside its leaf, and the
+# buffer at the root of its gated tree goes with it: the gated clock then crosses on that buffer's
+# strong output, and no more clock nets cross than before. Trial global routes (without the root
+# buffer moved, another clock net went round instead) are in run strip-clock-1.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set last {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && ($last eq {} || [[$inst getBBox] xMax] > [[$last getBBox] xMax])} {
+    set last $inst
+  }
+}
+set east [[$last getBBox] xMax]
+set foot [[$last getBBox] yMin]
+set row [[lindex [$block getRows] 0] getSite]
+set row [$row getHeight]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $east || [$box yMin] < $foot} {
+    continue
+  }
+  set driver {}
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || [[$driver getBBox] yMax] > $foot} {
+    continue
+  }
+  set y [expr {$foot - 3 * $row}]
+  puts [format "clock gate %s moves from %.2f %.2f to %.2f %.2f, its clock driven by %s" [$inst getName] \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMin] / double($units)}] [expr {$y / double($units)}] [$driver getName]]
+  $inst setLocation [$box xMin] $y
+  incr moved
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] getName] eq "sg13g2_buf_16"} {
+    set root [lindex $loads 0]
+    set rbox [$root getBBox]
+    puts [format "  and its root buffer %s from %.2f %.2f" [$root getName] \
+      [expr {[$rbox xMin] / double($units)}] [expr {[$rbox yMin] / double($units)}]]
+    $root setLocation [$rbox xMin] [expr {$y - $row}]
+  }
+}
+if {$moved > 0} {
+  detailed_placement
+  check_placement
+}
+
 set ::block_diode_nets all
 source $::env(FLOW_DIR)/common/block_diodes.tcl
 
