@@ -364,7 +364,8 @@ flat-timing:
 CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_RESULTS=$(channel_RESULTS) openroad -no_init -no_splash -exit \
   scripts/channel_clock_slew.tcl
 CLOCK_SLEW_OUT := build/channel_clock_slew
-channel-clock-slew:
+# it reads the corner SPEFs that the abstract stage writes
+channel-clock-slew: abstract-channel
 	rm -rf $(CLOCK_SLEW_OUT) $(TESTS_OUT)/channel_clock_slew
 	mkdir -p $(CLOCK_SLEW_OUT) $(TESTS_OUT)/channel_clock_slew
 	CLOCK_SLEW_MODE=wide CLOCK_SLEW_CORNER=slow CLOCK_SLEW_SDC=tests/cases/phys_channel_clock_slew.sdc \
