@@ -1012,6 +1012,21 @@ the rest of the core keeps 0.5 and 0.3 (run diodes-1). The incremental
 routes after the later repairs run the first route's 60 rounds and do not
 stop on overflow; they wrote none in run diodes-1.
 
+Every net between these rows and the rest of the core crosses the 30 um
+between the last SRAM and the die's east edge at the SRAM's foot, and the
+supply's via stacks from TopMetal1 to the rails take about 9 um of that
+width on Metal2 to Metal4 in every row. The crossing is full: in run
+diodes-1 the readout's output clock gate stood 28 um above the foot with
+its ``smp_clk`` leaf below it, and the global route sent that leaf round
+the SRAMs (about 1,770 um, 0.428 ns at the gate's clock pin). Giving the
+clock nets Metal2 and Metal3 as well did not change that, and moving the
+gate alone below the foot sent another clock net round instead. So before
+global routing a clock gate in these rows above the foot whose leaf is
+driven from below moves to the rows below the foot, with the
+``sg13g2_buf_16`` at the root of its gated tree, and the gated clock
+crosses on that buffer's output; no clock net goes round (run
+strip-clock-1, whose record lists the trial routes).
+
 Each converter input's port buffer is placed at the core's west edge beside
 its pin after global placement, so that the pin carries one buffer's input
 and the buffer drives the wire to the delay chain. Left to the placer, the
