@@ -44,27 +44,6 @@ set ::sample_root [[[$block findInst u_clocking/u_smp_scan_mux/u_cell] findITerm
 # The first cell drives the whole tree, so it is a strong buffer, and each later one goes in front
 # of the chain.
 set ::root_master [[ord::get_db] findMaster sg13g2_buf_16]
-# Each later cell stands beside the cell that it drives, so that the long wire from the scan mux, if
-# there is one, is driven by the mux and no delay cell drives one. In run strip-clock-1 the legalizer
-# put the chain's buf_16 about 100 um from the mux, where the rows were full, and the
-# sg13g2_dlygate4sd3_1 in front of it, placed at the mux, drove that wire and the buf_16's input with
-# 0.254 ns at the slow corner, over the SDC's clock-path limit of 0.25 ns.
-proc beside_head {} {
-  set cell [[ord::get_db_block] findInst "clock_balance_[expr {$::balance_added - 1}]"]
-  set head {}
-  foreach iterm [[[$cell findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set head [$iterm getInst]
-    }
-  }
-  if {$head eq {}} {
-    error "clock balance: [$cell getName] drives no cell"
-  }
-  set box [$head getBBox]
-  $cell setLocation [$box xMin] [$box yMin]
-  puts [format "clock balance: %s beside %s at %.1f %.1f um" [$cell getName] [$head getName] \
-    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-}
 proc balance_root {label target_proc actual_proc} {
   for {set round 1} {$round <= $::balance_limit} {incr round} {
     estimate_parasitics -placement
@@ -79,9 +58,6 @@ proc balance_root {label target_proc actual_proc} {
       set master [expr {$gap > 0.9 ? $::coarse_master : $::fine_master}]
     }
     delay_after $::sample_root $master {channel_trunk_0}
-    if {$round > 1} {
-      beside_head
-    }
     detailed_placement
   }
 }
