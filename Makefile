@@ -437,7 +437,8 @@ scan-flush:
 # and every one of them must fail on a short phase at the mux output.
 SWITCHOVER_SEED ?= 1
 SWITCHOVER_UNSYNC = $(PYTHON) scripts/switchover.py --seed $(SWITCHOVER_SEED) --netlist $(TESTS_OUT)/switchover_unsync.v
-switchover:
+# it reads the top's corner SPEFs, which the top's abstract stage writes
+switchover: abstract-top
 	mkdir -p $(TESTS_OUT)
 	$(PYTHON) tests/cases/switchover_unsync.py $(top_FINAL)/6_final.v $(TESTS_OUT)/switchover_unsync.v
 	status=0; \
