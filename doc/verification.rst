@@ -783,14 +783,17 @@ Known weaknesses
   from what it measures rather than from a fixed list in either case.
 * The clock-network slew limit is measured by flat timing on the flat
   design, and by ``channel-clock-slew`` on the channel alone behind the
-  ``sg13g2_buf_4`` of its constraints. No repair or ECO edit acts on it.
-  In run diodes-1 the channel's leaf net ``clknet_leaf_4_smp_clk`` ran
-  round the last SRAM, about 1,770 um on its global-route guides for
-  310 um between its driver and the readout's output clock gate in the rows
-  east of that SRAM, and the gate's clock pin saw 0.428 ns at the slow
-  corner, over the 0.25 ns limit. Routing that net again in the ECO stage
-  gave the same route (0.341 pF before and after, in a trial of the stage
-  that was not kept).
+  ``sg13g2_buf_4`` of its constraints. No repair or ECO edit acts on it:
+  the timer's slew check leaves clock-path limits out, so neither the
+  flow's repairs nor the ECO stage see a clock net over it. In run
+  diodes-1 the channel's leaf net ``clknet_leaf_4_smp_clk`` ran round the
+  last SRAM and the readout's output clock gate saw 0.428 ns; the gate is
+  now moved before global routing (Design plan, Macros). In run
+  strip-clock-1 the top's ``clock_balance_8``, an
+  ``sg13g2_dlygate4sd3_1``, drives the root chain's ``sg13g2_buf_16``
+  about 100 um away with 0.254 ns, and the channel's worst clock pin keeps
+  0.0078 ns of the limit. ``scripts/clock_guides.tcl`` reports clock nets
+  that go round on the global route, but nothing in the flow runs it.
 * The switchover simulation checks no timing. Its slices of the period
   guarantee only that a range of phases wider than two slices (2.17 ns) is
   met in every run. The mutant's range is about twice that, but a fault

@@ -653,6 +653,17 @@ the last sign-off run of each level.
      - channel 0, top not run
      - 605,810 (channel), 236,004 (top)
      - diodes_1
+   * - strip-clock-1
+     - both
+     - release 1.6: the channel from its global route with the output clock gate below the last SRAM's foot, the top from synthesis with its ECO; channel sign-off PASS, top sign-off OPEN (mutants), own checks
+     - +0.452 (channel), +0.648 (top)
+     -
+     -
+     - +0.055 (channel), +0.087 (top)
+     - 0
+     - 0 (channel), 0 (top)
+     - 605,828 (channel), 237,059 (top)
+     - strip_clock_1
    * - release-1-3
      - both
      - GDS with the ECO, sign-off: channel PASS, top all checks but mutants

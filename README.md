@@ -13,18 +13,21 @@ on IHP SG13G2 for 115.2 MHz at the slow corner (1.08 V, 125 C) in the modes
 
 ![Routed top with the four channel partitions merged, straps and sample clock trunk](runs/dpdcap_top_small.png)
 
-Release 1.5 lays both levels out again from rtl/ with an antenna diode
-beside every SRAM input, every gate that an SRAM or channel output drives
-and every gate that a channel input drives, an `sg13g2_buf_16` at the
-channel's `smp_clk` pin, and a buffer beside the far driver of an output
-port; release 1.4's functional ECO of the top is made again on the new top
-(run diodes-1, runs/diodes_1.rst). The channel said SIGNOFF PASS. The top's
-sign-off ran without its `drc` and `mutants` checks, which were not run on
-this layout, so the top is not signed off; its mutants stand open in
-signoff/pending as in release 1.4. The channel misses the SDC's
-clock-network slew limit at one pin, and the strict antenna check finds two
-channel nets at ratios of 200.3 and 200.4 (Known issues). Release 1.2 (run
-closure-5, commit 55b7f05) is the last signed-off layout.
+Release 1.6 lays both levels out again from the channel's global route on
+(run strip-clock-1, runs/strip_clock_1.rst). The readout's output clock
+gate of the channel now stands below the foot of the last SRAM, beside its
+clock leaf, with the root buffer of its gated tree; in release 1.5 its leaf
+net went round the SRAMs and missed the SDC's 0.25 ns clock-path slew limit.
+The channel's clock networks are now within that limit at every corner and
+mode, and the strict antenna check finds no marker in the channel. The
+channel said SIGNOFF PASS. The top is laid out again on the new channel
+with release 1.4's functional ECO made again, and said SIGNOFF OPEN: every
+check passed, DRC included, but its mutants, which stand open in
+signoff/pending as in release 1.4. Flat timing finds one net of the top's
+own sample clock at 0.254 ns against the 0.25 ns clock-path limit, and the
+strict antenna check three nets of the top at ratios of 200.2 to 201.8
+(Known issues). Release 1.2 (run closure-5, commit 55b7f05) is the last
+top signed off with every check.
 
 ## Targets
 
@@ -34,31 +37,43 @@ through the channel's timing views. Flat figures come from both final
 netlists with each level's SPEF, scaled by sign-off's capacitance factor at
 each corner.
 
-| target | limit | diodes-1 (release 1.5) | release-1-4 (release 1.4) |
+| target | limit | strip-clock-1 (release 1.6) | diodes-1 (release 1.5) |
 | --- | --- | --- | --- |
-| setup, all modes and corners | no negative slack | channel +0.452 ns (wide, slow), top +0.618 ns (narrow, slow); flat +0.452 ns | channel +0.586 ns (wide, slow), top +0.662 ns (narrow, slow); flat +0.586 ns |
-| hold, all modes and corners | no negative slack | channel +0.028 ns (fast), top +0.055 ns (fast); flat +0.028 ns | channel +0.063 ns, top +0.100 ns (shift, fast); flat +0.063 ns |
-| converter paths, flat | 0.10 ns of setup and hold | setup +1.351 ns (`cnv_tx[17]` of channel 0, wide, slow), hold +0.354 ns (`cnv_tx[3]` of channel 2, wide, fast), through the views and flat alike | setup +0.803 ns (`cnv_tx[14]` of channel 1, wide, slow), hold +0.414 ns (`cnv_tx[6]` of channel 2, wide, fast) |
-| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.392 ns `smp_w`, 4.021 ns `scan_clk` | flat 4.319 ns `smp_w`, 3.964 ns `scan_clk` |
-| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.474 ns `smp_w` and `smp_n` slow, 0.284 ns fast; `scan_clk` 0.516 ns slow: over the budget | flat 0.448 ns `smp_w` and `smp_n` slow, 0.257 ns fast; `scan_clk` 0.477 ns slow |
-| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass (28 of 28 each) | both levels pass; the ECO's worst net 0.781 ns at the slow corner (run eco-fix-3) |
-| clock-network slew, SDC, flat and channel alone | 0.25 ns at every pin and corner | **missed**: 0.428 ns at the slow corner at `u_readout/u_out_gate/u_cell/CLK` of each channel, the only pin over (flat, and `make channel-clock-slew`) | flat: none over (worst 0.241 ns, slow); channel alone: not run |
+| setup, all modes and corners | no negative slack | channel +0.452 ns (wide, slow), top +0.648 ns (narrow, slow); flat +0.452 ns | channel +0.452 ns (wide, slow), top +0.618 ns (narrow, slow); flat +0.452 ns |
+| hold, all modes and corners | no negative slack | channel +0.055 ns (fast), top +0.087 ns (shift, fast); flat +0.055 ns | channel +0.028 ns (fast), top +0.055 ns (fast); flat +0.028 ns |
+| converter paths, flat | 0.10 ns of setup and hold | setup +1.399 ns (`cnv_tx[17]` of channel 0, wide, slow), hold +0.328 ns (`cnv_tx[3]` of channel 2, wide, fast), through the views and flat alike | setup +1.351 ns (`cnv_tx[17]` of channel 0, wide, slow), hold +0.354 ns (`cnv_tx[3]` of channel 2, wide, fast), through the views and flat alike |
+| sample insertion delay, port to any sink | 5.1 ns (closure budget 4.6 ns), slow corner | flat 4.411 ns `smp_w`, 4.056 ns `scan_clk` | flat 4.392 ns `smp_w`, 4.021 ns `scan_clk` |
+| skew per domain over channels and top | 0.6 ns (closure budget 0.45 ns) | flat 0.531 ns `smp_w` and `smp_n` slow, 0.300 ns fast; `scan_clk` 0.564 ns slow: over the budget | flat 0.474 ns `smp_w` and `smp_n` slow, 0.284 ns fast; `scan_clk` 0.516 ns slow: over the budget |
+| electrical (Liberty and SDC slew, load, fanout) | no violation; data slew 0.86 ns | both levels pass (28 of 28 each) | both levels pass (28 of 28 each) |
+| clock-network slew, SDC, flat and channel alone | 0.25 ns at every pin and corner | channel alone: none over (worst 0.2422 ns, slow); flat: **missed** at one top net, 0.254 ns at `clock_balance_8/X` and `clock_balance_7/A` (slow, every mode); no channel pin over | **missed**: 0.428 ns at the slow corner at `u_readout/u_out_gate/u_cell/CLK` of each channel, the only pin over (flat, and `make channel-clock-slew`) |
 | clock pin slew | 150 ps at the typical corner | both levels pass | both levels pass |
-| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.033%, top 0.085% | channel 0.03%, top 0.09% |
-| DRC, LVS, antenna | clean | channel: DRC 0 markers, LVS and antenna pass; top: LVS and antenna pass, DRC not run | both levels clean (the top: 862 rules, 0 markers) |
-| antenna, the kit's deck made strict (`make antenna-gds`) | no marker | **missed**: two channel nets at ratios 200.3 and 200.4 (18 markers, on Metal3 or Metal4 and above); the top's GDS has the same 18 in its channel cell and none in its own | not run |
+| static IR drop per rail | 3% (2.0% channel, 1.0% top) | channel 0.033%, top 0.120% | channel 0.033%, top 0.085% |
+| DRC, LVS, antenna | clean | both levels: DRC 0 markers, LVS and antenna pass | channel: DRC 0 markers, LVS and antenna pass; top: LVS and antenna pass, DRC not run |
+| antenna, the kit's deck made strict (`make antenna-gds`) | no marker | channel: none; top: **missed**, 37 markers in the top's own cell on three nets, ratios 200.2 to 201.8 | **missed**: two channel nets at ratios 200.3 and 200.4 (18 markers, on Metal3 or Metal4 and above); the top's GDS has the same 18 in its channel cell and none in its own |
 | die area | channel 1,316,000 um2, top 7,315,000 um2 | 1,309,961 and 7,309,764 um2 | 1,309,961 and 7,309,764 um2 |
-| placed cells, all levels | about 79,000 | 4 x 37,869 + 11,732 = 163,208 | 4 x 36,970 + 11,216 = 159,096 (the ECO adds none) |
-| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 2, 4, 5 and 9) | 8 of the top's spare gates used (groups 2, 4, 5 and 9), 136 of 144 left; channel 480 a channel, unused |
-| mutants at the top | 26 of 30, 14 of 20 in control logic | not run on this layout (same RTL as release 1.4) | 24 of 30 on the patched RTL, with release 1.3's six survivors: open (signoff/pending); control passes |
-| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.282 ns slow and 4.326 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 578 and 591 s | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners |
+| placed cells, all levels | about 79,000 | 4 x 37,869 + 11,867 = 163,343 | 4 x 37,869 + 11,732 = 163,208 |
+| spare cells | about 1% of each level | 8 of the top's spare gates used (groups 2, 4, 5 and 9) | 8 of the top's spare gates used (groups 2, 4, 5 and 9) |
+| mutants at the top | 26 of 30, 14 of 20 in control logic | 24 of 30 on release 1.4's RTL, the same six survivors: open (signoff/pending); control 85%, passes | not run on this layout (same RTL as release 1.4) |
+| 16 live rate switches on the layout | no phase shorter than `smp_w`'s own, captures match | shortest low 4.281 ns slow and 4.325 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners | shortest low 4.282 ns slow and 4.326 ns fast at the mux output, equal to `smp_w`'s own; captures match; the mutant is caught at both corners; simulations of 578 and 591 s |
 | four-channel set on the link, `m_axis_tready` high | at most 4,200 link clocks | 4,118 | 4,118 |
 | strobe to first SRAM write | at most 7, equal in all channels and modes | 6 | 6 |
-| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | the bench passes (19 of 19, the top's sign-off) | 19, one handshake in every round |
-| a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | the bench passes | every round (run tests-1-4) |
-| after a padded frame | nothing until the FIFO is cleared, then a header | the bench passes | 20 tries of two close sample resets (run tests-1-4) |
-| `CORR_j` at eight correlators | lag -16 + 8w + j | not run | four windows, every channel (`make bench-correlators`) |
+| first word after a sample reset in a link clear | at most 19 sample clocks, one clear handshake | the bench passes (19 of 19, the top's sign-off) | the bench passes (19 of 19, the top's sign-off) |
+| a set completed during a link reset of 150 to 750 ns | delivered whole after one clear | the bench passes | the bench passes |
+| after a padded frame | nothing until the FIFO is cleared, then a header | the bench passes | the bench passes |
+| `CORR_j` at eight correlators | lag -16 + 8w + j | not run | not run |
 | SRAMs | 18 | 18 | 18 |
+
+## What changed for release 1.6
+
+- Channel global route (Design plan, Macros): a clock gate in the rows
+  east of the last SRAM, above its foot, whose clock leaf is driven from
+  below the foot, moves down beside that leaf before global routing, with
+  the `sg13g2_buf_16` at the root of its gated tree. This is the readout's
+  output clock gate, whose leaf net had gone round the SRAMs.
+- Own check `make channel-clock-slew` runs after the channel's abstract
+  stage, which writes the corner SPEFs that it reads.
+- `scripts/clock_guides.tcl` reports the clock nets whose global-route
+  guides run over three times the half perimeter of their pins plus 200 um.
 
 ## What changed for release 1.5
 
@@ -173,14 +188,16 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
 
 ## Open
 
-- Skew in flat timing of run diodes-1 at the slow corner: `smp_w` and
-  `smp_n` 0.474 ns, `scan_clk` in `shift` 0.516 ns, over the closure
-  budget of 0.45 ns and within the limit of 0.6 ns (release 1.4: 0.448 and
-  0.477 ns). The link tree's delay in front of its scan mux is sized in
-  steps until it is less than 0.15 ns early.
+- Skew in flat timing of run strip-clock-1 at the slow corner: `smp_w` and
+  `smp_n` 0.531 ns, `scan_clk` in `shift` 0.564 ns, over the closure
+  budget of 0.45 ns and within the limit of 0.6 ns (release 1.5: 0.474 and
+  0.516 ns). The earliest sink is the top's `u_fifo_ram_0` clock at
+  3.669 ns and the latest a flop of channel 2 at 4.200 ns. The link tree's
+  delay in front of its scan mux is sized in steps until it is less than
+  0.15 ns early.
 - The top's channel clock pins lie inside the basis of the channel's
-  converter window at every corner in run diodes-1 (slow 1.808 to 2.106
-  against 1.666 to 2.132 ns); in release 1.4 the latest was 30 ps past it.
+  converter window at every corner in run strip-clock-1 (slow 1.801 to
+  2.106 against 1.666 to 2.132 ns).
 - A sample reset asserted while the write side is in `CLEAR_RELEASE`
   can still run a second clear handshake, which delays the first set by
   one handshake and loses nothing (Verification, Known weaknesses).
@@ -192,15 +209,18 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
   mutants-eco-1 and tests-1-4). A trial with `patience = 5` gave the same 24 of 30 (run release-1-4).
 - The top's functional ECO picks its spare groups by drive and distance,
   and in run eco-fix-3 its weakest net left 0.079 ns of the 0.86 ns slew
-  limit. On the layout of run diodes-1 sign-off's electrical check of the
-  top passes; the margin of that net was not read.
-- The views check fails on the layout of run diodes-1 in `shift`: through
-  the channel's model, `u_channel_0/scan_in[3]` and two other scan inputs
-  differ from flat timing by up to 0.028 ns (setup, slow), against the
-  check's 0.020 ns; every other pin, arc and session passes. The cause was
-  not traced.
-- The top's sign-off on the layout of run diodes-1 ran without `drc` and
-  `mutants`: the DRC run takes about two and a half hours.
+  limit. On the layout of run strip-clock-1 sign-off's electrical check of
+  the top passes; the margin of that net was not read. The ECO's check
+  also fails when the detailed router lengthens a net that the ECO does
+  not touch past a limit, as it did on the trial top of run strip-clock-1;
+  the ECO has no rule that routes such a net again.
+- The views check fails on the layout of run strip-clock-1 at one pin:
+  through the channel's model, `u_channel_0/scan_in[7]` differs from flat
+  timing by 0.021 ns (setup, `shift`, typical corner), against the check's
+  0.020 ns; every other pin, arc and session passes. In release 1.5 it was
+  three scan inputs, up to 0.028 ns. The cause was not traced.
+- The channel's clock networks keep 0.0078 ns of the 0.25 ns limit at
+  the slow corner (`clkbuf_leaf_23_smp_clk_regs/A`, 0.2422 ns).
 - The design is about 2 times the estimate of 79,000 placed cells.
 
 ## Known issues
@@ -208,26 +228,26 @@ patches in `eco/`, which `make` applies to a copy in `build/eco`.
 These break the kit's rules or the project's own limits, and sign-off does
 not show them.
 
-- dpdcap_channel:electrical:slew/wide/slow_1p08V_125C,
-  dpdcap_channel:electrical:slew/narrow/slow_1p08V_125C and
-  dpdcap_channel:electrical:slew/shift/slow_1p08V_125C: the channel alone,
-  with `smp_clk` driven by the SDC's `sg13g2_buf_4`, has 1 clock pin over
-  the SDC's clock-path limit, `u_readout/u_out_gate/u_cell/CLK` at
-  0.4283 ns rising and 0.4145 ns falling (at most 0.25); 0.3610 ns at the
-  typical and 0.3011 ns at the fast corner (run diodes-1, `make
-  channel-clock-slew`). Flat timing finds the same pin in each of the four
-  channels and no other. The gate stands in the rows east of the last SRAM,
-  and the global route took its leaf net round the SRAMs (about 1,770 um,
-  0.341 pF). `clock_repeater_0/A` and `delaybuf_44_smp_w/A`, over the limit
-  in release 1.4, are within it.
+- dpdcap_top:electrical:slew/wide/slow_1p08V_125C,
+  dpdcap_top:electrical:slew/narrow/slow_1p08V_125C and
+  dpdcap_top:electrical:slew/shift/slow_1p08V_125C: flat timing finds one
+  net of the top's sample clock over the SDC's clock-path limit at the slow
+  corner, the `sg13g2_dlygate4sd3_1` `clock_balance_8` driving the root
+  chain's `sg13g2_buf_16` `clock_balance_7` about 100 um away: 0.254 ns
+  rising at `clock_balance_8/X` and `clock_balance_7/A` (at most 0.25), in
+  every mode (run strip-clock-1, `make flat-timing`). The channels' clock
+  pins are all within the limit (worst 0.2422 ns, `make
+  channel-clock-slew`). A balance that puts each delay cell beside the cell
+  it drives was tried in this run and not kept: with it the functional ECO
+  failed its own check on an SRAM data input (runs/strip_clock_1.rst).
 - dpdcap_top antenna (strict deck): the kit's antenna deck made strict
-  finds 18 markers on two nets inside the channel, ratio 200.3 at the gates
-  of `u_correlator/_11226_` (net `u_correlator/net2713`, Metal3 and above)
-  and 200.4 at `converter_pad_208` (net `converter_pad_net_143`, Metal4 and
-  above), against 200, in the channel's GDS and in the top's (run diodes-1, `make
-  antenna-gds`). The top's own cell has no marker; the nets into
-  `u_fifo_ram_1` that broke the rule in release 1.4 carry none.
-  Neither net reaches a block pin; both are under 220.
+  finds 37 markers in the top's own cell, on three nets, against 200:
+  ratio 201.3 from Metal2 up at the two gates of `u_fifo_ram_1/hold3102`
+  (an `sg13g2_dlygate4sd3_1` driven by the repair buffer `max_length1883`),
+  200.2 from Metal3 up at the three gates of `wire3084` (the buffer behind
+  the port `apb_pwdata[1]`) and 201.8 from Metal3 up at two gates of
+  `u_framer/data_seen[122]` (run strip-clock-1, `make antenna-gds`). All
+  three are under 220. The channel's GDS has no marker.
 
 ## Tools and commands
 
@@ -240,14 +260,15 @@ counts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the early constraint checks of both levels; the channel through global placement and the resizer with its checks; the floorplan check |
-| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.5 (each stage reruns when the content of its inputs changes) |
+| `make` | both levels from the RTL to GDS, then the top's functional ECO: release 1.6 (each stage reruns when the content of its inputs changes) |
 | `make finish-top` | the top from rtl/, the ECO's start database (`build/flow/results/ihp-sg13g2/dpdcap_top/base`) |
-| `make fix-top` | release 1.5's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on the top that `make finish-top` builds (`.../dpdcap_top/fix`) |
+| `make fix-top` | release 1.6's top: the patches of `eco/` applied to a copy, its synthesis, and the metal-only ECO on the top that `make finish-top` builds (`.../dpdcap_top/fix`) |
 | `make bench-correlators` | the patched top at eight correlators against the lag mapping, in Verilator |
-| `make signoff` | release 1.5: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
+| `make signoff` | release 1.6: both levels to GDS with the ECO, then `signoff run` on the channel and on the ECO's configuration of the top (the channel's beside the top's flow) and the project's own checks beside the top's |
 | `make own-checks` | flat timing, the channel's clock-network slew on its own (`make channel-clock-slew`), the kit's antenna deck made strict on both GDS (`make antenna-gds`, over half an hour), switchover on the layout, the views check, the abstract check, TopMetal2 spacing, partition utilization, scan flush and four-state reset, each with the bad input that it must reject |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make images` | the layout pictures in `runs/` |
+| `ODB=<database> openroad -no_init -exit scripts/clock_guides.tcl` | a report of the clock nets whose global-route guides run over three times the half perimeter of their pins plus 200 um |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
 | `signoff run signoff/dpdcap_top.toml --only design,bench --out build/signoff/bench` | the testbench alone |
 
@@ -270,6 +291,17 @@ patches there, then drops them from `eco/`, together with the fix stage
 and `signoff/dpdcap_top_eco.toml`.
 
 ## Releases
+
+Release 1.6 is the layout of run strip-clock-1 (runs/strip_clock_1.rst):
+run diodes-1's channel up to its clock tree, laid out again from its
+global route with the readout's output clock gate below the last SRAM's
+foot, and the top laid out again on it from synthesis with release 1.4's
+patches made as a metal-only ECO. The steps of `make signoff` were run
+one by one in a clone of the checkout whose build folder held a copy of
+run diodes-1's, not from an empty one. The channel said SIGNOFF PASS. The
+top said SIGNOFF OPEN: 30 checks passed, DRC among them, and its mutants
+stand open as in release 1.4, so release 1.6 is not signed off. Flat
+timing and the strict antenna check fail on the top (Known issues).
 
 Release 1.5 is the layout of run diodes-1 (runs/diodes_1.rst): both levels
 from rtl/ with the antenna diodes, the channel's clock pin buffer and the
